@@ -1,0 +1,29 @@
+# Bureya-DPD scan shift mode
+
+# Clocks
+# The tester drives the three clock ports from one timing set at 25 MHz, so they are timed together.
+# Chains never mix clocks, so while scan_en is high no path runs from one clock to another.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_apb -period 40.0 [get_ports clk_apb]
+create_clock -name clk_err -period 40.0 [get_ports clk_err]
+set_clock_uncertainty -setup 1.2 [get_clocks {clk_core clk_apb clk_err}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_apb clk_err}]
+
+# Test pins
+# Held high in shift, so every flop takes its scan input, clock gates are open and the chip selects stay inactive.
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds test_mode high through every scan pattern, so each reset comes from its own pin and is held inactive there.
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] interfaces.sdc]
+
+# Scan pins, south edge
+foreach {bits clock} {{0 1 2 3 4 5} clk_core 6 clk_apb 7 clk_err} {
+    set outside [at_mean_arrival $clock]
+    foreach bit $bits {
+        set_input_delay {*}$outside -max 8.0 [get_ports "scan_in\[$bit\]"]
+        set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$bit\]"]
+        set_output_delay {*}$outside -max 8.0 [get_ports "scan_out\[$bit\]"]
+        set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$bit\]"]
+    }
+}
