@@ -1,0 +1,100 @@
+# Bureya-DPD sign-off, flat at the top level
+include = "signoff/bureya_dpd.limits.toml"
+design = "design.json"
+
+# About 110,000 synthesized cells on one level
+patience = 4
+
+[files]
+synth = "build/synth/bureya_dpd.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Functional ports in shift keep their functional budgets, which the 40 ns period easily covers.
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "err_*"
+modes = ["shift"]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# SRAMs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps flops for scan flops and stitches the chains, which drive scan_out that the RTL ties low"
+
+# Crossings in test mode
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_apb_n", "rst_err_n"]
+reason = "in test mode each reset comes straight from its pin, which the tester holds inactive through shift"
+
+# Crossings between clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.ack", "u_err_fifo.wr_gray", "u_err_fifo.rd_gray", "u_reset_ctrl.core_up"]
+reason = "handshake levels, Gray-coded FIFO pointers and the core-up flag, each into its own sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_write", "u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata"]
+reason = "APB request held stable while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.resp_err", "u_apb_bridge.resp_rdata"]
+reason = "core response held stable while the synchronized acknowledge is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_err_fifo.entry"]
+reason = "FIFO words read only once the synchronized write pointer shows them"
+
+# Resets in functional mode
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_reset_ctrl.core_up"]
+reason = "the pin clears the core-up flag at once, and clk_apb and clk_err read the flag only through sync_cell"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_apb_n", "rst_err_n"]
+reason = "each reset pin reaches only its own synchronizer chains, in every domain that it resets"
