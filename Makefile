@@ -1,0 +1,63 @@
+# Bureya-DPD build
+
+TOP = bureya_dpd
+CONFIG = signoff/$(TOP).toml
+SYNTH_DIR = build/synth
+PNR_DIR = build/pnr
+SIGNOFF_DIR = build/signoff
+
+export PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+-include flow/stages.mk
+
+RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Sign-off checks run in CI; mutants join once the testbench passes
+CI_CHECKS = lock,design,bench
+
+.PHONY: synth eqcheck bench early ci signoff
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: design.json $(RTL) constraints/func.sdc constraints/interfaces.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(TOP) $(SYNTH_DIR) constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/summary.txt
+
+# Equivalence of the last layout netlist with the RTL
+eqcheck: $(SYNTH_DIR)/$(TOP).v
+	@last=$$(ls $(PNR_DIR)/[1-6]_*.def 2>/dev/null | tail -1); \
+	if [ -z "$$last" ]; then echo "eqcheck: no layout DEF in $(PNR_DIR)"; exit 1; fi; \
+	echo "eqcheck: $$last"; \
+	mkdir -p build/eqcheck; \
+	DEF=$$last NETLIST=build/eqcheck/layout.v $(DEF_NETLIST) > build/eqcheck/netlist.log 2>&1 || { tail -20 build/eqcheck/netlist.log; exit 1; }; \
+	$(EQUIV) build/eqcheck/layout.v $(SYNTH_DIR)/stages build/eqcheck/run $(TOP) $(RTL)
+
+# Testbench on the RTL
+bench:
+	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/bench
+
+# Constraints and taps on the placed layout, else on the synthesized netlist
+early: $(SYNTH_DIR)/$(TOP).v
+	@placed=$(PNR_DIR)/3_place.def; \
+	if [ ! -f $$placed ]; then placed=$(SYNTH_DIR)/$(TOP).v; echo "early: no placed layout, judging $$placed"; fi; \
+	signoff run $(CONFIG) --early $$placed --out $(SIGNOFF_DIR)/early
+
+# Continuous integration: the testbench, the flow as far as it goes, the early check, the floorplan
+# check and the equivalence of the last layout
+ci:
+	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) layout
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) eqcheck
+
+# Full sign-off from a clean build
+signoff:
+	$(MAKE) synth
+	$(MAKE) layout
+	signoff run $(CONFIG)
