@@ -1,0 +1,314 @@
+// Control and status registers in clk_core, and the APB windows onto the lane tables.
+// An access from apb_bridge is decoded in the cycle of acc_valid. A register access is
+// performed at the next edge and answered in the cycle after it; a table access is handed to
+// lms_update and answered in the cycle after lms_update returns it. Unmapped addresses are
+// answered with an error, change nothing and read 0.
+module csr_block #(
+  parameter int NUM_CARRIERS = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // access from the bridge
+  input  logic                        acc_valid,
+  input  logic                        acc_write,
+  input  logic [15:0]                 acc_addr,
+  input  logic [31:0]                 acc_wdata,
+  output logic                        acc_done,
+  output logic                        acc_err,
+  output logic [31:0]                 acc_rdata,
+
+  // table window
+  output logic                        tab_req,
+  output logic                        tab_we,
+  output logic                        tab_nco,
+  output logic [2:0]                  tab_lane,
+  output logic [8:0]                  tab_addr,
+  output logic [31:0]                 tab_wdata,
+  input  logic                        tab_done,
+  input  logic [31:0]                 tab_rdata,
+
+  // events
+  input  logic [NUM_CARRIERS-1:0]     underrun,
+  input  logic                        queue_full,
+  input  logic [8:0]                  queue_level,
+  input  logic                        rec_dropped,
+  input  logic                        rec_applied,
+
+  // configuration
+  output logic [NUM_CARRIERS-1:0]     lane_en,
+  output logic                        out_en,
+  output logic [15:0]                 gain,
+  output logic [15:0]                 mu,
+  output logic [32*NUM_CARRIERS-1:0]  step,
+  output logic [32*NUM_CARRIERS-1:0]  fcw,
+  output logic [32*NUM_CARRIERS-1:0]  phase,
+  output logic [3*NUM_CARRIERS-1:0]   sym_bits_m1,
+  output logic [192*NUM_CARRIERS-1:0] coef
+);
+
+  localparam int C = NUM_CARRIERS;
+  localparam logic [31:0] ID_VALUE = 32'h4244_0100 + 32'(C);
+  localparam logic [31:0] STEP_MAX = 32'h4000_0000;
+
+  // register offsets
+  localparam logic [2:0] REG_ID          = 3'd0;
+  localparam logic [2:0] REG_CTRL        = 3'd1;
+  localparam logic [2:0] REG_STATUS      = 3'd2;
+  localparam logic [2:0] REG_GAIN        = 3'd3;
+  localparam logic [2:0] REG_MU          = 3'd4;
+  localparam logic [2:0] REG_DROPPED     = 3'd5;
+  localparam logic [2:0] REG_APPLIED     = 3'd6;
+  localparam logic [2:0] REG_QUEUE_LEVEL = 3'd7;
+  localparam logic [3:0] LANE_STEP       = 4'd0;
+  localparam logic [3:0] LANE_FCW        = 4'd1;
+  localparam logic [3:0] LANE_FORMAT     = 4'd2;
+  localparam logic [3:0] LANE_PHASE      = 4'd3;
+  localparam logic [3:0] LANE_UNDERRUNS  = 4'd4;
+  localparam logic [3:0] LANE_COEF0      = 4'd8;
+
+  logic [C-1:0]  underrun_flag;
+  logic          queue_full_flag;
+  logic [15:0]   dropped_count;
+  logic [15:0]   applied_count;
+  logic [31:0]   step_reg      [C];
+  logic [31:0]   fcw_reg       [C];
+  logic [31:0]   phase_reg     [C];
+  logic [2:0]    format_reg    [C];
+  logic [15:0]   underrun_count[C];
+  logic [31:0]   coef_reg      [C][6];
+
+  logic          global_hit;
+  logic [2:0]    global_offset;
+  logic [9:0]    lane_block;
+  logic          lane_hit;
+  logic [2:0]    lane_index;
+  logic [3:0]    lane_offset;
+  logic          lane_mapped;
+  logic [4:0]    pd_block;
+  logic          pd_hit;
+  logic [5:0]    nco_block;
+  logic          nco_hit;
+  logic          table_hit;
+  logic          reg_hit;
+  logic          reg_write;
+  logic [31:0]   global_rdata;
+  logic [31:0]   lane_rdata;
+  logic [31:0]   read_value;
+  logic [31:0]   step_write;
+
+  // address decode
+  assign global_hit    = acc_addr[15:5] == '0;
+  assign global_offset = acc_addr[4:2];
+  assign lane_block    = acc_addr[15:6] - 10'd4;
+  assign lane_hit      = acc_addr[15:6] >= 10'd4 && lane_block < 10'(C);
+  assign lane_index    = lane_block[2:0];
+  assign lane_offset   = acc_addr[5:2];
+  assign lane_mapped   = lane_offset <= LANE_UNDERRUNS
+                      || (lane_offset >= LANE_COEF0 && lane_offset < LANE_COEF0 + 4'd6);
+  assign pd_block      = acc_addr[15:11] - 5'd2;
+  assign pd_hit        = acc_addr[15:11] >= 5'd2 && pd_block < 5'(C);
+  assign nco_block     = acc_addr[15:10] - 6'd16;
+  assign nco_hit       = acc_addr[15:10] >= 6'd16 && nco_block < 6'(C);
+  assign table_hit     = pd_hit || nco_hit;
+  assign reg_hit       = global_hit || (lane_hit && lane_mapped);
+  assign reg_write     = acc_valid && acc_write && reg_hit;
+
+  assign step_write = acc_wdata > STEP_MAX ? STEP_MAX : acc_wdata;
+
+  // global registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_en         <= '0;
+      out_en          <= 1'b0;
+      underrun_flag   <= '0;
+      queue_full_flag <= 1'b0;
+      gain            <= 16'h1000;
+      mu              <= '0;
+      dropped_count   <= '0;
+      applied_count   <= '0;
+    end else begin
+      if (reg_write && global_hit && global_offset == REG_CTRL) begin
+        lane_en <= acc_wdata[C-1:0];
+        out_en  <= acc_wdata[8];
+      end
+      if (reg_write && global_hit && global_offset == REG_STATUS) begin
+        underrun_flag   <= (underrun_flag & ~acc_wdata[C-1:0]) | underrun;
+        queue_full_flag <= (queue_full_flag && !acc_wdata[8]) || queue_full;
+      end else begin
+        underrun_flag   <= underrun_flag | underrun;
+        queue_full_flag <= queue_full_flag || queue_full;
+      end
+      if (reg_write && global_hit && global_offset == REG_GAIN) begin
+        gain <= acc_wdata[15:0];
+      end
+      if (reg_write && global_hit && global_offset == REG_MU) begin
+        mu <= acc_wdata[15:0];
+      end
+      if (rec_dropped) begin
+        dropped_count <= dropped_count + 16'd1;
+      end
+      if (rec_applied) begin
+        applied_count <= applied_count + 16'd1;
+      end
+    end
+  end
+
+  // lane registers
+  for (genvar l = 0; l < C; l++) begin : g_lane_reg
+    logic lane_write;
+
+    assign lane_write = reg_write && lane_hit && lane_index == 3'(l);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_reg[l]       <= STEP_MAX;
+        fcw_reg[l]        <= '0;
+        phase_reg[l]      <= '0;
+        format_reg[l]     <= 3'd7;
+        underrun_count[l] <= '0;
+        for (int i = 0; i < 6; i++) begin
+          coef_reg[l][i] <= '0;
+        end
+      end else begin
+        if (lane_write && lane_offset == LANE_STEP) begin
+          step_reg[l] <= step_write;
+        end
+        if (lane_write && lane_offset == LANE_FCW) begin
+          fcw_reg[l] <= acc_wdata;
+        end
+        if (lane_write && lane_offset == LANE_FORMAT) begin
+          format_reg[l] <= acc_wdata[2:0];
+        end
+        if (lane_write && lane_offset == LANE_PHASE) begin
+          phase_reg[l] <= acc_wdata;
+        end
+        for (int i = 0; i < 6; i++) begin
+          if (lane_write && lane_offset == LANE_COEF0 + 4'(i)) begin
+            coef_reg[l][i] <= acc_wdata;
+          end
+        end
+        if (underrun[l]) begin
+          underrun_count[l] <= underrun_count[l] + 16'd1;
+        end
+      end
+    end
+
+    assign step[32*l +: 32]       = step_reg[l];
+    assign fcw[32*l +: 32]        = fcw_reg[l];
+    assign phase[32*l +: 32]      = phase_reg[l];
+    assign sym_bits_m1[3*l +: 3]  = format_reg[l];
+    for (genvar i = 0; i < 6; i++) begin : g_coef
+      assign coef[192*l + 32*i +: 32] = coef_reg[l][i];
+    end
+  end
+
+  // read mux
+  always_comb begin
+    global_rdata = '0;
+    case (global_offset)
+      REG_ID: begin
+        global_rdata = ID_VALUE;
+      end
+      REG_CTRL: begin
+        global_rdata[C-1:0] = lane_en;
+        global_rdata[8]     = out_en;
+      end
+      REG_STATUS: begin
+        global_rdata[C-1:0] = underrun_flag;
+        global_rdata[8]     = queue_full_flag;
+      end
+      REG_GAIN: begin
+        global_rdata[15:0] = gain;
+      end
+      REG_MU: begin
+        global_rdata[15:0] = mu;
+      end
+      REG_DROPPED: begin
+        global_rdata[15:0] = dropped_count;
+      end
+      REG_APPLIED: begin
+        global_rdata[15:0] = applied_count;
+      end
+      REG_QUEUE_LEVEL: begin
+        global_rdata[8:0] = queue_level;
+      end
+    endcase
+  end
+
+  always_comb begin
+    lane_rdata = '0;
+    for (int l = 0; l < C; l++) begin
+      if (lane_index == 3'(l)) begin
+        case (lane_offset)
+          LANE_STEP: begin
+            lane_rdata = step_reg[l];
+          end
+          LANE_FCW: begin
+            lane_rdata = fcw_reg[l];
+          end
+          LANE_FORMAT: begin
+            lane_rdata[2:0] = format_reg[l];
+          end
+          LANE_PHASE: begin
+            lane_rdata = phase_reg[l];
+          end
+          LANE_UNDERRUNS: begin
+            lane_rdata[15:0] = underrun_count[l];
+          end
+          default: begin
+            for (int i = 0; i < 6; i++) begin
+              if (lane_offset == LANE_COEF0 + 4'(i)) begin
+                lane_rdata = coef_reg[l][i];
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    read_value = '0;
+    if (global_hit) begin
+      read_value = global_rdata;
+    end else if (lane_hit && lane_mapped) begin
+      read_value = lane_rdata;
+    end
+  end
+
+  // answer and table requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_done <= 1'b0;
+      tab_req  <= 1'b0;
+    end else begin
+      acc_done <= 1'b0;
+      if (acc_valid && table_hit) begin
+        tab_req <= 1'b1;
+      end else if (acc_valid) begin
+        acc_done <= 1'b1;
+      end else if (tab_req && tab_done) begin
+        tab_req  <= 1'b0;
+        acc_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (acc_valid) begin
+      acc_err   <= !reg_hit && !table_hit;
+      acc_rdata <= acc_write ? '0 : read_value;
+    end else if (tab_req && tab_done) begin
+      acc_rdata <= tab_we ? '0 : tab_rdata;
+    end
+    if (acc_valid && table_hit) begin
+      tab_we    <= acc_write;
+      tab_nco   <= nco_hit;
+      tab_lane  <= nco_hit ? nco_block[2:0] : pd_block[2:0];
+      tab_addr  <= nco_hit ? {1'b0, acc_addr[9:2]} : acc_addr[10:2];
+      tab_wdata <= acc_wdata;
+    end
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+// 256-entry record queue between the FIFO and the LMS engine, in one 256x32 macro.
+// Records are written on port 0 and fetched on port 1 into an output register one at a time.
+// An entry becomes fetchable one cycle after its write request, so its port-1 read is latched
+// after the write and never depends on forwarding. A slot is freed only when the engine takes
+// its record, so the level counts every record not yet taken and the FIFO stops draining at 256.
+module err_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // from the FIFO
+  input  logic        fifo_valid,
+  input  logic [31:0] fifo_data,
+  output logic        fifo_take,
+
+  // to the engine
+  output logic        rec_valid,
+  output logic [31:0] rec_data,
+  input  logic        rec_take,
+
+  output logic [8:0]  level,
+  output logic        full
+);
+
+  logic        write_req;
+  logic [7:0]  write_addr;
+  logic [31:0] write_data;
+  logic [8:0]  write_count;
+  logic [8:0]  visible_count;
+  logic [8:0]  fetch_count;
+  logic        fetch_req;
+  logic [7:0]  fetch_addr;
+  logic        fetch_wait;
+  logic        fetch_ready;
+  logic        fetch_start;
+  logic [31:0] fetch_data;
+
+  assign full      = level[8];
+  assign fifo_take = fifo_valid && !full;
+
+  // write on port 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_req     <= 1'b0;
+      write_count   <= '0;
+      visible_count <= '0;
+      level         <= '0;
+    end else begin
+      write_req     <= fifo_take;
+      write_count   <= write_count + 9'(fifo_take);
+      visible_count <= write_count;
+      level         <= level + 9'(fifo_take) - 9'(rec_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_take) begin
+      write_addr <= write_count[7:0];
+      write_data <= fifo_data;
+    end
+  end
+
+  // fetch on port 1
+  assign fetch_start = fetch_count != visible_count
+                    && !fetch_req && !fetch_wait && !fetch_ready
+                    && (!rec_valid || rec_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_req   <= 1'b0;
+      fetch_wait  <= 1'b0;
+      fetch_ready <= 1'b0;
+      fetch_count <= '0;
+      rec_valid   <= 1'b0;
+    end else begin
+      fetch_req   <= fetch_start;
+      fetch_wait  <= fetch_req;
+      fetch_ready <= fetch_wait;
+      fetch_count <= fetch_count + 9'(fetch_start);
+      if (fetch_ready) begin
+        rec_valid <= 1'b1;
+      end else if (rec_take) begin
+        rec_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_start) begin
+      fetch_addr <= fetch_count[7:0];
+    end
+    if (fetch_ready) begin
+      rec_data <= fetch_data;
+    end
+  end
+
+  sram_256x32 u_sram (
+    .clk0      (clk),
+    .clk1      (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .p0_req    (write_req),
+    .p0_we     (1'b1),
+    .p0_addr   (write_addr),
+    .p0_wdata  (write_data),
+    .p0_rdata  (),
+    .p1_req    (fetch_req),
+    .p1_addr   (fetch_addr),
+    .p1_rdata  (fetch_data)
+  );
+
+endmodule
