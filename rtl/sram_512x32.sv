@@ -1,0 +1,126 @@
+// Wrapper of a 512x32 macro with a read-write port 0 and a read port 1, both off while scan_en is
+// high. A port-0 request is registered beside the macro, latched by it at the next edge, and its
+// read data are registered one edge later. Port 1 takes the caller's registered request. When a
+// port-0 write of the same address is latched at the same edge, we return the written word,
+// because the macro's own read is undefined then.
+
+module sram_512x32 (
+  input  logic        clk0,
+  input  logic        clk1,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        p0_req,
+  input  logic        p0_we,
+  input  logic [8:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+  input  logic        p1_req,
+  input  logic [8:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  localparam int AW = 9;
+
+  // Port 0 request registers
+  logic          req0;
+  logic          we0;
+  logic [AW-1:0] addr0;
+  logic [31:0]   wdata0;
+
+  always_ff @(posedge clk0 or negedge rst_n) begin
+    if (!rst_n) begin
+      req0 <= 1'b0;
+    end else begin
+      req0 <= p0_req;
+    end
+  end
+
+  always_ff @(posedge clk0) begin
+    we0 <= p0_we;
+    addr0 <= p0_addr;
+    wdata0 <= p0_wdata;
+  end
+
+  // Macro pins
+  logic          csb0;
+  logic          web0;
+  logic          csb1;
+  logic [AW-1:0] addr0_pin;
+  logic [AW-1:0] addr1_pin;
+  logic [31:0]   dout0;
+  logic [31:0]   dout1;
+
+  assign csb0 = !req0 | scan_en;
+  assign web0 = !we0;
+  assign csb1 = !p1_req | scan_en;
+
+  // Address drivers
+  (* keep *)
+  sky130_fd_sc_hd__buf_16 u_addr0_drv [AW-1:0] (
+    .A (addr0),
+    .X (addr0_pin)
+  );
+
+  (* keep *)
+  sky130_fd_sc_hd__buf_16 u_addr1_drv [AW-1:0] (
+    .A (p1_addr),
+    .X (addr1_pin)
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk0),
+    .csb0   (csb0),
+    .web0   (web0),
+    .wmask0 (4'b1111),
+    .addr0  (addr0_pin),
+    .din0   (wdata0),
+    .dout0  (dout0),
+    .clk1   (clk1),
+    .csb1   (csb1),
+    .addr1  (addr1_pin),
+    .dout1  (dout1)
+  );
+
+  // Port 0 read capture
+  logic read0;
+
+  always_ff @(posedge clk0 or negedge rst_n) begin
+    if (!rst_n) begin
+      read0 <= 1'b0;
+    end else begin
+      read0 <= req0 & !we0 & !scan_en;
+    end
+  end
+
+  always_ff @(posedge clk0) begin
+    if (read0) begin
+      p0_rdata <= dout0;
+    end
+  end
+
+  // Port 1 forwarding
+  logic        read1;
+  logic        forward;
+  logic [31:0] forward_data;
+
+  always_ff @(posedge clk1 or negedge rst_n) begin
+    if (!rst_n) begin
+      read1 <= 1'b0;
+    end else begin
+      read1 <= p1_req & !scan_en;
+    end
+  end
+
+  always_ff @(posedge clk1) begin
+    forward <= req0 & we0 & (addr0 == p1_addr);
+    forward_data <= wdata0;
+  end
+
+  // Port 1 read capture
+  always_ff @(posedge clk1) begin
+    if (read1) begin
+      p1_rdata <= forward ? forward_data : dout1;
+    end
+  end
+
+endmodule
