@@ -1,0 +1,688 @@
+# Floorplan, power grid and pins of bureya_dpd
+
+source [file join [file dirname [info script]] read_views.tcl]
+source [file join [file dirname [info script]] scan_cells.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+read_sdc $::env(SDC_FILE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+  set site [$lib findSite unithd]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+proc to_dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+proc to_um {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+# Macros by master and instance name
+set table_master sky130_sram_2kbyte_1rw1r_32x512_8
+set small_master sky130_sram_1kbyte_1rw1r_32x256_8
+set tables [dict create]
+set ncos [dict create]
+set queue ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq $table_master && [regexp {g_lane[^0-9a-zA-Z]*([0-9]+)[^a-zA-Z]*u_lane[^a-zA-Z]+u_table[^a-zA-Z]+u_sram[^a-zA-Z]+u_macro$} $name -> lane]} {
+    dict set tables $lane $inst
+  } elseif {$master eq $small_master && [regexp {g_lane[^0-9a-zA-Z]*([0-9]+)[^a-zA-Z]*u_lane[^a-zA-Z]+u_nco[^a-zA-Z]+u_sram[^a-zA-Z]+u_macro$} $name -> lane]} {
+    dict set ncos $lane $inst
+  } elseif {$master eq $small_master && [regexp {u_err_queue[^a-zA-Z]+u_sram[^a-zA-Z]+u_macro$} $name]} {
+    set queue $inst
+  } else {
+    error "macro $name ($master) has no place in the floorplan"
+  }
+}
+if {[dict size $tables] != 4 || [dict size $ncos] != 4 || $queue eq ""} {
+  error "the two-row floorplan is drawn for four lanes; found [dict size $tables] tables, [dict size $ncos] NCO tables and [expr {$queue ne ""}] queue"
+}
+
+# Area as the placer counts it, flops at their scan twins' size
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+    if {$master eq "NULL"} {
+      error "[$inst getName] has no scan twin $twin"
+    }
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Pin orientation of a macro from its LEF pins
+proc pin_centre {master pattern} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[regexp $pattern [$mterm getName]]} {
+      set box [$mterm getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc orient_for {master port0_edge addr1_side} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [pin_centre $master {^(din0|dout0)\[}] port0_x port0_y
+  lassign [pin_centre $master {^addr1\[}] addr1_x addr1_y
+  foreach orient {R0 MX MY R180} {
+    set y $port0_y
+    set x $addr1_x
+    if {$orient eq "MX" || $orient eq "R180"} {
+      set y [expr {$height - $port0_y}]
+    }
+    if {$orient eq "MY" || $orient eq "R180"} {
+      set x [expr {$width - $addr1_x}]
+    }
+    if {($y < $height / 2.0) == ($port0_edge eq "S") && ($x < $width / 2.0) == ($addr1_side eq "W")} {
+      return $orient
+    }
+  }
+  error "no orientation of [$master getName] puts port 0 $port0_edge and addr1 $addr1_side"
+}
+
+# Port 0 faces the edge channel and the read address side faces the lane's input, which is west.
+set table_width [[$db findMaster $table_master] getWidth]
+set table_height [[$db findMaster $table_master] getHeight]
+set small_width [[$db findMaster $small_master] getWidth]
+set small_height [[$db findMaster $small_master] getHeight]
+set south_table_orient [orient_for [$db findMaster $table_master] S W]
+set north_table_orient [orient_for [$db findMaster $table_master] N W]
+set south_nco_orient [orient_for [$db findMaster $small_master] S W]
+set north_nco_orient [orient_for [$db findMaster $small_master] N W]
+set queue_orient [orient_for [$db findMaster $small_master] N E]
+
+# Ports by edge, in the order they are laid out
+proc port_bits {pattern} {
+  set bits {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp $pattern $name]} {
+      set index 0
+      regexp {\[([0-9]+)\]$} $name -> index
+      lappend bits [list $index $name]
+    }
+  }
+  set names {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend names [lindex $bit 1]
+  }
+  return $names
+}
+
+set north_ports [concat \
+  [port_bits {^apb_paddr}] [port_bits {^apb_pwdata}] \
+  [port_bits {^apb_psel$}] [port_bits {^apb_penable$}] [port_bits {^apb_pwrite$}] \
+  [port_bits {^apb_prdata}] [port_bits {^apb_pready$}] [port_bits {^apb_pslverr$}] \
+  [port_bits {^clk_apb$}] [port_bits {^rst_apb_n$}] [port_bits {^clk_err$}] [port_bits {^rst_err_n$}] \
+  [port_bits {^err_valid$}] [port_bits {^err_ready$}] [port_bits {^err_data}]]
+set east_ports [concat \
+  [lrange [port_bits {^dac_data}] 0 15] [port_bits {^dac_valid$}] \
+  [port_bits {^clk_core$}] [port_bits {^rst_core_n$}] [lrange [port_bits {^dac_data}] 16 end]]
+set south_ports {}
+foreach chain {0 1 2 3} {
+  lappend south_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+lappend south_ports scan_en test_mode
+foreach chain {4 5 6 7} {
+  lappend south_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set west_groups [dict create]
+foreach lane {0 1 2 3} {
+  dict set west_groups $lane [concat \
+    [port_bits "^sym_valid\\\[$lane\\\]\$"] [port_bits "^sym_ready\\\[$lane\\\]\$"] \
+    [lrange [port_bits {^sym_data}] [expr {16 * $lane}] [expr {16 * $lane + 15}]]]
+}
+set placed_ports [concat $north_ports $east_ports $south_ports {*}[dict values $west_groups]]
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $placed_ports [$bterm getName]] < 0} {
+    error "port [$bterm getName] has no edge"
+  }
+}
+
+# Sizes and margins
+set target_util 0.58
+set core_margin [to_dbu 5.0]
+set macro_gap [to_dbu 60.0]
+set edge_channel [to_dbu 60.0]
+set end_channel_least [to_dbu 30.0]
+set end_channel_most [to_dbu 60.0]
+set halo 5.0
+set gcell [to_dbu 6.9]
+set gcell_offset [to_dbu 0.8]
+set vertical_pin_pitch [to_dbu 0.92]
+set horizontal_pin_pitch [to_dbu 1.36]
+set central_gap_least [expr {[llength $north_ports] * $vertical_pin_pitch + [to_dbu 6.0]}]
+
+proc snap_down {value step} {
+  return [expr {int(floor(double($value) / $step)) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {int(ceil(double($value) / $step)) * $step}]
+}
+
+# Top edge of a macro just above a global-routing cell line, within the bounds given
+proc macro_bottom {height top_least top_most} {
+  set step $::gcell
+  set top [expr {[snap_up [expr {$top_least - $::gcell_offset}] $step] + $::gcell_offset}]
+  if {$top > $top_most} {
+    error "no macro top edge fits between [to_um $top_least] and [to_um $top_most]"
+  }
+  return [expr {$top - $height}]
+}
+
+proc place_block {inst orient x y} {
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# The die is 4:3 and the tap area is found by trial, so the outline is sized again until it holds.
+set tap_area 0.0
+for {set trial 0} {$trial < 5} {incr trial} {
+  set core_needed [expr {($cell_area + $macro_area + $tap_area) / $target_util}]
+  set margin_um [expr {$core_margin / double($dbu)}]
+  set linear [expr {1.5 * $margin_um + 2.0 * $margin_um}]
+  set die_width_um [expr {($linear + sqrt($linear * $linear - 3.0 * (4.0 * $margin_um * $margin_um - $core_needed))) / 1.5}]
+  set die_width [snap_up [to_dbu $die_width_um] 40]
+  set die_height [expr {$die_width * 3 / 4}]
+  set core_x0 [snap_up $core_margin $site_width]
+  set core_y0 [snap_up $core_margin $row_height]
+  set core_x1 [expr {$core_x0 + [snap_down [expr {$die_width - $core_margin - $core_x0}] $site_width]}]
+  set core_y1 [expr {$core_y0 + [snap_down [expr {$die_height - $core_margin - $core_y0}] $row_height]}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  initialize_floorplan -site unithd \
+    -die_area [list 0 0 [to_um $die_width] [to_um $die_height]] \
+    -core_area [list [to_um $core_x0] [to_um $core_y0] [to_um $core_x1] [to_um $core_y1]]
+
+  # Two macro rows with the tables west and the NCO tables east
+  set core_width [expr {$core_x1 - $core_x0}]
+  set row_slack [expr {$core_width - 2 * $table_width - 2 * $small_width - 2 * $macro_gap}]
+  set end_channel [expr {min($end_channel_most, ($row_slack - $central_gap_least) / 2 - 2 * $site_width)}]
+  if {$end_channel < $end_channel_least} {
+    error "core [to_um $core_width] um wide leaves end channels of [to_um $end_channel] um, under [to_um $end_channel_least]"
+  }
+  set outer_table_x [snap_up [expr {$core_x0 + $end_channel}] $site_width]
+  set inner_table_x [snap_up [expr {$outer_table_x + $table_width + $macro_gap}] $site_width]
+  set outer_nco_x [snap_down [expr {$core_x1 - $end_channel - $small_width}] $site_width]
+  set inner_nco_x [snap_down [expr {$outer_nco_x - $macro_gap - $small_width}] $site_width]
+  set table_x [dict create 0 $outer_table_x 1 $inner_table_x 2 $outer_table_x 3 $inner_table_x]
+  set nco_x [dict create 0 $outer_nco_x 1 $inner_nco_x 2 $outer_nco_x 3 $inner_nco_x]
+
+  set south_table_y [macro_bottom $table_height [expr {$core_y0 + $edge_channel + $table_height}] $core_y1]
+  set south_nco_y [macro_bottom $small_height [expr {$core_y0 + $edge_channel + $small_height}] $core_y1]
+  set north_top [expr {[snap_down [expr {$core_y1 - $edge_channel - $gcell_offset}] $gcell] + $gcell_offset}]
+  set north_table_y [expr {$north_top - $table_height}]
+  set north_nco_y [expr {$north_top - $small_height}]
+  foreach lane {0 1} {
+    place_block [dict get $tables $lane] $south_table_orient [dict get $table_x $lane] $south_table_y
+    place_block [dict get $ncos $lane] $south_nco_orient [dict get $nco_x $lane] $south_nco_y
+  }
+  foreach lane {2 3} {
+    place_block [dict get $tables $lane] $north_table_orient [dict get $table_x $lane] $north_table_y
+    place_block [dict get $ncos $lane] $north_nco_orient [dict get $nco_x $lane] $north_nco_y
+  }
+
+  # Record queue in the middle band, centred in the west half
+  set band_y0 [expr {$south_table_y + $table_height}]
+  set band_y1 $north_table_y
+  set queue_x [snap_down [expr {$core_x0 + $core_width / 4 - $small_width / 2}] $site_width]
+  set queue_top_least [expr {($band_y0 + $band_y1 + $small_height) / 2 - $gcell / 2}]
+  set queue_y [macro_bottom $small_height $queue_top_least $band_y1]
+  place_block $queue $queue_orient $queue_x $queue_y
+
+  tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+    -halo_width_x $halo -halo_width_y $halo
+
+  set tap_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+  }
+  set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) / ($dbu * $dbu)}]
+  set utilization [expr {($cell_area + $macro_area + $tap_area) / $core_area}]
+  puts [format "outline trial %d: die %.2f x %.2f um, utilization %.4f" $trial \
+    [to_um $die_width] [to_um $die_height] $utilization]
+  if {abs($utilization - $target_util) < 0.002} {
+    break
+  }
+}
+if {abs($utilization - $target_util) >= 0.002} {
+  error "outline did not settle at [expr {100 * $target_util}]% utilization"
+}
+
+# Channel and gap widths
+set problems {}
+proc need {what value least} {
+  if {$value < $least} {
+    lappend ::problems "$what is [to_um $value] um, under [to_um $least] um"
+  }
+}
+set channel_report {}
+proc channel {what value} {
+  lappend ::channel_report [format "%-40s %10s um" $what [to_um $value]]
+}
+foreach {row lanes} {south {0 1} north {2 3}} {
+  set outer [[dict get $tables [lindex $lanes 0]] getBBox]
+  set inner [[dict get $tables [lindex $lanes 1]] getBBox]
+  set inner_nco [[dict get $ncos [lindex $lanes 1]] getBBox]
+  set outer_nco [[dict get $ncos [lindex $lanes 0]] getBBox]
+  set west_end [expr {[$outer xMin] - $core_x0}]
+  set table_gap [expr {[$inner xMin] - [$outer xMax]}]
+  set central_gap [expr {[$inner_nco xMin] - [$inner xMax]}]
+  set nco_gap [expr {[$outer_nco xMin] - [$inner_nco xMax]}]
+  set east_end [expr {$core_x1 - [$outer_nco xMax]}]
+  need "$row west end channel" $west_end $end_channel_least
+  need "$row table gap" $table_gap $macro_gap
+  need "$row central gap" $central_gap $central_gap_least
+  need "$row NCO gap" $nco_gap $macro_gap
+  need "$row east end channel" $east_end $end_channel_least
+  channel "$row west end channel" $west_end
+  channel "$row table gap" $table_gap
+  channel "$row central gap" $central_gap
+  channel "$row NCO gap" $nco_gap
+  channel "$row east end channel" $east_end
+  foreach box [list $outer $inner $inner_nco $outer_nco] {
+    if {$row eq "south"} {
+      set edge [expr {[$box yMin] - $core_y0}]
+    } else {
+      set edge [expr {$core_y1 - [$box yMax]}]
+    }
+    need "$row edge channel" $edge $edge_channel
+  }
+}
+set south_edge [expr {min($south_table_y, $south_nco_y) - $core_y0}]
+set north_edge [expr {$core_y1 - $north_top}]
+channel "south edge channel" $south_edge
+channel "north edge channel" $north_edge
+set queue_box [$queue getBBox]
+need "queue to south row" [expr {[$queue_box yMin] - $band_y0}] $macro_gap
+need "queue to north row" [expr {$band_y1 - [$queue_box yMax]}] $macro_gap
+need "queue to west core edge" [expr {[$queue_box xMin] - $core_x0}] $macro_gap
+channel "middle band height" [expr {$band_y1 - $band_y0}]
+channel "queue to south row" [expr {[$queue_box yMin] - $band_y0}]
+channel "queue to north row" [expr {$band_y1 - [$queue_box yMax]}]
+channel "queue to west core edge" [expr {[$queue_box xMin] - $core_x0}]
+if {[llength $problems] > 0} {
+  error "floorplan channels too narrow:\n  [join $problems "\n  "]"
+}
+
+# Soft blockages over the channels beside the macros keep logic out of their mouths.
+foreach lanes {{0 1} {2 3}} {
+  set outer_table [[dict get $tables [lindex $lanes 0]] getBBox]
+  set inner_table [[dict get $tables [lindex $lanes 1]] getBBox]
+  set inner_nco [[dict get $ncos [lindex $lanes 1]] getBBox]
+  set outer_nco [[dict get $ncos [lindex $lanes 0]] getBBox]
+  set y0 [expr {min([$outer_table yMin], [$outer_nco yMin])}]
+  set y1 [expr {max([$outer_table yMax], [$outer_nco yMax])}]
+  foreach {x0 x1} [list \
+      $core_x0 [$outer_table xMin] \
+      [$outer_table xMax] [$inner_table xMin] \
+      [$inner_nco xMax] [$outer_nco xMin] \
+      [$outer_nco xMax] $core_x1] {
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+  }
+}
+
+# Tracks and routing layers
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Power grid
+foreach name {VDD VSS} {
+  if {[$block findNet $name] eq "NULL"} {
+    odb::dbNet_create $block $name
+  }
+}
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core_grid -voltage_domains CORE
+add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met4 met5}
+
+define_pdn_grid -name sram_grid -macro -cells {sky130_sram_.*} -halo $halo -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {met4 met5}
+pdngen -dont_add_pins
+
+# Supply pins only at the west and east ends of the met5 straps, where the chip grid joins
+set met5 [[$db getTech] findLayer met5]
+set pin_length [to_dbu 3.2]
+foreach {name type} {VDD POWER VSS GROUND} {
+  set net [$block findNet $name]
+  $net setSpecial
+  $net setSigType $type
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType $type
+  $bterm setSpecial
+  set ends 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne $met5 || [$box isVia]} {
+        continue
+      }
+      if {[$box xMin] <= 0 && [$box xMax] >= $die_width} {
+        foreach {x0 x1} [list 0 $pin_length [expr {$die_width - $pin_length}] $die_width] {
+          set pin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $pin $met5 $x0 [$box yMin] $x1 [$box yMax]
+          $pin setPlacementStatus FIRM
+          incr ends
+        }
+      }
+    }
+  }
+  if {$ends == 0} {
+    error "no met5 strap of $name reaches both die edges"
+  }
+}
+
+# Signal pins: west and east on met3, north and south on met2
+set h_layer met3
+set v_layer met2
+proc pin_row {ports layer edge centre pitch} {
+  set first [expr {$centre - ([llength $ports] - 1) * $pitch / 2.0}]
+  set index 0
+  foreach port $ports {
+    set along [expr {round($first + $index * $pitch)}]
+    switch $edge {
+      west { set location [list 0 [to_um $along]] }
+      east { set location [list [to_um $::die_width] [to_um $along]] }
+      north { set location [list [to_um $along] [to_um $::die_height]] }
+      south { set location [list [to_um $along] 0] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+set north_gap_x0 [[dict get $tables 3] getBBox]
+set north_gap_x1 [[dict get $ncos 3] getBBox]
+pin_row $north_ports $v_layer north [expr {([$north_gap_x0 xMax] + [$north_gap_x1 xMin]) / 2}] $vertical_pin_pitch
+set south_gap_x0 [[dict get $tables 1] getBBox]
+set south_gap_x1 [[dict get $ncos 1] getBBox]
+pin_row $south_ports $v_layer south [expr {([$south_gap_x0 xMax] + [$south_gap_x1 xMin]) / 2}] [to_dbu 3.68]
+pin_row $east_ports $h_layer east [expr {($band_y0 + $band_y1) / 2}] $horizontal_pin_pitch
+set slot 0
+foreach lane {0 1 3 2} {
+  set centre [expr {$band_y0 + ($band_y1 - $band_y0) * (2 * $slot + 1) / 8}]
+  pin_row [dict get $west_groups $lane] $h_layer west $centre $horizontal_pin_pitch
+  incr slot
+}
+
+# Free sites in the rows, for cells pinned beside the macros
+set free_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend free_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc site_is_free {y x0 x1} {
+  if {[dict exists $::taken $y]} {
+    foreach span [dict get $::taken $y] {
+      if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Nearest free spot for a cell whose centre should be at x y; the cell keeps it, fixed.
+proc pin_cell {inst x y width} {
+  set best ""
+  set best_cost ""
+  set height $::row_height
+  foreach row_y [dict keys $::free_rows] {
+    set dy [expr {abs($row_y + $height / 2 - $y)}]
+    if {$dy > [to_dbu 40.0] || ($best_cost ne "" && $dy >= $best_cost)} {
+      continue
+    }
+    foreach span [dict get $::free_rows $row_y] {
+      lassign $span row_x0 row_x1 orient
+      set start [expr {$row_x0 + [snap_down [expr {$x - $width / 2 - $row_x0}] $::site_width]}]
+      for {set step 0} {$step < 200} {incr step} {
+        if {$best_cost ne "" && ($step - 1) * $::site_width > $best_cost} {
+          break
+        }
+        foreach sign {1 -1} {
+          set x0 [expr {$start + $sign * $step * $::site_width}]
+          set x1 [expr {$x0 + $width}]
+          if {$x0 < $row_x0 || $x1 > $row_x1} {
+            continue
+          }
+          set cost [expr {abs($x0 + $width / 2 - $x) + $dy}]
+          if {$best_cost ne "" && $cost >= $best_cost} {
+            continue
+          }
+          if {[site_is_free $row_y $x0 $x1]} {
+            set best [list $x0 $row_y $orient]
+            set best_cost $cost
+          }
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site near [to_um $x] [to_um $y] for [$inst getName]"
+  }
+  lassign $best x0 row_y orient
+  $inst setOrient $orient
+  $inst setLocation $x0 $row_y
+  $inst setPlacementStatus FIRM
+  dict lappend ::taken $row_y [list $x0 [expr {$x0 + $width}]]
+}
+
+# Manhattan distance from a macro pin to the centre of a cell
+proc pin_distance {iterm inst width} {
+  lassign [$iterm getAvgXY] ok x y
+  set box [$inst getBBox]
+  return [expr {abs([$box xMin] + $width / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# Point just outside the macro edge that a pin lies on, for a cell of the given size
+proc beside_pin {macro iterm width} {
+  set box [$macro getBBox]
+  lassign [$iterm getAvgXY] ok x y
+  set clearance [expr {[to_dbu $::halo] + [to_dbu 0.5]}]
+  set to_west [expr {$x - [$box xMin]}]
+  set to_east [expr {[$box xMax] - $x}]
+  set to_south [expr {$y - [$box yMin]}]
+  set to_north [expr {[$box yMax] - $y}]
+  set nearest [lindex [lsort -integer [list $to_west $to_east $to_south $to_north]] 0]
+  if {$nearest == $to_west} {
+    return [list [expr {[$box xMin] - $clearance - $width / 2}] $y]
+  } elseif {$nearest == $to_east} {
+    return [list [expr {[$box xMax] + $clearance + $width / 2}] $y]
+  } elseif {$nearest == $to_south} {
+    return [list $x [expr {[$box yMin] - $clearance - $::row_height / 2}]]
+  }
+  return [list $x [expr {[$box yMax] + $clearance + $::row_height / 2}]]
+}
+
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  return [expr {[scan_twin [[$inst getMaster] getName]] ne "" || [$inst findITerm SCD] ne "NULL"}]
+}
+
+# Registers fed by a macro output, directly or through at most two gates
+proc capture_registers {iterm} {
+  set found {}
+  set frontier [list [$iterm getNet]]
+  for {set level 0} {$level < 3 && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[is_register $inst]} {
+          if {[lsearch -exact $found $inst] < 0} {
+            lappend found $inst
+          }
+        } else {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    if {[llength $found] > 0} {
+      break
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+proc pinned_width {inst} {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    return [expr {max([$master getWidth], [[$::db findMaster $twin] getWidth])}]
+  }
+  return [$master getWidth]
+}
+
+set macros [concat [dict values $tables] [dict values $ncos] [list $queue]]
+set driver_count 0
+set driver_worst 0
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^addr[01]\[} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [driver_of $iterm]
+    if {$driver eq "" || [[$driver getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
+      error "[$macro getName]/[[$iterm getMTerm] getName] is not driven by a buf_16"
+    }
+    set width [[$driver getMaster] getWidth]
+    lassign [beside_pin $macro $iterm $width] x y
+    pin_cell $driver $x $y $width
+    $driver setDoNotTouch 1
+    set driver_worst [expr {max($driver_worst, [pin_distance $iterm $driver $width])}]
+    incr driver_count
+  }
+}
+
+set capture_count 0
+set capture_worst 0
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach register [capture_registers $iterm] {
+      if {[$register getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set width [pinned_width $register]
+      lassign [beside_pin $macro $iterm $width] x y
+      pin_cell $register $x $y $width
+      set capture_worst [expr {max($capture_worst, [pin_distance $iterm $register $width])}]
+      incr capture_count
+    }
+  }
+}
+
+# Report
+set report [open $::env(RESULTS_DIR)/1_floorplan.rpt w]
+puts $report [format "die %s x %s um, core %s %s %s %s um" [to_um $die_width] [to_um $die_height] \
+  [to_um $core_x0] [to_um $core_y0] [to_um $core_x1] [to_um $core_y1]]
+puts $report [format "cells with scan twins %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2, utilization %.2f%%" \
+  $cell_area $tap_area $macro_area $core_area [expr {100 * $utilization}]]
+puts $report "\nmacro                                              orient  x_um       y_um"
+foreach macro $macros {
+  set box [$macro getBBox]
+  puts $report [format "%-50s %-6s %10s %10s" [$macro getName] [$macro getOrient] [to_um [$box xMin]] [to_um [$box yMin]]]
+}
+puts $report "\n[join $channel_report \n]"
+puts $report [format "\naddress drivers %d, farthest %s um from its pin (Manhattan, centre)" $driver_count [to_um $driver_worst]]
+puts $report [format "capture registers %d, farthest %s um from its pin" $capture_count [to_um $capture_worst]]
+puts $report "pins: north [llength $north_ports], west [llength [concat {*}[dict values $west_groups]]], east [llength $east_ports], south [llength $south_ports]"
+close $report
+
+write_db $::env(RESULTS_DIR)/1_floorplan.odb
+write_def $::env(RESULTS_DIR)/1_floorplan.def
