@@ -1,0 +1,64 @@
+# Placement of bureya_dpd
+
+source [file join [file dirname [info script]] read_views.tcl]
+source [file join [file dirname [info script]] scan_cells.tcl]
+
+set_thread_count $::env(THREADS)
+read_db $::env(RESULTS_DIR)/2_scan_swap.odb
+read_sdc $::env(SDC_FILE)
+source $::env(RC_FILE)
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# The floorplan set the address drivers beside their pins. Repair would put a chain of
+# buffers between them and the macro, so their output nets are kept too.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst getFirstOutput] getNet] getName]]
+  }
+}
+
+# Start of placement: standard cells, taps and macros over the core
+report_design_area
+
+# Global placement, timed on the flow constraints
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed 1
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Port buffers and repair; scan_en and the resets get their buffer trees here
+estimate_parasitics -placement
+buffer_ports
+set_max_fanout 24 [current_design]
+repair_design
+
+# Legal placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+improve_placement
+check_placement
+
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+
+# Timing at the slow corner with the derates of the constraints
+estimate_parasitics -placement
+set report $::env(RESULTS_DIR)/3_place.rpt
+report_design_area > $report
+report_worst_slack -max -digits 3 >> $report
+report_tns -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+
+# Congestion estimate with the router's layer adjustments
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -allow_congestion -congestion_report_file $::env(RESULTS_DIR)/3_place_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 >> $report
+report_tns -max -digits 3 >> $report
