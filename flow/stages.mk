@@ -1,0 +1,93 @@
+# Layout stages from the synthesized netlist to the placed design
+
+ifndef PNR
+include tools/tools.mk
+endif
+
+DESIGN ?= bureya_dpd
+PNR_DIR ?= build/pnr
+SYNTH_NETLIST ?= build/synth/$(DESIGN).v
+FLOW_SDC ?= constraints/layout.sdc
+SDC_INPUTS = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
+
+KIT_DIR = $(PDK_ROOT)/sky130A/libs.ref
+TECH_LEF = $(KIT_DIR)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEFS = $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LEFS = $(foreach sram,$(SRAMS),$(PNR_DIR)/views/$(sram).lef)
+LIB_FILES = $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+RC_FILE = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Placement settings
+PLACE_DENSITY ?= 0.55
+THREADS ?= 4
+
+STAGE_ENV = DESIGN=$(DESIGN) \
+  TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' LIB_FILES='$(LIB_FILES)' \
+  NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) RC_FILE=$(RC_FILE) RESULTS_DIR=$(PNR_DIR) \
+  PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS)
+
+# A stage runs again when the content of its inputs or settings changes, whatever their dates.
+# Each stage's sum file is rewritten only then, and the stage depends on it.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAGE_ENV)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE floorplan place check-floorplan check-floorplan-fails layout-picture
+FORCE:
+
+# Run-time copies of the SRAM views: each input pin gets a gate area, which the kit's LEFs
+# lack, so that antenna repair sees the nets into the macros.
+$(PNR_DIR)/views/%.lef: $(KIT_DIR)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+COMMON_INPUTS = flow/read_views.tcl flow/scan_cells.tcl $(MACRO_LEFS)
+
+$(PNR_DIR)/1_floorplan.sum: flow/floorplan.tcl $(COMMON_INPUTS) $(SYNTH_NETLIST) $(SDC_INPUTS) FORCE
+	$(content_sum)
+
+$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_DIR)/1_floorplan.sum
+	$(STAGE_ENV) $(PNR) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 || { tail -30 $(PNR_DIR)/1_floorplan.log; exit 1; }
+
+$(PNR_DIR)/2_scan_swap.sum: flow/scan_swap.tcl $(COMMON_INPUTS) $(PNR_DIR)/1_floorplan.odb FORCE
+	$(content_sum)
+
+$(PNR_DIR)/2_scan_swap.odb $(PNR_DIR)/2_scan_swap.def &: $(PNR_DIR)/2_scan_swap.sum
+	$(STAGE_ENV) $(PNR) flow/scan_swap.tcl > $(PNR_DIR)/2_scan_swap.log 2>&1 || { tail -30 $(PNR_DIR)/2_scan_swap.log; exit 1; }
+
+$(PNR_DIR)/3_place.sum: flow/place.tcl flow/scan_stitch.tcl $(COMMON_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/2_scan_swap.odb FORCE
+	$(content_sum)
+
+$(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/3_place.sum
+	$(STAGE_ENV) $(PNR) flow/place.tcl > $(PNR_DIR)/3_place.log 2>&1 || { tail -30 $(PNR_DIR)/3_place.log; exit 1; }
+
+floorplan: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def
+place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def
+
+# Floorplan and scan targets of the placed design
+CHECK_ENV = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+  START_DEF=$(PNR_DIR)/2_scan_swap.def CHAIN_LIST=$(PNR_DIR)/scan_chains.txt FLOW_DIR=flow
+
+check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/2_scan_swap.def
+	$(CHECK_ENV) PLACED_DEF=$(PNR_DIR)/3_place.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a layout whose lane 1 table has moved 40 um toward its neighbour.
+$(PNR_DIR)/tests/moved_macro.def: $(PNR_DIR)/3_place.def
+	@mkdir -p $(@D)
+	awk '/^ *- g_lane\\\[1\\\]\.u_lane\.u_table\.u_sram\.u_macro / { $$7 -= 40000 } { print }' $< > $@
+	grep -q 'g_lane\\\[1\\\]\.u_lane\.u_table\.u_sram\.u_macro' $@
+
+check-floorplan-fails: $(PNR_DIR)/tests/moved_macro.def $(PNR_DIR)/2_scan_swap.def
+	! $(CHECK_ENV) PLACED_DEF=$(PNR_DIR)/tests/moved_macro.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/tests/moved_macro.log 2>&1
+	grep '^FAIL.*macro gaps' $(PNR_DIR)/tests/moved_macro.log
+
+# Picture of the placed design for the documents (generated, committed as doc/layout_placed.png)
+layout-picture: $(PNR_DIR)/3_place.def
+	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	  PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=doc/layout_placed.png PICTURE_WIDTH=800 \
+	  $(OPENROAD) scripts/layout_picture.tcl
