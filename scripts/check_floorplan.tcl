@@ -1,0 +1,605 @@
+# Holds the placed bureya_dpd and the layout scripts to the floorplan and scan targets
+
+set target_util 0.58
+set util_tolerance 0.005
+set least_macro_gap 60.0
+set least_edge_channel 60.0
+set least_end_channel 30.0
+set halo 5.0
+set gcell 6.9
+set gcell_offset 0.8
+set gcell_tolerance 0.05
+set farthest_capture 50.0
+set farthest_driver 20.0
+set scan_en_fanout 24
+
+set passed 0
+set failed 0
+proc check {ok message} {
+  if {$ok} {
+    incr ::passed
+    puts "ok    $message"
+  } else {
+    incr ::failed
+    puts "FAIL  $message"
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+foreach name {TECH_LEF CELL_LEFS MACRO_LEFS PLACED_DEF START_DEF CHAIN_LIST FLOW_DIR} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL  environment variable $name is not set"
+    exit 1
+  }
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(PLACED_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Utilization at the start of placement, read from that stage's layout
+set start_db [odb::dbDatabase_create]
+odb::read_lef $start_db $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  odb::read_lef $start_db $lef
+}
+odb::read_def [$start_db getTech] $::env(START_DEF)
+set start_block [[$start_db getChip] getBlock]
+set core_x0 ""
+foreach row [$start_block getRows] {
+  set box [$row getBBox]
+  if {$core_x0 eq ""} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] core_x0 core_y0 core_x1 core_y1
+  }
+  set core_x0 [expr {min($core_x0, [$box xMin])}]
+  set core_y0 [expr {min($core_y0, [$box yMin])}]
+  set core_x1 [expr {max($core_x1, [$box xMax])}]
+  set core_y1 [expr {max($core_y1, [$box yMax])}]
+}
+set used 0.0
+foreach inst [$start_block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set util [expr {$used / (double($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+check [expr {abs($util - $target_util) <= $util_tolerance}] \
+  [format "utilization at the start of placement %.2f%% (target %.0f%% +- %.1f)" [expr {100 * $util}] [expr {100 * $target_util}] [expr {100 * $util_tolerance}]]
+
+set die [$block getDieArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+check [expr {abs($ratio - 4.0 / 3.0) < 0.001}] [format "die %.2f x %.2f um is 4:3 (%.4f)" [um [$die dx]] [um [$die dy]] $ratio]
+
+# Macros by name
+set tables [dict create]
+set ncos [dict create]
+set queue ""
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macro_count
+  set name [$inst getName]
+  if {[regexp {g_lane[^0-9a-zA-Z]*([0-9]+)[^a-zA-Z]*u_lane[^a-zA-Z]+u_table[^a-zA-Z]+u_sram[^a-zA-Z]+u_macro$} $name -> lane]} {
+    dict set tables $lane $inst
+  } elseif {[regexp {g_lane[^0-9a-zA-Z]*([0-9]+)[^a-zA-Z]*u_lane[^a-zA-Z]+u_nco[^a-zA-Z]+u_sram[^a-zA-Z]+u_macro$} $name -> lane]} {
+    dict set ncos $lane $inst
+  } elseif {[regexp {u_err_queue[^a-zA-Z]+u_sram[^a-zA-Z]+u_macro$} $name]} {
+    set queue $inst
+  }
+}
+check [expr {$macro_count == 9 && [dict size $tables] == 4 && [dict size $ncos] == 4 && $queue ne ""}] \
+  "nine macros found by name: [dict size $tables] tables, [dict size $ncos] NCO tables, queue [expr {$queue ne ""}]"
+if {$macro_count != 9 || [dict size $tables] != 4 || [dict size $ncos] != 4 || $queue eq ""} {
+  puts "check_floorplan: $passed passed, [incr failed] failed"
+  exit 1
+}
+
+set core_mid_y [expr {($core_y0 + $core_y1) / 2}]
+set core_mid_x [expr {($core_x0 + $core_x1) / 2}]
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Rows, order and channels
+foreach {row lanes} {south {0 1} north {2 3}} {
+  set order [list [dict get $tables [lindex $lanes 0]] [dict get $tables [lindex $lanes 1]] \
+    [dict get $ncos [lindex $lanes 1]] [dict get $ncos [lindex $lanes 0]]]
+  set names [lmap inst $order {$inst getName}]
+  set in_row 1
+  foreach inst $order {
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {($row eq "south") != (($y0 + $y1) / 2 < $core_mid_y)} {
+      set in_row 0
+    }
+  }
+  check $in_row "$row row holds lanes $lanes"
+  set previous ""
+  set gaps {}
+  foreach inst $order {
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {$previous ne ""} {
+      lappend gaps [expr {$x0 - $previous}]
+    }
+    set previous $x1
+  }
+  set masters [lmap inst $order {[$inst getMaster] getName}]
+  set increasing [expr {[lindex $gaps 0] > 0 && [lindex $gaps 1] > 0 && [lindex $gaps 2] > 0}]
+  check [expr {$increasing && [lindex $masters 0] eq [lindex $masters 1] && [lindex $masters 2] eq [lindex $masters 3] \
+    && [string match *32x512* [lindex $masters 0]] && [string match *32x256* [lindex $masters 2]]}] \
+    "$row row runs table, table, NCO table, NCO table from west to east"
+  check [expr {[lindex $gaps 0] >= $least_macro_gap * $dbu && [lindex $gaps 2] >= $least_macro_gap * $dbu}] \
+    [format "$row row macro gaps %.2f and %.2f um (at least %.0f)" [um [lindex $gaps 0]] [um [lindex $gaps 2]] $least_macro_gap]
+  check [expr {[lindex $gaps 1] >= $least_macro_gap * $dbu}] \
+    [format "$row row central gap %.2f um (at least %.0f)" [um [lindex $gaps 1]] $least_macro_gap]
+  lassign [box_of [lindex $order 0]] west_x0
+  lassign [box_of [lindex $order 3]] - - east_x1
+  set west_end [expr {$west_x0 - $core_x0}]
+  set east_end [expr {$core_x1 - $east_x1}]
+  check [expr {min($west_end, $east_end) >= $least_end_channel * $dbu}] \
+    [format "$row row end channels %.2f and %.2f um (at least %.0f)" [um $west_end] [um $east_end] $least_end_channel]
+  set edge_least ""
+  foreach inst $order {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set edge [expr {$row eq "south" ? $y0 - $core_y0 : $core_y1 - $y1}]
+    set edge_least [expr {$edge_least eq "" ? $edge : min($edge_least, $edge)}]
+  }
+  check [expr {$edge_least >= $least_edge_channel * $dbu}] \
+    [format "$row edge channel %.2f um (at least %.0f)" [um $edge_least] $least_edge_channel]
+}
+
+set south_top [tcl::mathfunc::max {*}[lmap lane {0 1} {lindex [box_of [dict get $tables $lane]] 3}] \
+  {*}[lmap lane {0 1} {lindex [box_of [dict get $ncos $lane]] 3}]]
+set north_bottom [tcl::mathfunc::min {*}[lmap lane {2 3} {lindex [box_of [dict get $tables $lane]] 1}] \
+  {*}[lmap lane {2 3} {lindex [box_of [dict get $ncos $lane]] 1}]]
+lassign [box_of $queue] qx0 qy0 qx1 qy1
+check [expr {$qy0 - $south_top >= $least_macro_gap * $dbu && $north_bottom - $qy1 >= $least_macro_gap * $dbu \
+  && ($qx0 + $qx1) / 2 < $core_mid_x}] \
+  [format "queue in the middle band, west half, %.2f um above the south row and %.2f um below the north row" \
+    [um [expr {$qy0 - $south_top}]] [um [expr {$north_bottom - $qy1}]]]
+
+# Port 0 toward the edge channel, port 1 toward the middle
+proc pin_mean_y {inst pattern} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[regexp $pattern [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$sum / max(1, $count)}]
+}
+set bad_orient {}
+foreach inst [concat [dict values $tables] [dict values $ncos]] {
+  lassign [box_of $inst] x0 y0 x1 y1
+  set south [expr {($y0 + $y1) / 2 < $core_mid_y}]
+  set port0 [pin_mean_y $inst {^dout0\[}]
+  set port1 [pin_mean_y $inst {^dout1\[}]
+  if {$south != ($port0 < $port1)} {
+    lappend bad_orient "[$inst getName] [$inst getOrient]"
+  }
+}
+check [expr {[llength $bad_orient] == 0}] "port 0 faces the edge channel and port 1 the middle band on all eight row macros $bad_orient"
+
+set off_grid {}
+foreach inst [concat [dict values $tables] [dict values $ncos] [list $queue]] {
+  lassign [box_of $inst] x0 y0 x1 y1
+  set above [expr {fmod([um $y1], $gcell)}]
+  if {abs($above - $gcell_offset) > $gcell_tolerance} {
+    lappend off_grid [format "%s top %.3f" [$inst getName] [um $y1]]
+  }
+}
+check [expr {[llength $off_grid] == 0}] "every macro top edge lies $gcell_offset um above a $gcell um line $off_grid"
+
+# Keep-outs: no cell in a macro halo, soft blockages over the side channels
+set macros [concat [dict values $tables] [dict values $ncos] [list $queue]]
+set halo_dbu [expr {round($halo * $dbu) - 1}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    lassign [box_of $macro] x0 y0 x1 y1
+    if {[$box xMax] > $x0 - $halo_dbu && [$box xMin] < $x1 + $halo_dbu && [$box yMax] > $y0 - $halo_dbu && [$box yMin] < $y1 + $halo_dbu} {
+      incr intruders
+    }
+  }
+}
+check [expr {$intruders == 0}] "no cell within the $halo um halo of a macro ($intruders found)"
+
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set uncovered 0
+foreach lanes {{0 1} {2 3}} {
+  set order [list [dict get $tables [lindex $lanes 0]] [dict get $tables [lindex $lanes 1]] \
+    [dict get $ncos [lindex $lanes 1]] [dict get $ncos [lindex $lanes 0]]]
+  set spans [list \
+    [list $core_x0 [lindex [box_of [lindex $order 0]] 0]] \
+    [list [lindex [box_of [lindex $order 0]] 2] [lindex [box_of [lindex $order 1]] 0]] \
+    [list [lindex [box_of [lindex $order 2]] 2] [lindex [box_of [lindex $order 3]] 0]] \
+    [list [lindex [box_of [lindex $order 3]] 2] $core_x1]]
+  set y_mid [expr {([lindex [box_of [lindex $order 0]] 1] + [lindex [box_of [lindex $order 0]] 3]) / 2}]
+  foreach span $spans {
+    lassign $span x0 x1
+    set covered 0
+    foreach box $soft {
+      if {[lindex $box 0] <= $x0 && [lindex $box 2] >= $x1 && [lindex $box 1] < $y_mid && [lindex $box 3] > $y_mid} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      incr uncovered
+    }
+  }
+}
+check [expr {$uncovered == 0}] "soft placement blockages over the eight channels beside the row macros ($uncovered uncovered)"
+
+# Pins by edge and layer
+set expected_edge [list \
+  {^sym_} west met3 {^dac_} east met3 {^(clk_core|rst_core_n)$} east met3 \
+  {^(err_|apb_)} north met2 {^(clk_err|rst_err_n|clk_apb|rst_apb_n)$} north met2 \
+  {^(scan_|test_mode)} south met2]
+set edge_count [dict create west 0 east 0 north 0 south 0]
+set misplaced {}
+set north_outside {}
+lassign [box_of [dict get $tables 3]] - - gap_x0
+lassign [box_of [dict get $ncos 3]] gap_x1
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq ""} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  set box [lindex [$pin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edge [lindex [lsort -index 1 -integer [list \
+    [list west [expr {$x - [$die xMin]}]] [list east [expr {[$die xMax] - $x}]] \
+    [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]] 0 0]
+  dict incr edge_count $edge
+  set rule ""
+  foreach {pattern want_edge want_layer} $expected_edge {
+    if {[regexp $pattern $name]} {
+      set rule [list $want_edge $want_layer]
+      break
+    }
+  }
+  if {$rule ne [list $edge $layer]} {
+    lappend misplaced "$name $edge $layer"
+  }
+  if {$edge eq "north" && ($x < $gap_x0 || $x > $gap_x1)} {
+    lappend north_outside $name
+  }
+}
+check [expr {[llength $misplaced] == 0}] "every signal pin on its edge and layer [lrange $misplaced 0 9]"
+check [expr {[dict get $edge_count north] == 123 && [dict get $edge_count west] == 72 && [dict get $edge_count east] == 35 && [dict get $edge_count south] == 18}] \
+  "pins per edge: north [dict get $edge_count north] (123), west [dict get $edge_count west] (72), east [dict get $edge_count east] (35), south [dict get $edge_count south] (18)"
+check [expr {[llength $north_outside] == 0}] "north pins within the central gap ([llength $north_outside] outside)"
+
+set supply_bad {}
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    lappend supply_bad "$name missing"
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set at_edge [expr {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]}]
+      if {[[$box getTechLayer] getName] ne "met5" || !$at_edge} {
+        lappend supply_bad "$name [[$box getTechLayer] getName] [um [$box xMin]]"
+      }
+    }
+  }
+}
+check [expr {[llength $supply_bad] == 0}] "supply pins only on met5 at the west and east edges [lrange $supply_bad 0 5]"
+
+# Routing layers: grid on met1, met4 and met5, signals on met1 to met4, in the layout and the scripts
+set grid_layers {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && max([$box getDX], [$box getDY]) > 5 * $dbu} {
+        lappend grid_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+set grid_layers [lsort -unique $grid_layers]
+check [expr {$grid_layers eq {met1 met4 met5}}] "power grid straps and rails on met1, met4 and met5 (found $grid_layers)"
+set signal_high {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    lappend signal_high [$net getName]
+  }
+}
+check [expr {[llength $signal_high] == 0}] "no signal wiring before routing ([llength $signal_high] nets wired)"
+set settings {}
+foreach script [glob -nocomplain $::env(FLOW_DIR)/*.tcl] {
+  set file [open $script]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_routing_layers\s+(.*)$} $line -> arguments]} {
+      lappend settings [list [file tail $script] $arguments]
+    }
+  }
+  close $file
+}
+set bad_settings [lmap setting $settings {expr {[lindex $setting 1] eq "-signal met1-met4 -clock met3-met4" ? [continue] : $setting}}]
+check [expr {[llength $settings] > 0 && [llength $bad_settings] == 0}] \
+  "layout scripts route signals on met1 to met4 ([llength $settings] settings, off: $bad_settings)"
+
+# Address drivers and capture registers beside their macro pins
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {iterm inst} {
+  lassign [pin_centre $iterm] px py
+  set box [$inst getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+}
+proc is_register {inst} {
+  return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
+}
+
+set driver_worst 0
+set driver_bad {}
+set capture_worst 0
+set capture_bad {}
+set capture_count 0
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[regexp {^addr[01]\[} $pin]} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
+        lappend driver_bad "[$macro getName]/$pin"
+        continue
+      }
+      set far [distance $iterm [$driver getInst]]
+      set driver_worst [expr {max($driver_worst, $far)}]
+      if {$far > $farthest_driver * $dbu} {
+        lappend driver_bad "[$macro getName]/$pin [um $far]"
+      }
+    } elseif {[regexp {^dout[01]\[} $pin] && $net ne "NULL"} {
+      set frontier [list $net]
+      set registers {}
+      for {set level 0} {$level < 3 && [llength $registers] == 0} {incr level} {
+        set next {}
+        foreach each $frontier {
+          foreach load [$each getITerms] {
+            if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
+              continue
+            }
+            set inst [$load getInst]
+            if {[is_register $inst]} {
+              lappend registers $inst
+            } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+              lappend next [[$inst getFirstOutput] getNet]
+            }
+          }
+        }
+        set frontier $next
+      }
+      foreach register [lsort -unique $registers] {
+        incr capture_count
+        set far [distance $iterm $register]
+        set capture_worst [expr {max($capture_worst, $far)}]
+        if {$far > $farthest_capture * $dbu} {
+          lappend capture_bad "[$register getName] [um $far]"
+        }
+      }
+    }
+  }
+}
+check [expr {[llength $driver_bad] == 0}] \
+  [format "every address pin driven by a buf_16 within %.0f um (worst %.2f um) %s" $farthest_driver [um $driver_worst] [lrange $driver_bad 0 5]]
+check [expr {$capture_count > 0 && [llength $capture_bad] == 0}] \
+  [format "%d read capture registers within %.0f um of their dout pins (worst %.2f um) %s" $capture_count $farthest_capture [um $capture_worst] [lrange $capture_bad 0 5]]
+
+# Scan chains traced through the netlist from scan_in to scan_out
+proc clock_of {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm CLK_N]
+  }
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set next [$cell findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$cell findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# Scan data pins and ports that a net reaches through buffers and inverters
+proc scan_successors {net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach each $frontier {
+      foreach bterm [$each getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach load [$each getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set pin [[$load getMTerm] getName]
+        if {$pin eq "SCD"} {
+          lappend found [list flop $inst]
+        } elseif {$pin eq "A" && [regexp {^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+set chain_flops [dict create]
+set chain_problems {}
+set expected_clock [dict create 0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core 6 clk_apb 7 clk_err]
+set chain_count 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend chain_problems "scan_in\[$chain\] unconnected"
+    continue
+  }
+  set net [$port getNet]
+  set order {}
+  set ended 0
+  while {!$ended} {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      lappend chain_problems "chain $chain forks or breaks after [llength $order] flops"
+      break
+    }
+    lassign [lindex $next 0] kind target
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$chain\]"} {
+        lappend chain_problems "chain $chain ends at $target"
+      }
+      set ended 1
+    } else {
+      if {[llength $order] > 100000} {
+        lappend chain_problems "chain $chain loops"
+        break
+      }
+      lappend order $target
+      set net [[$target findITerm Q] getNet]
+      if {$net eq "NULL"} {
+        lappend chain_problems "chain $chain stops at [$target getName]"
+        break
+      }
+    }
+  }
+  if {!$ended} {
+    continue
+  }
+  incr chain_count
+  dict set chain_flops $chain $order
+  set clocks [lsort -unique [lmap flop $order {clock_of $flop}]]
+  if {$clocks ne [list [dict get $expected_clock $chain]]} {
+    lappend chain_problems "chain $chain clocks $clocks"
+  }
+  if {[llength $order] > 0 && [string match *sync_stage0* [[lindex $order end] getName]]} {
+    lappend chain_problems "chain $chain ends on [[lindex $order end] getName]"
+  }
+}
+check [expr {$chain_count == 8}] "eight scan chains traced from scan_in to scan_out ($chain_count)"
+check [expr {[llength $chain_problems] == 0}] "each chain in its one clock domain, none ending on a synchronizer first stage [lrange $chain_problems 0 5]"
+
+set core_lengths [lmap chain {0 1 2 3 4 5} {expr {[dict exists $chain_flops $chain] ? [llength [dict get $chain_flops $chain]] : 0}}]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+check [expr {$spread <= 1}] "core chains balanced within one flop (lengths $core_lengths)"
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set on_chains 0
+dict for {chain order} $chain_flops {
+  incr on_chains [llength $order]
+}
+check [expr {$scan_flops == $on_chains && $scan_flops > 0}] "every scan flop on a chain ($on_chains of $scan_flops)"
+
+set listed [dict create]
+if {[file readable $::env(CHAIN_LIST)]} {
+  set file [open $::env(CHAIN_LIST)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^([0-9]+)\s+\S+\s+[0-9]+\s+(\S+)$} $line -> chain name]} {
+      dict lappend listed $chain $name
+    }
+  }
+  close $file
+}
+set listing_ok [expr {[dict size $listed] == 8}]
+dict for {chain order} $chain_flops {
+  if {![dict exists $listed $chain] || [dict get $listed $chain] ne [lmap flop $order {$flop getName}]} {
+    set listing_ok 0
+  }
+}
+check $listing_ok "chain listing [file tail $::env(CHAIN_LIST)] matches the stitched netlist"
+
+# Buffer tree on scan_en
+set widest 0
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    set loads 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$load getInst]
+      if {[regexp {^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv)} [[$inst getMaster] getName]]} {
+        lappend next [[$inst getFirstOutput] getNet]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set frontier $next
+}
+check [expr {$widest <= $scan_en_fanout}] "scan_en reaches its loads through a buffer tree (widest net $widest loads, at most $scan_en_fanout)"
+
+puts "check_floorplan: $passed passed, $failed failed"
+exit [expr {$failed > 0}]
