@@ -36,7 +36,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE floorplan place check-floorplan check-floorplan-fails layout-picture
+.PHONY: FORCE floorplan place layout check-floorplan check-floorplan-fails layout-picture
 FORCE:
 
 # Run-time copies of the SRAM views: each input pin gets a gate area, which the kit's LEFs
@@ -67,6 +67,7 @@ $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt &: $(PN
 
 floorplan: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def
 place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def
+layout: place
 
 # Floorplan and scan targets of the placed design
 CHECK_ENV = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
