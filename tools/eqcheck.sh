@@ -44,6 +44,12 @@ EOF
 
 cp -r "$stages" "$work/in/stages"
 
+# An x of the RTL (a read past a table's end, an undriven pin) may take any value in the netlist
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    golden_x=dont_care
+fi
+
 # Job
 # With several clocks the control rule is off, so glitches and crossings are left to sign-off and the testbench.
 cat > "$work/job.yaml" <<EOF
@@ -54,11 +60,13 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk_core', 'clk_apb', 'clk_err']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_core_n: 0, rst_apb_n: 0, rst_err_n: 0}
+reset_cycles: ${EQCHECK_RESET_CYCLES:-20}
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
