@@ -45,7 +45,10 @@ write_def $::env(RESULTS_DIR)/3_place.def
 # Timing at the slow corner with the derates of the constraints
 estimate_parasitics -placement
 set report $::env(RESULTS_DIR)/3_place.rpt
-report_design_area > $report
+set file [open $report w]
+puts $file "== placed, wires estimated from the placement"
+close $file
+report_design_area >> $report
 report_worst_slack -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
@@ -60,5 +63,8 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 global_route -allow_congestion -congestion_report_file $::env(RESULTS_DIR)/3_place_congestion.rpt
 estimate_parasitics -global_routing
+set file [open $report a]
+puts $file "\n== wires estimated from the global routes"
+close $file
 report_worst_slack -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report

@@ -364,6 +364,29 @@ proc distance {iterm inst} {
   set box [$inst getBBox]
   return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
 }
+# Input pins on the nets given, looking through the buffers that repair put in
+proc loads_past_buffers {nets} {
+  set loads {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+          lappend next [[$inst getFirstOutput] getNet]
+        } else {
+          lappend loads $load
+        }
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
 proc is_register {inst} {
   return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
 }
@@ -393,17 +416,12 @@ foreach macro $macros {
       set registers {}
       for {set level 0} {$level < 3 && [llength $registers] == 0} {incr level} {
         set next {}
-        foreach each $frontier {
-          foreach load [$each getITerms] {
-            if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
-              continue
-            }
-            set inst [$load getInst]
-            if {[is_register $inst]} {
-              lappend registers $inst
-            } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
-              lappend next [[$inst getFirstOutput] getNet]
-            }
+        foreach load [loads_past_buffers $frontier] {
+          set inst [$load getInst]
+          if {[is_register $inst]} {
+            lappend registers $inst
+          } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+            lappend next [[$inst getFirstOutput] getNet]
           }
         }
         set frontier $next
