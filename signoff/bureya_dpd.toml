@@ -50,6 +50,17 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are words, so the two low bits of the byte address select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes each access in its setup cycle and ends it with PREADY, so PENABLE adds nothing"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
