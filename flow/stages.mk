@@ -10,6 +10,8 @@ SYNTH_NETLIST ?= build/synth/$(DESIGN).v
 FLOW_SDC ?= constraints/layout.sdc
 SDC_INPUTS = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
 
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR = $(PDK_ROOT)/sky130A/libs.ref
 TECH_LEF = $(KIT_DIR)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEFS = $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
