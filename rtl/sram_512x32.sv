@@ -55,16 +55,33 @@ module sram_512x32 (
   assign csb1 = !p1_req | scan_en;
 
   // Address drivers
+  // Each address pin gets a clkinv_16 beside it, fed by a small inverter, because the macro allows
+  // 0.04 ns of slew there and no buffer meets that at the slow corner.
+  logic [AW-1:0] addr0_inv;
+  logic [AW-1:0] addr1_inv;
+
   (* keep *)
-  sky130_fd_sc_hd__buf_16 u_addr0_drv [AW-1:0] (
+  sky130_fd_sc_hd__clkinv_4 u_addr0_pre [AW-1:0] (
     .A (addr0),
-    .X (addr0_pin)
+    .Y (addr0_inv)
   );
 
   (* keep *)
-  sky130_fd_sc_hd__buf_16 u_addr1_drv [AW-1:0] (
+  sky130_fd_sc_hd__clkinv_16 u_addr0_drv [AW-1:0] (
+    .A (addr0_inv),
+    .Y (addr0_pin)
+  );
+
+  (* keep *)
+  sky130_fd_sc_hd__clkinv_4 u_addr1_pre [AW-1:0] (
     .A (p1_addr),
-    .X (addr1_pin)
+    .Y (addr1_inv)
+  );
+
+  (* keep *)
+  sky130_fd_sc_hd__clkinv_16 u_addr1_drv [AW-1:0] (
+    .A (addr1_inv),
+    .Y (addr1_pin)
   );
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
