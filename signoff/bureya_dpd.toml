@@ -43,6 +43,17 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# Scan pins in functional mode keep the share of their chain clock's period that they have in shift.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 20.0]
+
 # SRAMs
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
