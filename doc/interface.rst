@@ -182,7 +182,7 @@ at the clk_core edge at which the core performs it.
      - QUEUE_LEVEL
      - RO
      - 0
-     - bits 8:0, records waiting in the queue
+     - bits 8:0, records in the queue and in the engine that are not yet applied or dropped, at most 256
    * - 0x0100 + 0x40 l
      - STEP
      - RW
@@ -225,7 +225,9 @@ at the clk_core edge at which the core performs it.
      - entry ``a`` (0 to 255) of lane ``l``'s oscillator table, sine in 31:16, cosine in 15:0
 
 Every other address, and every lane address of a lane ``l`` of C or more, is unmapped. Reserved
-bits read 0. STEP, FCW, FORMAT, PHASE and the coefficients may be written at any time; a write to a
+bits read 0. When a write of 1 to a STATUS bit meets a new event of that bit in the same cycle, the
+event wins and the bit stays set. The oscillator tables share the port-0 arbitration of the
+predistortion tables. STEP, FCW, FORMAT, PHASE and the coefficients may be written at any time; a write to a
 running lane takes effect in the cycle after the edge at which the core performs it, and PHASE
 matters only at the next enable.
 

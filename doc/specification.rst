@@ -105,7 +105,9 @@ For 16APSK (``s = 4``), for example, the address holds the index in bits 3:0, th
 in bits 7:4 and bit 0 of the previous symbol's ring in bit 8.
 
 A table entry holds the predistorted point, I in bits 15:0 and Q in bits 31:16. A symbol that is
-missing when the lane asks for it (an underrun) gives the point (0, 0).
+missing when the lane asks for it (an underrun) gives the point (0, 0), and the lane's underrun
+count is raised in cycle ``t + 1``. A request that falls while the core is about to enter reset
+also gives the point (0, 0) but is not counted, because the core is reset a few cycles later.
 
 Lead phase and schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,7 +118,8 @@ cycle, which is one symbol in 8 cycles). In lane cycle 0, ``P0 = PHASE``; after 
 
     P[t] = (P[t-1] + S[t-1]) mod 2**32         W[t] = carry of that sum
 
-A cycle with ``W[t] = 1`` is a wrap. The wraps are numbered ``j = 0, 1, 2, ...`` from the enable, and
+A cycle with ``W[t] = 1`` is a wrap, so the first wrap can come in cycle 1 at the earliest (cycle 4
+at step 0x4000_0000 from phase 0). The wraps are numbered ``j = 0, 1, 2, ...`` from the enable, and
 wrap ``j`` asks for filter sample ``y[j]``. An even ``j = 2n`` also asks for symbol ``n``:
 ``sym_ready`` is high in that cycle ``t_j`` and the symbol is taken at the edge that ends it. Because
 ``S`` is at most a quarter, wraps are at least 4 cycles apart and symbols at least 8.
@@ -156,7 +159,9 @@ enable. We work on six times the Lagrange basis, which keeps every coefficient a
 
 ``mu`` is unsigned. ``f`` is 0.75 times the interpolated value at ``mu`` between ``x1`` and ``x2``;
 the gain register absorbs the factor. At ``mu = 0`` the output is exactly ``0.75 * x1``, so the
-newest sample has weight zero there.
+newest sample has weight zero there. Note that ``sat16`` never acts here: the largest ``|f|`` is
+0.75 times 1.25 times 32768, which is 30720. The intermediate values need 20 bits for ``b`` and
+``c`` and 19 for ``d``.
 
 Oscillator
 ~~~~~~~~~~
@@ -179,14 +184,17 @@ Mixer
 
 With ``fi`` and ``fq`` the interpolator outputs of I and Q::
 
-    mi = (fi * cos - fq * sin + 2**14) >> 15          18 bits
-    mq = (fi * sin + fq * cos + 2**14) >> 15          18 bits
+    mi = (fi * cos - fq * sin + 2**14) >> 15
+    mq = (fi * sin + fq * cos + 2**14) >> 15
+
+Both lie within plus and minus 65535 and are carried as 18-bit values.
 
 Combiner
 ~~~~~~~~
 
-The combiner adds the mixer outputs of the lanes whose enable bit is set in that cycle, a 21-bit sum
-for I and for Q, and scales it by the 16-bit unsigned GAIN register (Q4.12, reset value 0x1000)::
+The combiner adds the mixer outputs of the lanes whose enable bit is set in the cycle in which the
+mixer output is registered (cycle ``k + 23`` of sample ``k``), a 21-bit sum for I and for Q, and
+scales it by the 16-bit unsigned GAIN register of that same cycle (Q4.12, reset value 0x1000)::
 
     out = sat16((sum * GAIN + 2**11) >> 12)
 
@@ -260,7 +268,14 @@ phase PHASE, oscillator phase 0, empty filter and window, and the next wrap is `
 from before a disable ever reaches the output.
 
 While the bit is clear, ``sym_ready`` is low and the lane adds nothing to the output. The tables of
-a disabled lane can be loaded and read over APB, which is how software prepares a lane.
+a disabled lane can be loaded and read over APB, which is how software prepares a lane. Both of the
+lane's read ports run on the lane clock.
+
+The coefficients, the tables and FORMAT are meant to be written while the lane is disabled. A
+filter sample reads its coefficients over four cycles, so a coefficient write to a running lane can
+give one sample made with old and new coefficients. An oscillator table write to a running lane
+applies from the sample whose phase is read after the write reaches the macro (for a port-0 write
+issued in cycle ``r``, sample ``k = r - 16`` onwards, counted in lane cycles).
 
 Tables and their hazards
 ------------------------
