@@ -174,6 +174,7 @@ module bureya_dpd_tb;
         test_apb_against_lms();
         test_dropped_records();
         test_queue_full();
+        test_table_forwarding();
       end
       "tables": begin
         check_reset_values("after reset");

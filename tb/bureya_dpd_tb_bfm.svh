@@ -142,6 +142,7 @@
   localparam int SOURCE_IDLE = 0;
   localparam int SOURCE_CASE = 1;
   localparam int SOURCE_RANDOM = 2;
+  localparam int SOURCE_FIXED = 3;
   int source_mode [C];
   int source_index [C];
   int source_length = 0;
@@ -151,6 +152,7 @@
   int take_entry [C][$];
   int underruns_seen [C] = '{default: 0};
   int random_valid_percent = 100;
+  logic [15:0] fixed_symbol = 16'h0;
 
   function automatic logic [16:0] source_word(input int lane, input int index);
     if (source_mode[lane] == SOURCE_CASE) begin
@@ -160,6 +162,8 @@
     end
     if (source_mode[lane] == SOURCE_RANDOM)
       return {($urandom_range(99) < random_valid_percent) ? 1'b1 : 1'b0, 16'($urandom)};
+    if (source_mode[lane] == SOURCE_FIXED)
+      return {1'b1, fixed_symbol};
     return 17'h0;
   endfunction
 

@@ -535,3 +535,104 @@
     run_case("latency_q", DISTURB_NONE);
     stop_case();
   endtask
+
+  // Output of the last cycles against one value
+  task automatic check_steady(input logic [31:0] expected, input int cycles, input string what);
+    longint from_cycle;
+    int errors;
+    from_cycle = core_edge;
+    core_cycles(cycles);
+    errors = 0;
+    for (longint cycle = from_cycle; cycle < core_edge - 1; cycle++)
+      if (dac_trace[cycle % TRACE] !== expected) begin
+        errors++;
+        if (errors <= 2)
+          fail($sformatf("%s: dac_data %h in cycle %0d, expected %h", what, dac_trace[cycle % TRACE], cycle,
+                         expected));
+      end
+  endtask
+
+  function automatic logic [31:0] random_pair(input int limit);
+    return {16'($urandom_range(2 * limit) - limit), 16'($urandom_range(2 * limit) - limit)};
+  endfunction
+
+  // One lane reads one entry of each table all the time while APB and LMS write them
+  task automatic test_table_forwarding();
+    logic [31:0] point;
+    logic [31:0] oscillator;
+    logic [31:0] next_oscillator;
+    logic [31:0] old_output;
+    logic [31:0] new_output;
+    logic [31:0] record;
+    logic [31:0] applied_base;
+    logic [31:0] dropped_base;
+    logic [15:0] mu;
+    longint start_edge;
+    bit switched;
+    current_test = "table_forwarding";
+    stop_case();
+    apb_write(REG_GAIN, GAIN_RESET);
+    apb_write(lane_reg(0, LANE_STEP), STEP_MAX);
+    apb_write(lane_reg(0, LANE_FCW), 32'h0);
+    apb_write(lane_reg(0, LANE_FORMAT), FORMAT_RESET);
+    apb_write(lane_reg(0, LANE_PHASE), 32'h0);
+    apb_write(coef_addr(0, 0), 32'h2000_2000);
+    for (int pair = 1; pair < 6; pair++)
+      apb_write(coef_addr(0, pair), 32'h0);
+    point = random_pair(12000);
+    oscillator = random_pair(30000);
+    apb_write(pd_addr(0, 0), point);
+    apb_write(nco_addr(0, 0), oscillator);
+    fixed_symbol = 16'h0;
+    arm_sources(SOURCE_IDLE);
+    source_mode[0] = SOURCE_FIXED;
+    write_ctrl(32'h101);
+    core_cycles(200);
+    check_steady(steady_output(point, oscillator), 40, "steady output");
+
+    // Oscillator entry rewritten while the lane reads it in every cycle
+    for (int trial = 0; trial < 12; trial++) begin
+      next_oscillator = random_pair(30000);
+      old_output = steady_output(point, oscillator);
+      new_output = steady_output(point, next_oscillator);
+      start_edge = core_edge;
+      apb_write(nco_addr(0, 0), next_oscillator);
+      core_cycles(12);
+      switched = 0;
+      for (longint cycle = start_edge; cycle < core_edge - 1; cycle++) begin
+        if (dac_trace[cycle % TRACE] === new_output)
+          switched = 1;
+        else if (dac_trace[cycle % TRACE] !== old_output || switched)
+          fail($sformatf("trial %0d: dac_data %h in cycle %0d while oscillator entry 0 changes, old %h new %h",
+                         trial, dac_trace[cycle % TRACE], cycle, old_output, new_output));
+      end
+      if (!switched)
+        fail($sformatf("trial %0d: output never took the new oscillator entry", trial));
+      oscillator = next_oscillator;
+    end
+
+    // Point rewritten over APB
+    for (int trial = 0; trial < 4; trial++) begin
+      point = random_pair(12000);
+      apb_write(pd_addr(0, 0), point);
+      core_cycles(150);
+      check_steady(steady_output(point, oscillator), 16, "output after a point write");
+    end
+
+    // LMS updates of the entry in every symbol slot
+    mu = 16'h0008;
+    apb_write(REG_MU, 32'(mu));
+    apb_read(REG_REC_APPLIED, applied_base);
+    apb_read(REG_REC_DROPPED, dropped_base);
+    for (int i = 0; i < 240; i++) begin
+      record = random_record(0, 0);
+      point = lms_apply(point, record, mu);
+      send_record(record);
+    end
+    wait_records_sent(2000, current_test);
+    wait_records_done(applied_base, dropped_base, 240, current_test);
+    apb_check(pd_addr(0, 0), point, "entry after 240 updates while the lane reads it");
+    core_cycles(150);
+    check_steady(steady_output(point, oscillator), 16, "output after the updates");
+    stop_case();
+  endtask

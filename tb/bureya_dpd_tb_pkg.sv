@@ -87,4 +87,24 @@ package bureya_dpd_tb_pkg;
     return {lms_half(old[31:16], record[19:10], mu), lms_half(old[15:0], record[9:0], mu)};
   endfunction
 
+  // Steady output of one lane with every symbol on one table entry
+  // With c[0] = c[1] = 0x2000 and the other coefficients 0, both filter phases sum to 0x4000, so
+  // the window holds one value, the interpolator gives 0.75 of it at any mu, and an oscillator at
+  // phase 0 uses table entry 0 as it stands. GAIN is 0x1000.
+  function automatic logic [31:0] steady_output(input logic [31:0] point, input logic [31:0] nco_entry);
+    longint filtered_i;
+    longint filtered_q;
+    longint cosine;
+    longint sine;
+    longint mixed_i;
+    longint mixed_q;
+    filtered_i = sat16((6 * ((longint'($signed(point[15:0])) + 1) >>> 1) + 4) >>> 3);
+    filtered_q = sat16((6 * ((longint'($signed(point[31:16])) + 1) >>> 1) + 4) >>> 3);
+    cosine = longint'($signed(nco_entry[15:0]));
+    sine = longint'($signed(nco_entry[31:16]));
+    mixed_i = (filtered_i * cosine - filtered_q * sine + 16384) >>> 15;
+    mixed_q = (filtered_i * sine + filtered_q * cosine + 16384) >>> 15;
+    return {16'(sat16(mixed_q)), 16'(sat16(mixed_i))};
+  endfunction
+
 endpackage
