@@ -1,6 +1,6 @@
 // Bureya-DPD four-carrier uplink combiner with adaptive predistortion
 module bureya_dpd #(
-  parameter int NUM_CARRIERS = 4
+  parameter int NUM_CARRIERS = 3
 ) (
   // west
   input  logic [NUM_CARRIERS-1:0]    sym_valid,

@@ -4,7 +4,7 @@
 // constant joins the second), and shifted and saturated into dac_data at k+27. dac_valid is
 // OUT_EN delayed by the same four stages.
 module combiner_sum #(
-  parameter int NUM_CARRIERS = 4
+  parameter int NUM_CARRIERS = 3
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -4,7 +4,7 @@
 // lms_update and answered in the cycle after lms_update returns it. Unmapped addresses are
 // answered with an error, change nothing and read 0.
 module csr_block #(
-  parameter int NUM_CARRIERS = 4
+  parameter int NUM_CARRIERS = 3
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -6,7 +6,7 @@
 // new = sat16(old - ((e * MU + 128) >> 8)) for I and Q while the read is in flight, and writes it
 // back five cycles after the read.
 module lms_update #(
-  parameter int NUM_CARRIERS = 4
+  parameter int NUM_CARRIERS = 3
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
