@@ -1,0 +1,132 @@
+Bureya-DPD design review
+========================
+
+The plan was reviewed from three sides before design work started: ordinary operation, limits and
+errors and mode changes, and budgets. A second reading of the plan against the requirements added
+the reset cases R1 to R4. Each finding was worked through a concrete case, and the plan or the
+specification was changed as the table says. The last column names the test or run that covers the
+finding; where it is not run yet, the row says so and signoff/pending lists it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The lane clock gate also stopped port 0 of the lane's tables and ``sym_ready``. After reset
+       every lane is disabled, so a table load over APB got no macro clock edge, the write was lost
+       and the read-back hung. A lane disabled in its ``sym_ready`` cycle held ready high and lost
+       symbols.
+     - high
+     - The lane enable gates only the datapath and the read port. ``lane_input`` runs on the free
+       clock and qualifies ``sym_ready`` by the enable register. Port 0 runs on the free clock.
+     - bench ``tables`` (both tables of a disabled lane), ``reenable`` (disable in the
+       ``sym_ready`` cycle), ``lms`` (disable while its records wait)
+   * - 2
+     - The far-side reset entered each bridge side through an asynchronously asserting
+       synchronizer. With ``rst_err_n`` falling just before the core edge that takes a FIFO entry,
+       the read pointer cleared before the synchronized write pointer and an unsent record was
+       applied. With ``rst_apb_n`` in a table write, a half-cleared address was written.
+     - high
+     - Far-side resets are synchronized on assert and release by the local clock. The side blocks
+       first, then flushes. Address, data and holding registers carry no reset.
+     - bench ``reset_sweep``: each reset swept across a FIFO transfer and an APB table write,
+       tables compared afterwards; sign-off crossings (not run yet)
+   * - 3
+     - "Core in reset" came from the ``rst_core_n`` pin. With the pin released before clk_core
+       starts, APB stopped answering PSLVERR although the core was held, so a read hung and
+       ``err_ready`` took records into logic in reset.
+     - medium
+     - The core's released reset is synchronized back into clk_apb and clk_err. clk_core must run
+       whenever ``rst_core_n`` is high.
+     - bench ``clock_stopped``: pin released with clk_core stopped, PSLVERR and ``err_ready`` low,
+       then the first allowed access
+   * - 4
+     - Latency counted to the first output that contains the symbol is not fixed: at step 0.25
+       from phase 0 every new sample enters at mu = 0 with weight 0, so it read 27, and at step
+       0.24 it varied from symbol to symbol.
+     - medium
+     - Latency is defined structurally, to the first output computed with the symbol's first
+       filter sample in the window. It is 26 cycles.
+     - bench ``workload`` and ``latency``: ``FIGURE latency_cycles`` at steps 0.25, 0.1875 and
+       0.2, bit-exact against the model
+   * - 5
+     - STEP accepted values above 0.25. A write of 0x5000_0000 asked for a symbol every 6.4
+       cycles, more than the six filter multipliers serve.
+     - low
+     - Writes above 0x4000_0000 store 0x4000_0000.
+     - bench ``tables`` (0x4000_0001 and 0xFFFF_FFFF read back 0x4000_0000) and ``latency``
+       (rate and latency after a legal step)
+   * - 6
+     - The two-row floorplan fits only C = 4. With C = 3 the row needs 2506 um in a core about
+       2330 to 2430 um wide, and with C = 5 a row of three lanes needs 3789 um.
+     - high
+     - The floorplan is drawn for the C that synthesis chose. The floorplan script checks every
+       gap and channel width.
+     - floorplan check in CI
+   * - 7
+     - The plan stripped the macros' 0.04 ns slew limit on address and mask pins, but a strong
+       driver within about 20 um meets it at ss.
+     - medium
+     - Each address pin has its own buf_16 placed at the pin, and the mask is tied. The limit
+       stays.
+     - sign-off electrical check on both kits (not run yet)
+   * - 8
+     - Capture registers up to 100 um from ``dout`` would use most of the macro's 27.6 fF output
+       load limit, more after the kit update.
+     - medium
+     - Capture registers sit within 50 um of the ``dout`` pins.
+     - floorplan check (distance), sign-off electrical check (not run yet)
+   * - 9
+     - The budget gave 0.75 ns to flop overhead and trusted a 10% derate on the macros.
+     - medium
+     - 1.2 ns for the scan flop, 0.45 ns OCV, 7.1 ns of logic; macro access taken as 1.2 ns at ss,
+       an estimate.
+     - placed timing at ss with scan flops, clock gates, OCV and uncertainty (runs table)
+   * - 10
+     - The plan counted 247 signal pins; the port table gives 248 with C = 4.
+     - low
+     - 18 C + 176 pins, with the count per edge.
+     - pin-side check in CI
+   * - 11
+     - The locked cell ceiling (176,000) lies above what sign-off runs here at 130 nm (about
+       150,000).
+     - medium
+     - C is chosen for the planned 88,000; the synthesis summary compares the count with 88,000
+       and 150,000.
+     - synthesis cell count in the runs table
+   * - R1
+     - An asynchronous core reset asserted inside a macro's setup or hold window could cut a table
+       write short and leave a damaged word that survives reset.
+     - high
+     - The internal core reset asserts at a clock edge, eight edges after the synchronized pin, so
+       chip selects change only at edges and an access in progress completes.
+     - bench ``reset_sweep``: core reset swept across an LMS update, entry read back old or new
+   * - R2
+     - A clk_err reset cleared the FIFO write pointer, whose synchronizer could see the new value
+       one edge before the reset's own synchronizer. The core then saw a non-empty FIFO and applied
+       an old record a second time.
+     - high
+     - The write pointer crosses through two more flops than the far-side reset, so blocking comes
+       first. The APB request is a level, so a reset can never start an access.
+     - bench ``reset_sweep``: ``rst_err_n`` swept across the FIFO transfer, REC_APPLIED and
+       tables checked
+   * - R3
+     - A lane disabled and enabled again resumed from its frozen datapath and sent old symbols in
+       its new slot, about 110,000 cycles late.
+     - medium
+     - The datapath clock runs one edge after a disable with every register cleared, so a lane
+       always starts from zero.
+     - bench ``reenable``: the output after a re-enable matches the model's fresh start
+   * - R4
+     - ``err_ready`` fell only after the core reset had passed a synchronizer in clk_err, so two
+       records were accepted while the core was already in reset.
+     - medium
+     - The pin clears the "core is up" flag at once, and the internal reset asserts eight core
+       edges later, after ``err_ready`` is low.
+     - bench ``resets`` (records at full rate around a core reset) and the port monitors of every
+       run
