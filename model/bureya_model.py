@@ -5,7 +5,7 @@ import argparse
 import os
 import sys
 
-NUM_CARRIERS = 4
+NUM_CARRIERS = 3
 TAPS = 24
 OUTPUT_DELAY = 27
 LATENCY = OUTPUT_DELAY - 1
@@ -469,15 +469,15 @@ def read_hex(path):
     return words
 
 
-def load_case(folder):
+def load_case(folder, carriers=NUM_CARRIERS):
     meta = read_hex(os.path.join(folder, "meta.hex"))
     if len(meta) != META_WORDS:
         raise ValueError("%s: meta.hex holds %d words, expected %d" % (folder, len(meta), META_WORDS))
-    case = {"meta": meta, "name": os.path.basename(os.path.normpath(folder))}
+    case = {"meta": meta, "name": os.path.basename(os.path.normpath(folder)), "carriers": carriers}
     for name in ("setup", "sym", "dac", "records", "readback"):
         path = os.path.join(folder, name + ".hex")
         case[name] = read_hex(path) if os.path.exists(path) else []
-    counts = {"setup": meta[0], "dac": meta[2], "sym": NUM_CARRIERS * meta[5], "records": meta[6], "readback": meta[7]}
+    counts = {"setup": meta[0], "dac": meta[2], "sym": carriers * meta[5], "records": meta[6], "readback": meta[7]}
     for name, count in counts.items():
         if len(case[name]) != count:
             raise ValueError("%s: %s.hex holds %d words, meta says %d" % (folder, name, len(case[name]), count))
@@ -487,19 +487,34 @@ def load_case(folder):
 def replay(case):
     """Rebuild a case from its files alone; return (block, result, list of mismatches)."""
     meta = case["meta"]
-    block = Block()
+    carriers = case["carriers"]
+    block = Block(carriers)
+    misses = []
     for word in case["setup"]:
-        block.write(word >> 32, word & MASK32)
+        if not block.write(word >> 32, word & MASK32):
+            misses.append("setup write to unmapped 0x%04x" % (word >> 32))
+
+    lane_bits = meta[1] & ~OUT_EN
+    if lane_bits >> carriers or not lane_bits:
+        misses.append("CTRL 0x%03x enables no lane or a lane of %d or more" % (meta[1], carriers))
 
     entries = meta[5]
     streams = []
-    for lane in range(NUM_CARRIERS):
+    for lane in range(carriers):
         words = case["sym"][lane * entries:(lane + 1) * entries]
         streams.append([((word >> 16) & 1, word & 0xFFFF) for word in words])
     result = block.run(meta[1], streams, meta[2])
+
+    # records must hit only entries that no lane reads during the case
+    read_entries = set()
+    for lane, trace in result.traces.items():
+        read_entries.update((lane, symbol[4]) for symbol in trace.symbols if symbol[4] is not None)
+    for record in case["records"]:
+        if record_fields(record) in read_entries:
+            misses.append("record %08x hits lane %d entry 0x%03x, which the lane reads"
+                          % ((record,) + record_fields(record)))
     block.apply_records(case["records"])
 
-    misses = []
     for cycle, (expected, actual) in enumerate(zip(case["dac"], result.dac)):
         if expected != actual:
             misses.append("dac cycle %d: file %08x, model %08x" % (cycle, expected, actual))
@@ -537,8 +552,8 @@ def measured_latency(result, lane, index):
 def summary(case, block, result, misses):
     meta = case["meta"]
     lines = []
-    lines.append("case %s: W %d, N %d, L %d, R %d, X %d, CTRL 0x%03x, GAIN 0x%04x, MU 0x%04x" % (
-        case["name"], meta[0], meta[2], meta[5], meta[6], meta[7], meta[1], block.gain, block.mu))
+    lines.append("case %s: C %d, W %d, N %d, L %d, R %d, X %d, CTRL 0x%03x, GAIN 0x%04x, MU 0x%04x" % (
+        case["name"], case["carriers"], meta[0], meta[2], meta[5], meta[6], meta[7], meta[1], block.gain, block.mu))
     lines.append("lane  step        fcw         fmt  phase       t0    taken  interval  underruns  nco  clips(f/i)")
     for lane in result.enabled:
         registers = block.lanes[lane]
@@ -574,13 +589,14 @@ def print_trace(result, lane, first, last):
 def main():
     parser = argparse.ArgumentParser(description="Replay a golden vector case through the model.")
     parser.add_argument("cases", nargs="+", help="case folders under tests/cases")
+    parser.add_argument("--carriers", type=int, default=NUM_CARRIERS, help="NUM_CARRIERS of the build")
     parser.add_argument("--trace", type=int, metavar="LANE", help="print the lane's cycles")
     parser.add_argument("--cycles", default="0:64", metavar="FIRST:LAST", help="cycle range of --trace")
     arguments = parser.parse_args()
 
     failed = 0
     for folder in arguments.cases:
-        case = load_case(folder)
+        case = load_case(folder, arguments.carriers)
         block, result, misses = replay(case)
         print(summary(case, block, result, misses))
         if arguments.trace is not None and arguments.trace in result.traces:

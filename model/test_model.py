@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 """Self-check of the reference model against hand-worked values and the committed cases."""
 
-import filecmp
+import argparse
 import math
 import os
 import random
 import sys
-import tempfile
 import unittest
 from fractions import Fraction
 
@@ -15,7 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import bureya_model as model
 import make_cases
 
-CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+CASES_FOLDER = make_cases.CASES_FOLDER
+CARRIERS = model.NUM_CARRIERS
 
 
 def quarter_wave(block, lane):
@@ -237,7 +237,7 @@ class Adaptation(unittest.TestCase):
             model.make_record(0, 5, -1000 >> 1, 0),
             model.make_record(0, 5, 300, 0),
             model.make_record(1, 5, 100, 100),
-            model.make_record(4, 5, 100, 100),
+            model.make_record(model.NUM_CARRIERS, 5, 100, 100),
             model.make_record(7, 5, 100, 100),
         ]
         self.assertEqual(block.apply_records(records), (2, 3))
@@ -247,27 +247,61 @@ class Adaptation(unittest.TestCase):
         self.assertEqual(block.read(model.REC_APPLIED), 2)
 
 
+class CarrierCount(unittest.TestCase):
+    def test_default_is_three(self):
+        self.assertEqual(model.NUM_CARRIERS, 3)
+        self.assertEqual(model.Block().read(model.ID), 0x4244_0103)
+
+    def test_lanes_past_the_count_are_unmapped(self):
+        for carriers in (3, 4, 5):
+            block = model.Block(carriers)
+            self.assertEqual(block.read(model.ID), 0x4244_0100 + carriers)
+            self.assertTrue(block.write(model.lane_register(carriers - 1, model.FCW), 0x1234_5678))
+            self.assertTrue(block.write(model.pd_address(carriers - 1, 511), 1))
+            self.assertTrue(block.write(model.nco_address(carriers - 1, 255), 1))
+            self.assertFalse(block.write(model.lane_register(carriers, model.FCW), 0x1234_5678))
+            self.assertFalse(block.write(model.pd_address(carriers, 0), 1))
+            self.assertFalse(block.write(model.nco_address(carriers, 0), 1))
+            self.assertEqual(block.read(model.lane_register(carriers, model.STEP)), 0)
+            block.write(model.CTRL, 0xFFFF_FFFF)
+            self.assertEqual(block.read(model.CTRL), (1 << carriers) - 1 | model.OUT_EN)
+
+    def test_record_for_carrier_three(self):
+        # dropped with three lanes, applied with four
+        for carriers, counts in ((3, (0, 1)), (4, (1, 0))):
+            block = model.Block(carriers)
+            block.write(model.MU, 0x0100)
+            block.write(model.pd_address(3, 9), model.pack(100, 100))
+            block.write(model.CTRL, 0x10F)
+            self.assertEqual(block.apply_records([model.make_record(3, 9, 1, 1)]), counts)
+
+    def test_cases_need_the_build_count(self):
+        folder = os.path.join(CASES_FOLDER, "workload")
+        self.assertRaises(ValueError, model.load_case, folder, CARRIERS + 1)
+
+
 class CommittedCases(unittest.TestCase):
     def test_cases_replay(self):
         names = sorted(name for name in os.listdir(CASES_FOLDER) if os.path.isdir(os.path.join(CASES_FOLDER, name)))
-        self.assertTrue(names, "no cases in tests/cases")
+        self.assertTrue(names, "no cases in %s" % CASES_FOLDER)
         for name in names:
-            case = model.load_case(os.path.join(CASES_FOLDER, name))
+            case = model.load_case(os.path.join(CASES_FOLDER, name), CARRIERS)
             _, _, misses = model.replay(case)
             self.assertEqual(misses, [], name)
 
     def test_cases_match_generator(self):
-        with tempfile.TemporaryDirectory() as scratch:
-            make_cases.write_cases(scratch)
-            for root, _, names in os.walk(scratch):
-                for name in names:
-                    fresh = os.path.join(root, name)
-                    committed = os.path.join(CASES_FOLDER, os.path.relpath(fresh, scratch))
-                    self.assertTrue(os.path.exists(committed), committed)
-                    self.assertTrue(filecmp.cmp(fresh, committed, shallow=False), committed)
+        self.assertEqual(make_cases.differences(CASES_FOLDER, CARRIERS), [])
 
 
 def main():
+    global CASES_FOLDER, CARRIERS
+    parser = argparse.ArgumentParser(description="Self-check of the reference model.")
+    parser.add_argument("--cases", default=CASES_FOLDER, help="case folder to replay (default tests/cases)")
+    parser.add_argument("--carriers", type=int, default=CARRIERS, help="NUM_CARRIERS of those cases")
+    arguments = parser.parse_args()
+    CASES_FOLDER = arguments.cases
+    CARRIERS = arguments.carriers
+
     suite = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])
     result = unittest.TextTestRunner(verbosity=1).run(suite)
     failed = len(result.failures) + len(result.errors)
