@@ -3,7 +3,7 @@ Bureya-DPD interface
 
 This is what the block shows at its ports and in its registers. It is written so that a testbench
 can be built from it alone, together with the arithmetic of *Bureya-DPD specification*. C is
-``NUM_CARRIERS`` (4 in this build). Lane ``l`` owns bits ``16l+15:16l`` of ``sym_data`` and bit
+``NUM_CARRIERS`` (3 in this build). Lane ``l`` owns bits ``16l+15:16l`` of ``sym_data`` and bit
 ``l`` of ``sym_valid`` and ``sym_ready``.
 
 Ports

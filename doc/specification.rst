@@ -1,7 +1,7 @@
 Bureya-DPD specification
 ========================
 
-Bureya-DPD combines ``NUM_CARRIERS`` DVB-S2X carriers (C below, 2 to 5, built with 4) into one
+Bureya-DPD combines ``NUM_CARRIERS`` DVB-S2X carriers (C below, 2 to 5, built with 3) into one
 composite I/Q stream for the modulator's DAC interface. Each carrier lane takes APSK symbols from
 the mapper, looks up a predistorted constellation point, shapes it with a 24-tap root-raised-cosine
 filter at two samples per symbol, resamples it to the 110 MHz composite rate with a cubic Farrow
@@ -85,8 +85,9 @@ Units
      - ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``sync_cell``, ``reset_sync``
 
 The macros are sky130_sram_2kbyte_1rw1r_32x512_8 for the predistortion tables and
-sky130_sram_1kbyte_1rw1r_32x256_8 for the oscillator tables and the record queue, nine in all with
-C = 4.
+sky130_sram_1kbyte_1rw1r_32x256_8 for the oscillator tables and the record queue, 2 C + 1 in all,
+seven with C = 3. Trial synthesis chose C = 3 as the count nearest the planned 88,000 cells (see
+*Trial synthesis and the carrier count* in the run records).
 
 Lane function
 -------------
