@@ -49,8 +49,39 @@ foreach inst [$block getInsts] {
     error "macro $name ($master) has no place in the floorplan"
   }
 }
-if {[dict size $tables] != 4 || [dict size $ncos] != 4 || $queue eq ""} {
-  error "the two-row floorplan is drawn for four lanes; found [dict size $tables] tables, [dict size $ncos] NCO tables and [expr {$queue ne ""}] queue"
+set lane_count [dict size $tables]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  if {![dict exists $tables $lane] || ![dict exists $ncos $lane]} {
+    error "lane $lane lacks a table or an NCO table; found tables [lsort [dict keys $tables]], NCO tables [lsort [dict keys $ncos]]"
+  }
+}
+if {[dict size $ncos] != $lane_count || $queue eq ""} {
+  error "found $lane_count tables, [dict size $ncos] NCO tables and [expr {$queue ne ""}] queue"
+}
+
+# Macro rows by lane count: tables packed from the west end, NCO tables from the east end
+# (T is a table, N an NCO table, with its lane). With three lanes a row of two tables and two
+# NCO tables is wider than the core, so lane 1, whose logic runs through the centre of the
+# middle band, has its table in the south row and its NCO table in the north row.
+set arrangements {
+  3 {south {{T0 T1} {N0}} north {{T2} {N1 N2}}}
+  4 {south {{T0 T1} {N1 N0}} north {{T2 T3} {N3 N2}}}
+}
+if {![dict exists $arrangements $lane_count]} {
+  error "no macro arrangement for $lane_count lanes (drawn for [join [dict keys $arrangements] { and }])"
+}
+set rows [dict get $arrangements $lane_count]
+
+proc macro_named {key} {
+  set lane [string range $key 1 end]
+  if {[string index $key 0] eq "T"} {
+    return [dict get $::tables $lane]
+  }
+  return [dict get $::ncos $lane]
+}
+
+proc row_macros {row} {
+  return [lmap key [concat {*}[dict get $::rows $row]] {macro_named $key}]
 }
 
 # Area as the placer counts it, flops at their scan twins' size
@@ -111,15 +142,15 @@ proc orient_for {master port0_edge addr1_side} {
 }
 
 # Port 0 faces the edge channel and the read address side faces the lane's input, which is west.
-set table_width [[$db findMaster $table_master] getWidth]
-set table_height [[$db findMaster $table_master] getHeight]
-set small_width [[$db findMaster $small_master] getWidth]
-set small_height [[$db findMaster $small_master] getHeight]
-set south_table_orient [orient_for [$db findMaster $table_master] S W]
-set north_table_orient [orient_for [$db findMaster $table_master] N W]
-set south_nco_orient [orient_for [$db findMaster $small_master] S W]
-set north_nco_orient [orient_for [$db findMaster $small_master] N W]
-set queue_orient [orient_for [$db findMaster $small_master] N E]
+set orients [dict create]
+foreach {row edge} {south S north N} {
+  foreach macro [row_macros $row] {
+    dict set orients $macro [orient_for [$macro getMaster] $edge W]
+  }
+}
+set small_width [[$queue getMaster] getWidth]
+set small_height [[$queue getMaster] getHeight]
+set queue_orient [orient_for [$queue getMaster] N E]
 
 # Ports by edge, in the order they are laid out
 proc port_bits {pattern} {
@@ -157,7 +188,7 @@ foreach chain {4 5 6 7} {
   lappend south_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set west_groups [dict create]
-foreach lane {0 1 2 3} {
+for {set lane 0} {$lane < $lane_count} {incr lane} {
   dict set west_groups $lane [concat \
     [port_bits "^sym_valid\\\[$lane\\\]\$"] [port_bits "^sym_ready\\\[$lane\\\]\$"] \
     [lrange [port_bits {^sym_data}] [expr {16 * $lane}] [expr {16 * $lane + 15}]]]
@@ -181,7 +212,10 @@ set gcell [to_dbu 6.9]
 set gcell_offset [to_dbu 0.8]
 set vertical_pin_pitch [to_dbu 0.92]
 set horizontal_pin_pitch [to_dbu 1.36]
-set central_gap_least [expr {[llength $north_ports] * $vertical_pin_pitch + [to_dbu 6.0]}]
+set south_pin_pitch [to_dbu 3.68]
+set central_gap_least [dict create \
+  north [expr {max($macro_gap, [llength $north_ports] * $vertical_pin_pitch + [to_dbu 6.0])}] \
+  south [expr {max($macro_gap, [llength $south_ports] * $south_pin_pitch + [to_dbu 6.0])}]]
 
 proc snap_down {value step} {
   return [expr {int(floor(double($value) / $step)) * $step}]
@@ -208,6 +242,14 @@ proc place_block {inst orient x y} {
   $inst setPlacementStatus FIRM
 }
 
+proc widths_of {macros} {
+  set sum 0
+  foreach macro $macros {
+    incr sum [[$macro getMaster] getWidth]
+  }
+  return $sum
+}
+
 # The die is 4:3 and the tap area is found by trial, so the outline is sized again until it holds.
 set tap_area 0.0
 for {set trial 0} {$trial < 5} {incr trial} {
@@ -230,37 +272,51 @@ for {set trial 0} {$trial < 5} {incr trial} {
     -die_area [list 0 0 [to_um $die_width] [to_um $die_height]] \
     -core_area [list [to_um $core_x0] [to_um $core_y0] [to_um $core_x1] [to_um $core_y1]]
 
-  # Two macro rows with the tables west and the NCO tables east
+  # End channels as wide as the narrower row allows, the same in both rows
   set core_width [expr {$core_x1 - $core_x0}]
-  set row_slack [expr {$core_width - 2 * $table_width - 2 * $small_width - 2 * $macro_gap}]
-  set end_channel [expr {min($end_channel_most, ($row_slack - $central_gap_least) / 2 - 2 * $site_width)}]
+  set end_channel $end_channel_most
+  dict for {row groups} $rows {
+    lassign $groups west_keys east_keys
+    set gaps [expr {[llength $west_keys] + [llength $east_keys] - 2}]
+    set row_slack [expr {$core_width - [widths_of [row_macros $row]] - $gaps * $macro_gap}]
+    set end_channel [expr {min($end_channel, ($row_slack - [dict get $central_gap_least $row]) / 2 - 2 * $site_width)}]
+  }
   if {$end_channel < $end_channel_least} {
     error "core [to_um $core_width] um wide leaves end channels of [to_um $end_channel] um, under [to_um $end_channel_least]"
   }
-  set outer_table_x [snap_up [expr {$core_x0 + $end_channel}] $site_width]
-  set inner_table_x [snap_up [expr {$outer_table_x + $table_width + $macro_gap}] $site_width]
-  set outer_nco_x [snap_down [expr {$core_x1 - $end_channel - $small_width}] $site_width]
-  set inner_nco_x [snap_down [expr {$outer_nco_x - $macro_gap - $small_width}] $site_width]
-  set table_x [dict create 0 $outer_table_x 1 $inner_table_x 2 $outer_table_x 3 $inner_table_x]
-  set nco_x [dict create 0 $outer_nco_x 1 $inner_nco_x 2 $outer_nco_x 3 $inner_nco_x]
 
-  set south_table_y [macro_bottom $table_height [expr {$core_y0 + $edge_channel + $table_height}] $core_y1]
-  set south_nco_y [macro_bottom $small_height [expr {$core_y0 + $edge_channel + $small_height}] $core_y1]
+  # Two macro rows, tables from the west end and NCO tables from the east end
+  set macro_x [dict create]
   set north_top [expr {[snap_down [expr {$core_y1 - $edge_channel - $gcell_offset}] $gcell] + $gcell_offset}]
-  set north_table_y [expr {$north_top - $table_height}]
-  set north_nco_y [expr {$north_top - $small_height}]
-  foreach lane {0 1} {
-    place_block [dict get $tables $lane] $south_table_orient [dict get $table_x $lane] $south_table_y
-    place_block [dict get $ncos $lane] $south_nco_orient [dict get $nco_x $lane] $south_nco_y
-  }
-  foreach lane {2 3} {
-    place_block [dict get $tables $lane] $north_table_orient [dict get $table_x $lane] $north_table_y
-    place_block [dict get $ncos $lane] $north_nco_orient [dict get $nco_x $lane] $north_nco_y
+  dict for {row groups} $rows {
+    lassign $groups west_keys east_keys
+    set x [snap_up [expr {$core_x0 + $end_channel}] $site_width]
+    foreach key $west_keys {
+      set macro [macro_named $key]
+      dict set macro_x $macro $x
+      set x [snap_up [expr {$x + [[$macro getMaster] getWidth] + $macro_gap}] $site_width]
+    }
+    set x_end [expr {$core_x1 - $end_channel}]
+    foreach key [lreverse $east_keys] {
+      set macro [macro_named $key]
+      set x [snap_down [expr {$x_end - [[$macro getMaster] getWidth]}] $site_width]
+      dict set macro_x $macro $x
+      set x_end [expr {$x - $macro_gap}]
+    }
+    foreach macro [row_macros $row] {
+      set height [[$macro getMaster] getHeight]
+      if {$row eq "south"} {
+        set y [macro_bottom $height [expr {$core_y0 + $edge_channel + $height}] $core_y1]
+      } else {
+        set y [expr {$north_top - $height}]
+      }
+      place_block $macro [dict get $orients $macro] [dict get $macro_x $macro] $y
+    }
   }
 
   # Record queue in the middle band, centred in the west half
-  set band_y0 [expr {$south_table_y + $table_height}]
-  set band_y1 $north_table_y
+  set band_y0 [tcl::mathfunc::max {*}[lmap macro [row_macros south] {[$macro getBBox] yMax}]]
+  set band_y1 [tcl::mathfunc::min {*}[lmap macro [row_macros north] {[$macro getBBox] yMin}]]
   set queue_x [snap_down [expr {$core_x0 + $core_width / 4 - $small_width / 2}] $site_width]
   set queue_top_least [expr {($band_y0 + $band_y1 + $small_height) / 2 - $gcell / 2}]
   set queue_y [macro_bottom $small_height $queue_top_least $band_y1]
@@ -299,39 +355,36 @@ set channel_report {}
 proc channel {what value} {
   lappend ::channel_report [format "%-40s %10s um" $what [to_um $value]]
 }
-foreach {row lanes} {south {0 1} north {2 3}} {
-  set outer [[dict get $tables [lindex $lanes 0]] getBBox]
-  set inner [[dict get $tables [lindex $lanes 1]] getBBox]
-  set inner_nco [[dict get $ncos [lindex $lanes 1]] getBBox]
-  set outer_nco [[dict get $ncos [lindex $lanes 0]] getBBox]
-  set west_end [expr {[$outer xMin] - $core_x0}]
-  set table_gap [expr {[$inner xMin] - [$outer xMax]}]
-  set central_gap [expr {[$inner_nco xMin] - [$inner xMax]}]
-  set nco_gap [expr {[$outer_nco xMin] - [$inner_nco xMax]}]
-  set east_end [expr {$core_x1 - [$outer_nco xMax]}]
-  need "$row west end channel" $west_end $end_channel_least
-  need "$row table gap" $table_gap $macro_gap
-  need "$row central gap" $central_gap $central_gap_least
-  need "$row NCO gap" $nco_gap $macro_gap
-  need "$row east end channel" $east_end $end_channel_least
-  channel "$row west end channel" $west_end
-  channel "$row table gap" $table_gap
-  channel "$row central gap" $central_gap
-  channel "$row NCO gap" $nco_gap
-  channel "$row east end channel" $east_end
-  foreach box [list $outer $inner $inner_nco $outer_nco] {
-    if {$row eq "south"} {
-      set edge [expr {[$box yMin] - $core_y0}]
+dict for {row groups} $rows {
+  lassign $groups west_keys east_keys
+  set keys [concat $west_keys $east_keys]
+  set first [[macro_named [lindex $keys 0]] getBBox]
+  set last [[macro_named [lindex $keys end]] getBBox]
+  need "$row west end channel" [expr {[$first xMin] - $core_x0}] $end_channel_least
+  channel "$row west end channel" [expr {[$first xMin] - $core_x0}]
+  for {set index 1} {$index < [llength $keys]} {incr index} {
+    set west_key [lindex $keys [expr {$index - 1}]]
+    set east_key [lindex $keys $index]
+    set gap [expr {[[[macro_named $east_key] getBBox] xMin] - [[[macro_named $west_key] getBBox] xMax]}]
+    if {$index == [llength $west_keys]} {
+      need "$row central gap $west_key-$east_key" $gap [dict get $central_gap_least $row]
+      channel "$row central gap $west_key-$east_key" $gap
     } else {
-      set edge [expr {$core_y1 - [$box yMax]}]
+      need "$row gap $west_key-$east_key" $gap $macro_gap
+      channel "$row gap $west_key-$east_key" $gap
     }
-    need "$row edge channel" $edge $edge_channel
   }
+  need "$row east end channel" [expr {$core_x1 - [$last xMax]}] $end_channel_least
+  channel "$row east end channel" [expr {$core_x1 - [$last xMax]}]
+  set edge_least ""
+  foreach macro [row_macros $row] {
+    set box [$macro getBBox]
+    set edge [expr {$row eq "south" ? [$box yMin] - $core_y0 : $core_y1 - [$box yMax]}]
+    need "$row edge channel at [$macro getName]" $edge $edge_channel
+    set edge_least [expr {$edge_least eq "" ? $edge : min($edge_least, $edge)}]
+  }
+  channel "$row edge channel" $edge_least
 }
-set south_edge [expr {min($south_table_y, $south_nco_y) - $core_y0}]
-set north_edge [expr {$core_y1 - $north_top}]
-channel "south edge channel" $south_edge
-channel "north edge channel" $north_edge
 set queue_box [$queue getBBox]
 need "queue to south row" [expr {[$queue_box yMin] - $band_y0}] $macro_gap
 need "queue to north row" [expr {$band_y1 - [$queue_box yMax]}] $macro_gap
@@ -344,22 +397,32 @@ if {[llength $problems] > 0} {
   error "floorplan channels too narrow:\n  [join $problems "\n  "]"
 }
 
-# Soft blockages over the channels beside the macros keep logic out of their mouths.
-foreach lanes {{0 1} {2 3}} {
-  set outer_table [[dict get $tables [lindex $lanes 0]] getBBox]
-  set inner_table [[dict get $tables [lindex $lanes 1]] getBBox]
-  set inner_nco [[dict get $ncos [lindex $lanes 1]] getBBox]
-  set outer_nco [[dict get $ncos [lindex $lanes 0]] getBBox]
-  set y0 [expr {min([$outer_table yMin], [$outer_nco yMin])}]
-  set y1 [expr {max([$outer_table yMax], [$outer_nco yMax])}]
-  foreach {x0 x1} [list \
-      $core_x0 [$outer_table xMin] \
-      [$outer_table xMax] [$inner_table xMin] \
-      [$inner_nco xMax] [$outer_nco xMin] \
-      [$outer_nco xMax] $core_x1] {
+# Soft blockages over the end channels and the gaps inside each group of a row keep logic out
+# of their mouths; the central gaps stay open.
+dict for {row groups} $rows {
+  lassign $groups west_keys east_keys
+  set macros [row_macros $row]
+  set y0 [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMin}]]
+  set y1 [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] yMax}]]
+  set spans [list $core_x0 [[[lindex $macros 0] getBBox] xMin]]
+  for {set index 1} {$index < [llength $macros]} {incr index} {
+    if {$index != [llength $west_keys]} {
+      lappend spans [[[lindex $macros [expr {$index - 1}]] getBBox] xMax] [[[lindex $macros $index] getBBox] xMin]
+    }
+  }
+  lappend spans [[[lindex $macros end] getBBox] xMax] $core_x1
+  foreach {x0 x1} $spans {
     set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
     $blockage setSoft
   }
+}
+
+# Hard blockages over each macro and its halo, which legalization keeps clear
+set halo_dbu [to_dbu $halo]
+foreach macro [concat [row_macros south] [row_macros north] [list $queue]] {
+  set box [$macro getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
 }
 
 # Tracks and routing layers
@@ -451,16 +514,29 @@ proc pin_row {ports layer edge centre pitch} {
   }
 }
 
-set north_gap_x0 [[dict get $tables 3] getBBox]
-set north_gap_x1 [[dict get $ncos 3] getBBox]
-pin_row $north_ports $v_layer north [expr {([$north_gap_x0 xMax] + [$north_gap_x1 xMin]) / 2}] $vertical_pin_pitch
-set south_gap_x0 [[dict get $tables 1] getBBox]
-set south_gap_x1 [[dict get $ncos 1] getBBox]
-pin_row $south_ports $v_layer south [expr {([$south_gap_x0 xMax] + [$south_gap_x1 xMin]) / 2}] [to_dbu 3.68]
+# North and south pins in their row's central gap
+proc central_gap_centre {row} {
+  lassign [dict get $::rows $row] west_keys east_keys
+  set west [[macro_named [lindex $west_keys end]] getBBox]
+  set east [[macro_named [lindex $east_keys 0]] getBBox]
+  return [expr {([$west xMax] + [$east xMin]) / 2}]
+}
+pin_row $north_ports $v_layer north [central_gap_centre north] $vertical_pin_pitch
+pin_row $south_ports $v_layer south [central_gap_centre south] $south_pin_pitch
 pin_row $east_ports $h_layer east [expr {($band_y0 + $band_y1) / 2}] $horizontal_pin_pitch
+
+# Symbol pins by lane from south to north: the south row's lanes west to east, then the north
+# row's east to west, so that each lane enters beside the band it runs along.
+set lane_order {}
+foreach key [lindex [dict get $rows south] 0] {
+  lappend lane_order [string range $key 1 end]
+}
+foreach key [lreverse [lindex [dict get $rows north] 0]] {
+  lappend lane_order [string range $key 1 end]
+}
 set slot 0
-foreach lane {0 1 3 2} {
-  set centre [expr {$band_y0 + ($band_y1 - $band_y0) * (2 * $slot + 1) / 8}]
+foreach lane $lane_order {
+  set centre [expr {$band_y0 + ($band_y1 - $band_y0) * (2 * $slot + 1) / (2 * $lane_count)}]
   pin_row [dict get $west_groups $lane] $h_layer west $centre $horizontal_pin_pitch
   incr slot
 }
@@ -626,25 +702,62 @@ proc pinned_width {inst} {
   return [$master getWidth]
 }
 
+# Point beside a pinned cell on its side away from the macro, for the next cell of a pair
+proc outside_of {macro inst width} {
+  set macro_box [$macro getBBox]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMax] <= [$macro_box xMin]} {
+    return [list [expr {[$box xMin] - $width / 2}] $y]
+  } elseif {[$box xMin] >= [$macro_box xMax]} {
+    return [list [expr {[$box xMax] + $width / 2}] $y]
+  } elseif {[$box yMax] <= [$macro_box yMin]} {
+    return [list $x [expr {$y - $::row_height}]]
+  }
+  return [list $x [expr {$y + $::row_height}]]
+}
+
+# Address drivers: a clkinv_16 at each address pin, and the inverter that feeds it beside it
 set macros [concat [dict values $tables] [dict values $ncos] [list $queue]]
 set driver_count 0
 set driver_worst 0
+set pre_worst 0
+set pairs {}
 foreach macro $macros {
   foreach iterm [$macro getITerms] {
-    if {![regexp {^addr[01]\[} [[$iterm getMTerm] getName]]} {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^addr[01]\[} $pin]} {
       continue
     }
     set driver [driver_of $iterm]
-    if {$driver eq "" || [[$driver getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
-      error "[$macro getName]/[[$iterm getMTerm] getName] is not driven by a buf_16"
+    if {$driver eq "" || [[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkinv_16" \
+        || ![regexp {u_addr[01]_drv[^a-zA-Z]*[0-9]+[^a-zA-Z]*$} [$driver getName]]} {
+      error "[$macro getName]/$pin is not driven by an address driver clkinv_16"
+    }
+    set pre [driver_of [$driver findITerm A]]
+    if {$pre eq "" || ![regexp {^sky130_fd_sc_hd__(clk)?inv_[0-9]+$} [[$pre getMaster] getName]] \
+        || ![regexp {u_addr[01]_pre[^a-zA-Z]*[0-9]+[^a-zA-Z]*$} [$pre getName]]} {
+      error "[$driver getName] is not fed by its own inverter"
     }
     set width [[$driver getMaster] getWidth]
     lassign [beside_pin $macro $iterm $width] x y
     pin_cell $driver $x $y $width
     $driver setDoNotTouch 1
     set driver_worst [expr {max($driver_worst, [pin_distance $iterm $driver $width])}]
+    lappend pairs [list $macro $driver $pre]
     incr driver_count
   }
+}
+
+# The drivers take the sites next to the pins first, where pins stand close together.
+foreach pair $pairs {
+  lassign $pair macro driver pre
+  set width [[$pre getMaster] getWidth]
+  lassign [outside_of $macro $driver $width] x y
+  pin_cell $pre $x $y $width
+  $pre setDoNotTouch 1
+  set pre_worst [expr {max($pre_worst, [pin_distance [$driver findITerm A] $pre $width])}]
 }
 
 set capture_count 0
@@ -673,6 +786,7 @@ puts $report [format "die %s x %s um, core %s %s %s %s um" [to_um $die_width] [t
   [to_um $core_x0] [to_um $core_y0] [to_um $core_x1] [to_um $core_y1]]
 puts $report [format "cells with scan twins %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2, utilization %.2f%%" \
   $cell_area $tap_area $macro_area $core_area [expr {100 * $utilization}]]
+puts $report "lanes $lane_count, south row [dict get $rows south], north row [dict get $rows north], queue in the middle band"
 puts $report "\nmacro                                              orient  x_um       y_um"
 foreach macro $macros {
   set box [$macro getBBox]
@@ -680,6 +794,7 @@ foreach macro $macros {
 }
 puts $report "\n[join $channel_report \n]"
 puts $report [format "\naddress drivers %d, farthest %s um from its pin (Manhattan, centre)" $driver_count [to_um $driver_worst]]
+puts $report [format "address pre-drivers %d, farthest %s um from its driver's input" $driver_count [to_um $pre_worst]]
 puts $report [format "capture registers %d, farthest %s um from its pin" $capture_count [to_um $capture_worst]]
 puts $report "pins: north [llength $north_ports], west [llength [concat {*}[dict values $west_groups]]], east [llength $east_ports], south [llength $south_ports]"
 close $report
