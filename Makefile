@@ -13,8 +13,9 @@ include tools/tools.mk
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Sign-off checks run in CI; mutants join once the testbench passes
-CI_CHECKS = lock,design,bench
+# Sign-off checks on the RTL in CI
+CI_CHECKS = lock,design,bench,mutants
+SIGNOFF = signoff run $(CONFIG) -j 4
 
 .PHONY: synth eqcheck bench early ci signoff
 
@@ -37,19 +38,19 @@ eqcheck: $(SYNTH_DIR)/$(TOP).v
 
 # Testbench on the RTL
 bench:
-	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
 # Constraints and taps on the placed layout, else on the synthesized netlist
 early: $(SYNTH_DIR)/$(TOP).v
 	@placed=$(PNR_DIR)/3_place.def; \
 	if [ ! -f $$placed ]; then placed=$(SYNTH_DIR)/$(TOP).v; echo "early: no placed layout, judging $$placed"; fi; \
-	signoff run $(CONFIG) --early $$placed --out $(SIGNOFF_DIR)/early
+	$(SIGNOFF) --early $$placed --out $(SIGNOFF_DIR)/early
 
-# Continuous integration: the testbench, the flow as far as it goes, the early check, the floorplan
-# check and the equivalence of the last layout
+# Continuous integration: the testbench and its mutants, the flow as far as it goes, the early check,
+# the floorplan check and the equivalence of the last layout
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
-	$(MAKE) bench
+	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
 	$(MAKE) synth
 	$(MAKE) layout
 	$(MAKE) early
@@ -60,4 +61,4 @@ ci:
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout
-	signoff run $(CONFIG)
+	$(SIGNOFF)
