@@ -2,7 +2,7 @@
 include = "signoff/bureya_dpd.limits.toml"
 design = "design.json"
 
-# About 110,000 synthesized cells on one level
+# About 81,000 synthesized cells on one level
 patience = 4
 
 [files]
