@@ -11,6 +11,7 @@ set gcell_offset 0.8
 set gcell_tolerance 0.05
 set farthest_capture 50.0
 set farthest_driver 20.0
+set farthest_pre 15.0
 set scan_en_fanout 24
 
 set passed 0
@@ -95,11 +96,39 @@ foreach inst [$block getInsts] {
     set queue $inst
   }
 }
-check [expr {$macro_count == 9 && [dict size $tables] == 4 && [dict size $ncos] == 4 && $queue ne ""}] \
-  "nine macros found by name: [dict size $tables] tables, [dict size $ncos] NCO tables, queue [expr {$queue ne ""}]"
-if {$macro_count != 9 || [dict size $tables] != 4 || [dict size $ncos] != 4 || $queue eq ""} {
+
+# Rows of each lane count, west to east, as the floorplan targets give them
+set arrangements {
+  3 {south {{T0 T1} {N0}} north {{T2} {N1 N2}}}
+  4 {south {{T0 T1} {N1 N0}} north {{T2 T3} {N3 N2}}}
+}
+set lane_count [dict size $tables]
+set lanes_whole 1
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  if {![dict exists $tables $lane] || ![dict exists $ncos $lane]} {
+    set lanes_whole 0
+  }
+}
+set found_ok [expr {$lanes_whole && [dict size $ncos] == $lane_count && $queue ne "" \
+  && $macro_count == 2 * $lane_count + 1 && [dict exists $arrangements $lane_count]}]
+check $found_ok "[expr {2 * $lane_count + 1}] macros found by name for $lane_count lanes, with a row arrangement:\
+ [dict size $tables] tables, [dict size $ncos] NCO tables, queue [expr {$queue ne ""}], $macro_count macros in all"
+if {!$found_ok} {
   puts "check_floorplan: $passed passed, [incr failed] failed"
   exit 1
+}
+set rows [dict get $arrangements $lane_count]
+
+proc macro_named {key} {
+  set lane [string range $key 1 end]
+  if {[string index $key 0] eq "T"} {
+    return [dict get $::tables $lane]
+  }
+  return [dict get $::ncos $lane]
+}
+
+proc row_keys {row} {
+  return [concat {*}[dict get $::rows $row]]
 }
 
 set core_mid_y [expr {($core_y0 + $core_y1) / 2}]
@@ -110,10 +139,10 @@ proc box_of {inst} {
 }
 
 # Rows, order and channels
-foreach {row lanes} {south {0 1} north {2 3}} {
-  set order [list [dict get $tables [lindex $lanes 0]] [dict get $tables [lindex $lanes 1]] \
-    [dict get $ncos [lindex $lanes 1]] [dict get $ncos [lindex $lanes 0]]]
-  set names [lmap inst $order {$inst getName}]
+dict for {row groups} $rows {
+  lassign $groups west_keys east_keys
+  set keys [row_keys $row]
+  set order [lmap key $keys {macro_named $key}]
   set in_row 1
   foreach inst $order {
     lassign [box_of $inst] x0 y0 x1 y1
@@ -121,9 +150,17 @@ foreach {row lanes} {south {0 1} north {2 3}} {
       set in_row 0
     }
   }
-  check $in_row "$row row holds lanes $lanes"
-  set previous ""
+  check $in_row "$row row holds [join $keys {, }]"
+
+  set masters_ok 1
+  foreach key $keys inst $order {
+    set want [expr {[string index $key 0] eq "T" ? "*32x512*" : "*32x256*"}]
+    if {![string match $want [[$inst getMaster] getName]]} {
+      set masters_ok 0
+    }
+  }
   set gaps {}
+  set previous ""
   foreach inst $order {
     lassign [box_of $inst] x0 y0 x1 y1
     if {$previous ne ""} {
@@ -131,17 +168,34 @@ foreach {row lanes} {south {0 1} north {2 3}} {
     }
     set previous $x1
   }
-  set masters [lmap inst $order {[$inst getMaster] getName}]
-  set increasing [expr {[lindex $gaps 0] > 0 && [lindex $gaps 1] > 0 && [lindex $gaps 2] > 0}]
-  check [expr {$increasing && [lindex $masters 0] eq [lindex $masters 1] && [lindex $masters 2] eq [lindex $masters 3] \
-    && [string match *32x512* [lindex $masters 0]] && [string match *32x256* [lindex $masters 2]]}] \
-    "$row row runs table, table, NCO table, NCO table from west to east"
-  check [expr {[lindex $gaps 0] >= $least_macro_gap * $dbu && [lindex $gaps 2] >= $least_macro_gap * $dbu}] \
-    [format "$row row macro gaps %.2f and %.2f um (at least %.0f)" [um [lindex $gaps 0]] [um [lindex $gaps 2]] $least_macro_gap]
-  check [expr {[lindex $gaps 1] >= $least_macro_gap * $dbu}] \
-    [format "$row row central gap %.2f um (at least %.0f)" [um [lindex $gaps 1]] $least_macro_gap]
+  set increasing 1
+  foreach gap $gaps {
+    if {$gap <= 0} {
+      set increasing 0
+    }
+  }
+  check [expr {$masters_ok && $increasing}] "$row row runs [join $keys {, }] from west to east, tables before NCO tables"
+
+  set central [llength $west_keys]
+  set group_gaps {}
+  set narrow 0
+  for {set index 1} {$index < [llength $keys]} {incr index} {
+    if {$index == $central} {
+      continue
+    }
+    set gap [lindex $gaps [expr {$index - 1}]]
+    lappend group_gaps [format "%s-%s %.2f" [lindex $keys [expr {$index - 1}]] [lindex $keys $index] [um $gap]]
+    if {$gap < $least_macro_gap * $dbu} {
+      set narrow 1
+    }
+  }
+  check [expr {!$narrow}] "$row row macro gaps at least $least_macro_gap um ([join $group_gaps {, }])"
+  set central_gap [lindex $gaps [expr {$central - 1}]]
+  check [expr {$central_gap >= $least_macro_gap * $dbu}] \
+    [format "$row row central gap %.2f um (at least %.0f)" [um $central_gap] $least_macro_gap]
+
   lassign [box_of [lindex $order 0]] west_x0
-  lassign [box_of [lindex $order 3]] - - east_x1
+  lassign [box_of [lindex $order end]] - - east_x1
   set west_end [expr {$west_x0 - $core_x0}]
   set east_end [expr {$core_x1 - $east_x1}]
   check [expr {min($west_end, $east_end) >= $least_end_channel * $dbu}] \
@@ -156,15 +210,13 @@ foreach {row lanes} {south {0 1} north {2 3}} {
     [format "$row edge channel %.2f um (at least %.0f)" [um $edge_least] $least_edge_channel]
 }
 
-set south_top [tcl::mathfunc::max {*}[lmap lane {0 1} {lindex [box_of [dict get $tables $lane]] 3}] \
-  {*}[lmap lane {0 1} {lindex [box_of [dict get $ncos $lane]] 3}]]
-set north_bottom [tcl::mathfunc::min {*}[lmap lane {2 3} {lindex [box_of [dict get $tables $lane]] 1}] \
-  {*}[lmap lane {2 3} {lindex [box_of [dict get $ncos $lane]] 1}]]
+set south_top [tcl::mathfunc::max {*}[lmap key [row_keys south] {lindex [box_of [macro_named $key]] 3}]]
+set north_bottom [tcl::mathfunc::min {*}[lmap key [row_keys north] {lindex [box_of [macro_named $key]] 1}]]
 lassign [box_of $queue] qx0 qy0 qx1 qy1
 check [expr {$qy0 - $south_top >= $least_macro_gap * $dbu && $north_bottom - $qy1 >= $least_macro_gap * $dbu \
-  && ($qx0 + $qx1) / 2 < $core_mid_x}] \
-  [format "queue in the middle band, west half, %.2f um above the south row and %.2f um below the north row" \
-    [um [expr {$qy0 - $south_top}]] [um [expr {$north_bottom - $qy1}]]]
+  && ($qx0 + $qx1) / 2 < $core_mid_x && $qx0 - $core_x0 >= $least_macro_gap * $dbu}] \
+  [format "queue in the middle band, west half, %.2f um above the south row, %.2f um below the north row, %.2f um from the west core edge" \
+    [um [expr {$qy0 - $south_top}]] [um [expr {$north_bottom - $qy1}]] [um [expr {$qx0 - $core_x0}]]]
 
 # Port 0 toward the edge channel, port 1 toward the middle
 proc pin_mean_y {inst pattern} {
@@ -179,8 +231,9 @@ proc pin_mean_y {inst pattern} {
   }
   return [expr {$sum / max(1, $count)}]
 }
+set row_macros [concat [dict values $tables] [dict values $ncos]]
 set bad_orient {}
-foreach inst [concat [dict values $tables] [dict values $ncos]] {
+foreach inst $row_macros {
   lassign [box_of $inst] x0 y0 x1 y1
   set south [expr {($y0 + $y1) / 2 < $core_mid_y}]
   set port0 [pin_mean_y $inst {^dout0\[}]
@@ -189,10 +242,11 @@ foreach inst [concat [dict values $tables] [dict values $ncos]] {
     lappend bad_orient "[$inst getName] [$inst getOrient]"
   }
 }
-check [expr {[llength $bad_orient] == 0}] "port 0 faces the edge channel and port 1 the middle band on all eight row macros $bad_orient"
+check [expr {[llength $bad_orient] == 0}] \
+  "port 0 faces the edge channel and port 1 the middle band on all [llength $row_macros] row macros $bad_orient"
 
 set off_grid {}
-foreach inst [concat [dict values $tables] [dict values $ncos] [list $queue]] {
+foreach inst [concat $row_macros [list $queue]] {
   lassign [box_of $inst] x0 y0 x1 y1
   set above [expr {fmod([um $y1], $gcell)}]
   if {abs($above - $gcell_offset) > $gcell_tolerance} {
@@ -201,8 +255,8 @@ foreach inst [concat [dict values $tables] [dict values $ncos] [list $queue]] {
 }
 check [expr {[llength $off_grid] == 0}] "every macro top edge lies $gcell_offset um above a $gcell um line $off_grid"
 
-# Keep-outs: no cell in a macro halo, soft blockages over the side channels
-set macros [concat [dict values $tables] [dict values $ncos] [list $queue]]
+# Keep-outs: no cell in a macro halo, soft blockages over the end channels and the gaps within a group
+set macros [concat $row_macros [list $queue]]
 set halo_dbu [expr {round($halo * $dbu) - 1}]
 set intruders 0
 foreach inst [$block getInsts] {
@@ -226,18 +280,22 @@ foreach blockage [$block getBlockages] {
     lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set channels 0
 set uncovered 0
-foreach lanes {{0 1} {2 3}} {
-  set order [list [dict get $tables [lindex $lanes 0]] [dict get $tables [lindex $lanes 1]] \
-    [dict get $ncos [lindex $lanes 1]] [dict get $ncos [lindex $lanes 0]]]
-  set spans [list \
-    [list $core_x0 [lindex [box_of [lindex $order 0]] 0]] \
-    [list [lindex [box_of [lindex $order 0]] 2] [lindex [box_of [lindex $order 1]] 0]] \
-    [list [lindex [box_of [lindex $order 2]] 2] [lindex [box_of [lindex $order 3]] 0]] \
-    [list [lindex [box_of [lindex $order 3]] 2] $core_x1]]
+dict for {row groups} $rows {
+  set west_count [llength [lindex $groups 0]]
+  set order [lmap key [row_keys $row] {macro_named $key}]
+  set spans [list [list $core_x0 [lindex [box_of [lindex $order 0]] 0]]]
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    if {$index != $west_count} {
+      lappend spans [list [lindex [box_of [lindex $order [expr {$index - 1}]]] 2] [lindex [box_of [lindex $order $index]] 0]]
+    }
+  }
+  lappend spans [list [lindex [box_of [lindex $order end]] 2] $core_x1]
   set y_mid [expr {([lindex [box_of [lindex $order 0]] 1] + [lindex [box_of [lindex $order 0]] 3]) / 2}]
   foreach span $spans {
     lassign $span x0 x1
+    incr channels
     set covered 0
     foreach box $soft {
       if {[lindex $box 0] <= $x0 && [lindex $box 2] >= $x1 && [lindex $box 1] < $y_mid && [lindex $box 3] > $y_mid} {
@@ -249,7 +307,7 @@ foreach lanes {{0 1} {2 3}} {
     }
   }
 }
-check [expr {$uncovered == 0}] "soft placement blockages over the eight channels beside the row macros ($uncovered uncovered)"
+check [expr {$uncovered == 0}] "soft placement blockages over the $channels channels beside the row macros ($uncovered uncovered)"
 
 # Pins by edge and layer
 set expected_edge [list \
@@ -259,8 +317,13 @@ set expected_edge [list \
 set edge_count [dict create west 0 east 0 north 0 south 0]
 set misplaced {}
 set north_outside {}
-lassign [box_of [dict get $tables 3]] - - gap_x0
-lassign [box_of [dict get $ncos 3]] gap_x1
+lassign [dict get $rows north] north_west north_east
+lassign [box_of [macro_named [lindex $north_west end]]] - - gap_x0
+lassign [box_of [macro_named [lindex $north_east 0]]] gap_x1
+set south_outside {}
+lassign [dict get $rows south] south_west south_east
+lassign [box_of [macro_named [lindex $south_west end]]] - - south_gap_x0
+lassign [box_of [macro_named [lindex $south_east 0]]] south_gap_x1
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -292,11 +355,16 @@ foreach bterm [$block getBTerms] {
   if {$edge eq "north" && ($x < $gap_x0 || $x > $gap_x1)} {
     lappend north_outside $name
   }
+  if {$edge eq "south" && ($x < $south_gap_x0 || $x > $south_gap_x1)} {
+    lappend south_outside $name
+  }
 }
 check [expr {[llength $misplaced] == 0}] "every signal pin on its edge and layer [lrange $misplaced 0 9]"
-check [expr {[dict get $edge_count north] == 123 && [dict get $edge_count west] == 72 && [dict get $edge_count east] == 35 && [dict get $edge_count south] == 18}] \
-  "pins per edge: north [dict get $edge_count north] (123), west [dict get $edge_count west] (72), east [dict get $edge_count east] (35), south [dict get $edge_count south] (18)"
-check [expr {[llength $north_outside] == 0}] "north pins within the central gap ([llength $north_outside] outside)"
+set west_pins [expr {18 * $lane_count}]
+check [expr {[dict get $edge_count north] == 123 && [dict get $edge_count west] == $west_pins && [dict get $edge_count east] == 35 && [dict get $edge_count south] == 18}] \
+  "pins per edge: north [dict get $edge_count north] (123), west [dict get $edge_count west] ($west_pins), east [dict get $edge_count east] (35), south [dict get $edge_count south] (18)"
+check [expr {[llength $north_outside] == 0}] "north pins within the north row's central gap ([llength $north_outside] outside)"
+check [expr {[llength $south_outside] == 0}] "south pins within the south row's central gap ([llength $south_outside] outside)"
 
 set supply_bad {}
 foreach name {VDD VSS} {
@@ -393,6 +461,8 @@ proc is_register {inst} {
 
 set driver_worst 0
 set driver_bad {}
+set pre_worst 0
+set pre_bad {}
 set capture_worst 0
 set capture_bad {}
 set capture_count 0
@@ -402,7 +472,8 @@ foreach macro $macros {
     set net [$iterm getNet]
     if {[regexp {^addr[01]\[} $pin]} {
       set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_16" \
+          || ![regexp {u_addr[01]_drv[^a-zA-Z]*[0-9]+[^a-zA-Z]*$} [[$driver getInst] getName]]} {
         lappend driver_bad "[$macro getName]/$pin"
         continue
       }
@@ -410,6 +481,18 @@ foreach macro $macros {
       set driver_worst [expr {max($driver_worst, $far)}]
       if {$far > $farthest_driver * $dbu} {
         lappend driver_bad "[$macro getName]/$pin [um $far]"
+      }
+      set input [[$driver getInst] findITerm A]
+      set pre [expr {[$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+      if {$pre eq "NULL" || ![regexp {^sky130_fd_sc_hd__(clk)?inv_[0-9]+$} [[[$pre getInst] getMaster] getName]] \
+          || ![regexp {u_addr[01]_pre[^a-zA-Z]*[0-9]+[^a-zA-Z]*$} [[$pre getInst] getName]]} {
+        lappend pre_bad "[[$driver getInst] getName]"
+        continue
+      }
+      set far [distance $input [$pre getInst]]
+      set pre_worst [expr {max($pre_worst, $far)}]
+      if {$far > $farthest_pre * $dbu} {
+        lappend pre_bad "[[$pre getInst] getName] [um $far]"
       }
     } elseif {[regexp {^dout[01]\[} $pin] && $net ne "NULL"} {
       set frontier [list $net]
@@ -438,7 +521,9 @@ foreach macro $macros {
   }
 }
 check [expr {[llength $driver_bad] == 0}] \
-  [format "every address pin driven by a buf_16 within %.0f um (worst %.2f um) %s" $farthest_driver [um $driver_worst] [lrange $driver_bad 0 5]]
+  [format "every address pin driven by its clkinv_16 within %.0f um (worst %.2f um) %s" $farthest_driver [um $driver_worst] [lrange $driver_bad 0 5]]
+check [expr {[llength $pre_bad] == 0}] \
+  [format "every address driver fed by its own inverter within %.0f um (worst %.2f um) %s" $farthest_pre [um $pre_worst] [lrange $pre_bad 0 5]]
 check [expr {$capture_count > 0 && [llength $capture_bad] == 0}] \
   [format "%d read capture registers within %.0f um of their dout pins (worst %.2f um) %s" $capture_count $farthest_capture [um $capture_worst] [lrange $capture_bad 0 5]]
 
