@@ -148,8 +148,11 @@
   int source_length = 0;
   logic [16:0] case_sym [MAX_SYMBOLS];
   longint first_ready_edge [C];
-  longint take_edge [C][$];
-  int take_entry [C][$];
+  // Takes are kept in flat queues tagged with the lane, because Verilator mixes up the members of
+  // an unpacked array of three queues.
+  longint take_edge [$];
+  int take_lane [$];
+  int take_entry [$];
   int underruns_seen [C] = '{default: 0};
   int random_valid_percent = 100;
   logic [15:0] fixed_symbol = 16'h0;
@@ -172,9 +175,10 @@
       source_mode[lane] = mode;
       source_index[lane] = 0;
       first_ready_edge[lane] = -1;
-      take_edge[lane].delete();
-      take_entry[lane].delete();
     end
+    take_edge.delete();
+    take_lane.delete();
+    take_entry.delete();
   endfunction
 
   always @(posedge clk_core) begin
@@ -196,8 +200,9 @@
         if (first_ready_edge[lane] < 0)
           first_ready_edge[lane] = cycle;
         if (sym_valid[lane]) begin
-          take_edge[lane].push_back(core_edge);
-          take_entry[lane].push_back(source_index[lane]);
+          take_edge.push_back(core_edge);
+          take_lane.push_back(lane);
+          take_entry.push_back(source_index[lane]);
         end else begin
           underruns_seen[lane]++;
         end

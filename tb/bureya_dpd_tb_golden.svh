@@ -131,9 +131,9 @@
     if (case_isolated_lane < 0)
       return;
     taken = -1;
-    foreach (take_entry[case_isolated_lane][i])
-      if (take_entry[case_isolated_lane][i] == case_isolated_index)
-        taken = take_edge[case_isolated_lane][i];
+    foreach (take_entry[i])
+      if (take_lane[i] == case_isolated_lane && take_entry[i] == case_isolated_index)
+        taken = take_edge[i];
     if (taken < 0) begin
       fail($sformatf("case %s: isolated symbol %0d of lane %0d never taken", name, case_isolated_index,
                      case_isolated_lane));
@@ -168,12 +168,21 @@
     real slowest;
     real mean;
     int count;
+    longint first;
+    longint last;
     slowest = 0.0;
     for (int lane = 0; lane < C; lane++) begin
-      count = take_edge[lane].size();
+      count = 0;
+      foreach (take_lane[i])
+        if (take_lane[i] == lane) begin
+          if (count == 0)
+            first = take_edge[i];
+          last = take_edge[i];
+          count++;
+        end
       if (count < 2)
         continue;
-      mean = real'(take_edge[lane][count - 1] - take_edge[lane][0]) / real'(count - 1);
+      mean = real'(last - first) / real'(count - 1);
       if (mean > slowest)
         slowest = mean;
     end
