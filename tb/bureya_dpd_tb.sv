@@ -4,7 +4,7 @@
 module bureya_dpd_tb;
   import bureya_dpd_tb_pkg::*;
 
-  localparam int C = 4;
+  localparam int C = 3;
 
   logic clk_core;
   logic clk_apb;

@@ -70,8 +70,13 @@
   // Masks, read-only registers, the step limit and unmapped addresses
   task automatic test_register_rules();
     logic [15:0] unmapped [$];
+    logic [15:0] guarded [$];
+    logic [31:0] guarded_value [$];
+    logic [15:0] lane_offsets [5];
+    logic [31:0] value;
     logic [31:0] all_lanes;
     current_test = "register_rules";
+    lane_offsets = '{LANE_STEP, LANE_FCW, LANE_FORMAT, LANE_PHASE, LANE_UNDERRUNS};
     all_lanes = (32'h1 << C) - 1;
 
     apb_write(REG_GAIN, 32'hFFFF_FFFF);
@@ -82,8 +87,8 @@
     apb_check(lane_reg(1, LANE_FORMAT), 32'h7, "FORMAT reserved bits");
     apb_write(lane_reg(2, LANE_PHASE), 32'hDEAD_BEEF);
     apb_check(lane_reg(2, LANE_PHASE), 32'hDEAD_BEEF, "PHASE");
-    apb_write(lane_reg(3, LANE_FCW), 32'h8765_4321);
-    apb_check(lane_reg(3, LANE_FCW), 32'h8765_4321, "FCW");
+    apb_write(lane_reg(C - 1, LANE_FCW), 32'h8765_4321);
+    apb_check(lane_reg(C - 1, LANE_FCW), 32'h8765_4321, "FCW");
     apb_write(coef_addr(0, 5), 32'h8001_7FFF);
     apb_check(coef_addr(0, 5), 32'h8001_7FFF, "COEF5");
 
@@ -113,8 +118,8 @@
     apb_check(lane_reg(1, LANE_STEP), STEP_MAX, "STEP after 0x80000000");
     apb_write(lane_reg(2, LANE_STEP), 32'h3FFF_FFFF);
     apb_check(lane_reg(2, LANE_STEP), 32'h3FFF_FFFF, "STEP after 0x3FFFFFFF");
-    apb_write(lane_reg(3, LANE_STEP), 32'h0);
-    apb_check(lane_reg(3, LANE_STEP), 32'h0, "STEP after 0");
+    apb_write(lane_reg(C - 1, LANE_STEP), 32'h0);
+    apb_check(lane_reg(C - 1, LANE_STEP), 32'h0, "STEP after 0");
 
     // CTRL keeps its own bits only
     write_ctrl(32'hFFFF_FFFF);
@@ -122,11 +127,38 @@
     write_ctrl(32'h0);
     core_cycles(12);
 
+    // Mapped lane addresses that an aliased decode of lane C would hit
+    for (int lane = 0; lane < C; lane++) begin
+      foreach (lane_offsets[i])
+        guarded.push_back(lane_reg(lane, lane_offsets[i]));
+      for (int pair = 0; pair < 6; pair++)
+        guarded.push_back(coef_addr(lane, pair));
+      guarded.push_back(pd_addr(lane, 0));
+      guarded.push_back(pd_addr(lane, 511));
+      guarded.push_back(nco_addr(lane, 0));
+      guarded.push_back(nco_addr(lane, 255));
+    end
+    foreach (guarded[i]) begin
+      apb_read(guarded[i], value);
+      guarded_value.push_back(value);
+    end
+
     // Unmapped addresses answer PSLVERR and read 0
     unmapped = '{16'h0020, 16'h0024, 16'h003C, 16'h00FC, 16'h0114, 16'h0118, 16'h011C,
-                 16'h0138, 16'h013C, 16'h0100 + 16'(C * 16'h40), 16'h0100 + 16'(C * 16'h40) + 16'h20,
-                 16'h0FFC, 16'h1000 + 16'(C * 16'h800), 16'h3FFC, 16'h4000 + 16'(C * 16'h400),
-                 16'h7FFC, 16'h8000, 16'hFFFC};
+                 16'h0138, 16'h013C, 16'h0FFC, 16'h3FFC, 16'h7FFC, 16'h8000, 16'hFFFC};
+    foreach (lane_offsets[i])
+      unmapped.push_back(lane_reg(C, lane_offsets[i]));
+    for (int pair = 0; pair < 6; pair++)
+      unmapped.push_back(coef_addr(C, pair));
+    unmapped.push_back(lane_reg(C, 16'h3C));
+    unmapped.push_back(pd_addr(C, 0));
+    unmapped.push_back(pd_addr(C, 1));
+    unmapped.push_back(pd_addr(C, 511));
+    unmapped.push_back(pd_addr(C + 1, 0));
+    unmapped.push_back(nco_addr(C, 0));
+    unmapped.push_back(nco_addr(C, 1));
+    unmapped.push_back(nco_addr(C, 255));
+    unmapped.push_back(nco_addr(C + 1, 0));
     foreach (unmapped[i]) begin
       apb_expect_error(1'b0, unmapped[i], 32'h0);
       apb_expect_error(1'b1, unmapped[i], 32'hFFFF_FFFF);
@@ -134,6 +166,8 @@
     apb_check(REG_GAIN, 32'h0000_1234, "GAIN after unmapped writes");
     apb_check(REG_CTRL, 32'h0, "CTRL after unmapped writes");
     apb_check(lane_reg(C - 1, LANE_FCW), 32'h8765_4321, "FCW after unmapped writes");
+    foreach (guarded[i])
+      apb_check(guarded[i], guarded_value[i], "lane register or table entry after unmapped writes");
   endtask
 
   // Underrun count and the sticky status bits

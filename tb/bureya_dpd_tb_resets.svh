@@ -401,10 +401,10 @@
       neighbours[bit_index + 1] = 511 & ~(1 << bit_index);
     foreach (neighbours[i]) begin
       neighbour_value[i] = $urandom;
-      apb_write(pd_addr(3, neighbours[i]), neighbour_value[i]);
+      apb_write(pd_addr(C - 1, neighbours[i]), neighbour_value[i]);
     end
     current_value = 32'h5A5A_A5A5;
-    apb_write(pd_addr(3, 511), current_value);
+    apb_write(pd_addr(C - 1, 511), current_value);
     old_seen = 0;
     new_seen = 0;
     for (int step = 0; step < 48; step++) begin
@@ -414,7 +414,7 @@
           logic [31:0] rdata;
           bit slverr;
           bit completed;
-          apb_transfer(1'b1, pd_addr(3, 511), new_value, EXPECT_AUTO, 1'b0, rdata, slverr, completed);
+          apb_transfer(1'b1, pd_addr(C - 1, 511), new_value, EXPECT_AUTO, 1'b0, rdata, slverr, completed);
         end
         begin
           @(posedge clk_apb);
@@ -424,7 +424,7 @@
         end
       join
       wait_core_up();
-      apb_read(pd_addr(3, 511), data);
+      apb_read(pd_addr(C - 1, 511), data);
       if (data === current_value) begin
         old_seen++;
       end else if (data === new_value) begin
@@ -440,7 +440,7 @@
     if (old_seen == 0 || new_seen == 0)
       fail("the sweep did not straddle the table write");
     foreach (neighbours[i])
-      apb_check(pd_addr(3, neighbours[i]), neighbour_value[i], $sformatf("entry %0d beside the written one",
+      apb_check(pd_addr(C - 1, neighbours[i]), neighbour_value[i], $sformatf("entry %0d beside the written one",
                                                                         neighbours[i]));
   endtask
 
