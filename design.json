@@ -51,7 +51,8 @@
       "+test=reenable",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=reset_len",
+      "+test=reset_len +seed=1",
+      "+test=reset_len +seed=2",
       "+test=clock_stopped"
     ]
   },
