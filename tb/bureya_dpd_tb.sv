@@ -194,6 +194,7 @@ module bureya_dpd_tb;
         run_case("extreme", DISTURB_ERR_RESET);
         stop_case();
         test_core_reset_traffic(4);
+        test_reset_bypass();
       end
       "reset_sweep": begin
         test_core_reset_during_lms();

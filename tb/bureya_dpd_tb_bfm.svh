@@ -76,6 +76,7 @@
   // The counters give the edges of each clock since a reset pin last moved, which is what the
   // interface's reset timing is written in.
   int core_fall_count = 0;
+  int core_rise_count = 0;
   int core_since_fall = 0;
   int core_since_rise = 0;
   int apb_since_core_fall = 0;
@@ -100,6 +101,7 @@
   end
 
   always @(posedge rst_core_n) begin
+    core_rise_count++;
     core_since_rise = 0;
     apb_after_core3 = 0;
     apb_after_core4 = 0;
@@ -288,6 +290,8 @@
   // What the reset timing allows for an access whose setup cycle is sampled now
   // 0 must be served, 1 must end with PSLVERR, 2 either
   function automatic int apb_reset_class();
+    if (test_mode)
+      return rst_core_n ? 0 : 1;
     if (!rst_core_n)
       return (apb_since_core_fall >= 4) ? 1 : 2;
     if (apb_after_core3 <= 2)
@@ -320,6 +324,7 @@
     int waits;
     int reset_class;
     int fall_count;
+    int rise_count;
     int ticket;
     logic [31:0] rdata;
     bit slverr;
@@ -338,7 +343,7 @@
       completed = 1'b0;
       if ($realtime == apb_done_time)
         aligned = 1'b1;
-      while (!rst_apb_n || apb_since_apb_rise < 2) begin
+      while (!rst_apb_n || (!test_mode && apb_since_apb_rise < 2)) begin
         @(posedge clk_apb);
         #0.01;
         aligned = 1'b1;
@@ -359,6 +364,7 @@
       #0.01;
       reset_class = apb_reset_class();
       fall_count = core_fall_count;
+      rise_count = core_rise_count;
       apb_penable = 1'b1;
       waits = 0;
       while (1) begin
@@ -384,6 +390,8 @@
       if (completed && waits > apb_max_waits && reset_class == 0)
         apb_max_waits = waits;
       if (fall_count != core_fall_count && reset_class == 0)
+        reset_class = 2;
+      if (test_mode && rise_count != core_rise_count && reset_class == 1)
         reset_class = 2;
 
       if (completed) begin
@@ -486,11 +494,11 @@
     if (err_valid === 1'b1 && err_ready === 1'b1) begin
       if (!rst_err_n)
         fail("record accepted while rst_err_n is low");
-      else if (err_since_err_rise <= 3)
+      else if (!test_mode && err_since_err_rise <= 3)
         fail($sformatf("record accepted at clk_err edge %0d after rst_err_n rose", err_since_err_rise));
-      if (!rst_core_n && err_since_core_fall >= 4)
+      if (!rst_core_n && (test_mode || err_since_core_fall >= 4))
         fail($sformatf("record accepted at clk_err edge %0d after rst_core_n fell", err_since_core_fall));
-      if (rst_core_n && err_after_core3 <= 2)
+      if (!test_mode && rst_core_n && err_after_core3 <= 2)
         fail("record accepted before the core left reset");
       err_accepted.push_back(err_data);
       err_accept_time.push_back($realtime);

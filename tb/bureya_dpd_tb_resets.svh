@@ -567,3 +567,115 @@
     wait_records_sent(200, current_test);
     check_core_reset_values("after the second start");
   endtask
+
+  // Last rising edge of each clock
+  realtime core_edge_time = 0.0;
+  realtime apb_edge_time = 0.0;
+  realtime err_edge_time = 0.0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  always @(posedge clk_apb)
+    apb_edge_time = $realtime;
+
+  always @(posedge clk_err)
+    err_edge_time = $realtime;
+
+  function automatic bit clear_of_edge(input realtime last, input real period);
+    return $realtime - last >= 1.0 && last + period - $realtime >= 1.0;
+  endfunction
+
+  // In test mode a reset pin reaches the flops without a synchronizer, so the bench moves it at
+  // least 1 ns away from every rising clock edge.
+  task automatic wait_clear_of_edges();
+    while (!(clear_of_edge(core_edge_time, core_period_ns) && clear_of_edge(apb_edge_time, apb_period_ns) &&
+             clear_of_edge(err_edge_time, err_period_ns)))
+      #0.1;
+  endtask
+
+  // Record taken within two clk_err edges, from a link that offers one
+  task automatic expect_record_soon(input string what);
+    int accepted_before;
+    accepted_before = err_accepted.size();
+    if (err_pending.size() == 0)
+      fail({what, ": no record offered"});
+    err_cycles(2);
+    if (err_accepted.size() == accepted_before)
+      fail({what, ": no record accepted by the second clk_err edge"});
+  endtask
+
+  // Each reset alone in test mode, where it acts at once in every domain
+  task automatic test_reset_bypass();
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    current_test = "test_mode_resets";
+    apb_cycles(4);
+    test_mode = 1'b1;
+
+    // Core reset in traffic
+    apb_write(REG_GAIN, 32'h0000_0900);
+    start_traffic(32'h100 | ((32'h1 << C) - 1));
+    core_cycles($urandom_range(100, 200));
+    if (dac_valid !== 1'b1)
+      fail("dac_valid low before the core reset in test mode");
+    wait_clear_of_edges();
+    rst_core_n = 1'b0;
+    #0.01;
+    if (dac_data !== 32'h0 || dac_valid !== 1'b0 || sym_ready !== '0 || err_ready !== 1'b0)
+      fail($sformatf("at once after rst_core_n fell in test mode: dac_data %h dac_valid %b sym_ready %b err_ready %b",
+                     dac_data, dac_valid, sym_ready, err_ready));
+    apb_transfer(1'b0, REG_GAIN, 32'h0, EXPECT_ERROR, 1'b1, data, slverr, completed);
+    #(min_reset_ns());
+    wait_clear_of_edges();
+    rst_core_n = 1'b1;
+    #0.01;
+    fork
+      begin
+        apb_transfer(1'b0, REG_GAIN, 32'h0, EXPECT_AUTO, 1'b1, data, slverr, completed);
+        if (!completed || slverr || data !== GAIN_RESET)
+          fail($sformatf("first access after rst_core_n rose in test mode: completed %b PSLVERR %b GAIN %h",
+                         completed, slverr, data));
+      end
+      expect_record_soon("after rst_core_n rose in test mode");
+    join
+    filler_on = 0;
+    arm_sources(SOURCE_IDLE);
+    check_core_reset_values("after rst_core_n in test mode");
+
+    // APB reset
+    apb_write(REG_GAIN, 32'h0000_0900);
+    wait_clear_of_edges();
+    rst_apb_n = 1'b0;
+    #(min_reset_ns());
+    wait_clear_of_edges();
+    rst_apb_n = 1'b1;
+    #0.01;
+    apb_transfer(1'b0, REG_ID, 32'h0, EXPECT_AUTO, 1'b1, data, slverr, completed);
+    if (!completed || slverr || data !== ID_BASE + C)
+      fail($sformatf("first access after rst_apb_n rose in test mode: completed %b PSLVERR %b data %h", completed,
+                     slverr, data));
+    apb_check(REG_GAIN, 32'h0000_0900, "GAIN after rst_apb_n in test mode");
+
+    // Error-link reset with the link busy
+    filler_on = 1;
+    err_cycles(20);
+    wait_clear_of_edges();
+    rst_err_n = 1'b0;
+    #(min_reset_ns());
+    wait_clear_of_edges();
+    rst_err_n = 1'b1;
+    #0.01;
+    expect_record_soon("after rst_err_n rose in test mode");
+    filler_on = 0;
+    apb_check(REG_GAIN, 32'h0000_0900, "GAIN after rst_err_n in test mode");
+
+    // A golden case in test mode, then back to functional mode
+    run_case("latency_q", DISTURB_NONE);
+    stop_case();
+    check_kept_entries("after the resets in test mode");
+    apb_cycles(4);
+    test_mode = 1'b0;
+    apb_check(REG_ID, ID_BASE + C, "ID after leaving test mode");
+  endtask
