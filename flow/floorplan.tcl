@@ -760,12 +760,40 @@ foreach pair $pairs {
   set pre_worst [expr {max($pre_worst, [pin_distance [$driver findITerm A] $pre $width])}]
 }
 
+# Gates that a macro output drives on its way to the capture register, such as the forwarding
+# mux. Left free, the placer pulls them toward their other inputs and the read data cross the die.
+proc read_gates {iterm} {
+  set gates {}
+  foreach load [[$iterm getNet] getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && ![[$inst getMaster] isBlock] && ![is_register $inst]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 set capture_count 0
 set capture_worst 0
+set gate_count 0
+set gate_worst 0
 foreach macro $macros {
   foreach iterm [$macro getITerms] {
-    if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]]} {
+    if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
+    }
+    set gates [read_gates $iterm]
+    if {[llength $gates] <= 2} {
+      foreach gate $gates {
+        if {[$gate getPlacementStatus] eq "FIRM"} {
+          continue
+        }
+        set width [[$gate getMaster] getWidth]
+        lassign [beside_pin $macro $iterm $width] x y
+        pin_cell $gate $x $y $width
+        set gate_worst [expr {max($gate_worst, [pin_distance $iterm $gate $width])}]
+        incr gate_count
+      }
     }
     foreach register [capture_registers $iterm] {
       if {[$register getPlacementStatus] eq "FIRM"} {
@@ -795,6 +823,7 @@ foreach macro $macros {
 puts $report "\n[join $channel_report \n]"
 puts $report [format "\naddress drivers %d, farthest %s um from its pin (Manhattan, centre)" $driver_count [to_um $driver_worst]]
 puts $report [format "address pre-drivers %d, farthest %s um from its driver's input" $driver_count [to_um $pre_worst]]
+puts $report [format "read gates %d, farthest %s um from its pin" $gate_count [to_um $gate_worst]]
 puts $report [format "capture registers %d, farthest %s um from its pin" $capture_count [to_um $capture_worst]]
 puts $report "pins: north [llength $north_ports], west [llength [concat {*}[dict values $west_groups]]], east [llength $east_ports], south [llength $south_ports]"
 close $report
