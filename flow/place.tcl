@@ -22,8 +22,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 report_design_area
 
 # Global placement, timed on the flow constraints
+# Address registers and other cells tied to pins on both sides of a macro settle over it, and
+# legalization then carries them 200 um or more. A lower overflow target leaves fewer there.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed 1
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -overflow 0.05 -random_seed 1
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -36,6 +38,25 @@ repair_design
 # Legal placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# Slack after the design repair
+estimate_parasitics -placement
+set report $::env(RESULTS_DIR)/3_place.rpt
+set file [open $report w]
+puts $file "== after design repair, wires estimated from the placement"
+close $file
+report_worst_slack -max -digits 3 >> $report
+report_tns -max -digits 3 >> $report
+
+# Setup repair at the slow corner. Global routes read 0.3 to 0.5 ns worse than the placement,
+# so the repair aims that far past zero. Ends that cannot meet, such as port paths bounded by a
+# share of another clock, would otherwise stop it short on all the others.
+set_opt_config -close_reachable 1
+repair_timing -setup -setup_margin 0.3
+
+# Legal placement of the cells that repair added or resized
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
 improve_placement
 check_placement
 
@@ -44,15 +65,36 @@ write_def $::env(RESULTS_DIR)/3_place.def
 
 # Timing at the slow corner with the derates of the constraints
 estimate_parasitics -placement
-set report $::env(RESULTS_DIR)/3_place.rpt
-set file [open $report w]
-puts $file "== placed, wires estimated from the placement"
+set file [open $report a]
+puts $file "\n== placed, wires estimated from the placement"
 close $file
 report_design_area >> $report
 report_worst_slack -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
+report_checks -path_delay max -format slack_only >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Slew at the macro address pins, whose limit is 0.04 ns in the macros' own 10-90% measure
+set address_pins 0
+set address_over 0
+set address_worst 0.0
+set address_worst_pin ""
+foreach pin [get_pins *u_macro/addr*] {
+  set slew [get_property $pin slew_max]
+  incr address_pins
+  if {$slew > 0.04} {
+    incr address_over
+  }
+  if {$slew > $address_worst} {
+    set address_worst $slew
+    set address_worst_pin [get_full_name $pin]
+  }
+}
+set file [open $report a]
+puts $file [format "\naddress pins %d, %d over 0.04 ns, worst slew %.4f ns at %s\n" \
+  $address_pins $address_over $address_worst $address_worst_pin]
+close $file
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
 
@@ -68,3 +110,4 @@ puts $file "\n== wires estimated from the global routes"
 close $file
 report_worst_slack -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report
+report_checks -path_delay max -format slack_only >> $report
