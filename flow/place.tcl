@@ -54,6 +54,9 @@ report_tns -max -digits 3 >> $report
 set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin 0.3
 
+# Slew and load limits that the setup repair broke
+repair_design
+
 # Legal placement of the cells that repair added or resized
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
