@@ -47,6 +47,7 @@ puts $file "== after design repair, wires estimated from the placement"
 close $file
 report_worst_slack -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report
+report_checks -path_delay max -format slack_only >> $report
 
 # Setup repair at the slow corner. Global routes read 0.3 to 0.5 ns worse than the placement,
 # so the repair aims that far past zero. Ends that cannot meet, such as port paths bounded by a
