@@ -17,7 +17,7 @@ RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.jso
 CI_CHECKS = lock,design,bench,mutants
 SIGNOFF = signoff run $(CONFIG) -j 4
 
-.PHONY: synth eqcheck bench early ci signoff
+.PHONY: synth eqcheck bench early ci ci-rtl ci-layout ci-early ci-floorplan ci-eqcheck signoff
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -46,15 +46,27 @@ early: $(SYNTH_DIR)/$(TOP).v
 	if [ ! -f $$placed ]; then placed=$(SYNTH_DIR)/$(TOP).v; echo "early: no placed layout, judging $$placed"; fi; \
 	$(SIGNOFF) --early $$placed --out $(SIGNOFF_DIR)/early
 
-# Continuous integration: the testbench and its mutants, the flow as far as it goes, the early check,
-# the floorplan check and the equivalence of the last layout
+# Continuous integration: the testbench and its mutants, and apart from them the flow as far as it
+# goes, then the early check, the floorplan check and the equivalence of the last layout. A failure
+# stops only the steps that need its result.
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
+	$(MAKE) -k ci-rtl ci-early ci-floorplan ci-eqcheck
+
+ci-rtl:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
+
+ci-layout:
 	$(MAKE) synth
 	$(MAKE) layout
+
+ci-early: ci-layout
 	$(MAKE) early
+
+ci-floorplan: ci-layout
 	$(MAKE) check-floorplan
+
+ci-eqcheck: ci-layout
 	$(MAKE) eqcheck
 
 # Full sign-off from a clean build
