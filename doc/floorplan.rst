@@ -1,0 +1,191 @@
+Bureya-DPD floorplan and clocking
+=================================
+
+The block is a 4:3 rectangle with the SRAMs in two rows along the north and south edges and the lane
+logic in the band between them. Each lane runs west to east: symbols come in on the west edge, pass
+the lane's predistortion table at the west end of a row, and leave through the mixer beside the
+lane's NCO table at the east end, where the combiner drives the ``dac_`` pins. The floorplan script
+(``flow/floorplan.tcl``) finds every macro by query, places it from this arrangement for the carrier
+count it finds, and fails if a gap or a channel comes out narrower than stated here. The CI
+floorplan check (``scripts/check_floorplan.tcl``) measures the placed result again.
+
+Outline
+-------
+
+The outline is derived from the scan-inserted netlist, counted as the placer counts utilization:
+standard cells with their scan twins and taps, plus the macros, over the core area, at 58% at the
+start of placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells with scan flops and taps
+     - 882,400
+   * - 3 tables of 512x32 (683.1 by 416.5 um)
+     - 853,600
+   * - 4 tables of 256x32 for the NCOs and the queue (479.8 by 397.5 um)
+     - 762,800
+   * - total
+     - 2,498,900
+   * - core at 58%
+     - 4,304,000
+
+The script solves the 4:3 die from that figure with a 5 um margin and snaps it to the rows and
+sites, which gives a die of 2407.88 by 1805.91 um and 58.06% at the start of placement. The outline
+is fixed at RTL freeze.
+
+Macros
+------
+
+A row of two tables and two NCO tables with 60 um gaps is 2506 um wide, more than the core's 2398
+um, so with three lanes each row holds three macros and lane 1 uses both rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West end
+     - East end
+   * - north (R180)
+     - lane 2 table
+     - lane 1 NCO table, lane 2 NCO table
+   * - middle band, west half (MX)
+     - record queue
+     -
+   * - south (MY)
+     - lane 0 table, lane 1 table
+     - lane 0 NCO table
+
+Port 1 of every row macro faces the core centre and port 0 faces the edge channel, which carries the
+registered LMS and APB buses. Both long sides of these SRAMs carry address pins, so the macros keep
+an end channel of 60 um from the west and east core edges instead of standing flush, and their
+address drivers can stand within 20 um of every pin. Each macro's top edge sits 0.8 um above a
+multiple of 6.9 um, which routes cleanly on this kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Minimum (um)
+     - Placed (um)
+   * - between macros of one group
+     - 60
+     - 60.26
+   * - edge channel (port 0 side)
+     - 60
+     - 60.16 south, 61.04 north
+   * - end channel, west and east
+     - 30
+     - 60.26
+   * - central gap, north row (``err_`` and ``apb_`` pins)
+     -
+     - 574.08
+   * - middle band height
+     -
+     - 839.26
+
+Every macro has a 5 um halo, and soft placement blockages cover the channels so that the placer
+does not pack logic into their mouths. Each address pin is driven by its own strong inverter chain
+(a buf_8, then two clkinv_16), placed within 20 um of the pin, because the macros allow only
+0.04 ns of slew on their address pins. The read capture registers, and the forwarding gates ahead of
+them, stand within 50 um of the ``dout`` pins, because the macro can drive only 27.6 fF.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count (C = 3)
+     - Layer
+   * - west
+     - ``sym_*``, in groups by lane
+     - 18 C = 54
+     - met3
+   * - east
+     - ``dac_data``, ``dac_valid``, ``clk_core``, ``rst_core_n``
+     - 35
+     - met3
+   * - north, central gap
+     - ``apb_*``, ``err_*``, ``clk_apb``, ``rst_apb_n``, ``clk_err``, ``rst_err_n``
+     - 123
+     - met2
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 18
+     - met2
+
+That is 18 C + 176 pins in all, 230 with three lanes.
+
+Power grid
+----------
+
+The cells' rails are on met1. Vertical met4 straps (1.6 um, at a 27.14 um pitch) run between the
+macros, and horizontal met5 straps (1.6 um, at 27.2 um) cross the whole block, over the macros too,
+whose ``vccd1`` and ``vssd1`` pins join them. The block's supply pins are the met5 straps' ends on the
+west and east edges, where the chip's grid joins, and the IR analysis feeds the grid from those
+points only. Each SRAM counts as 6 mW there, and the limit is 3% of the supply on each rail.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Registers (approx.)
+     - Gating
+   * - ``clk_core``
+     - 9.091
+     - 11,501
+     - one sdlclkp per lane for the datapath and the read ports
+   * - ``clk_apb``
+     - 20
+     - 88
+     - none
+   * - ``clk_err``
+     - 16
+     - 277
+     - none
+
+Every clock gate is an sdlclkp whose scan enable is ``scan_en``. The tree of clk_core balances the
+SRAM clock pins with their capture registers, because the read data arrive after the falling edge
+and a late macro clock eats directly into the half period left for the access.
+
+Timing budget at the slow corner
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period
+     - 9.091
+   * - setup uncertainty
+     - 0.30
+   * - OCV, 5% of the data path and of the tree's divergent part
+     - 0.45
+   * - scan flop clock-to-Q and setup
+     - 1.20
+   * - logic and wire
+     - about 7.1
+
+A table read has half a period, 4.55 ns, for the macro's access, the wire and the capture flop. The
+macros have typical Liberty only, and sign-off derates them by 10%, but at ss the cells are 2.1 to
+2.3 times slower than at tt, so we take the access as about 1.2 ns. Every timing figure that rests on
+the macros is an estimate.
+
+Scan
+----
+
+The layout swaps every flop for its mux-D twin after the floorplan and stitches eight chains by
+location after the first global placement: chains 0 to 5 in clk_core, about 1,917 flops each,
+chain 6 in clk_apb and chain 7 in clk_err. Chains never mix clocks, and none ends on the first stage
+of a synchronizer. The stitch writes the chain order to ``build/pnr/scan_chains.txt`` for the shift
+simulation.
