@@ -54,12 +54,14 @@ name = "scan_out*"
 modes = ["func"]
 output_pct = [0.0, 20.0]
 
-# SRAMs
+# SRAMs, with the layout's run-time LEF copies whose input pins carry a gate area for antenna repair
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/pnr/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Unread inputs
 [[allow]]
