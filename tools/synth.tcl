@@ -72,7 +72,10 @@ puts $summary [format "planned 88000: %.2f of it" [expr {$logic_cells / 88000.0}
 puts $summary [format "sign-off reach 150000: %.2f of it" [expr {$logic_cells / 150000.0}]]
 set results [open $out_dir/results.txt]
 foreach line [split [read $results] "\n"] {
-    if {[regexp {^(registers|area|worst slack|total negative slack) } $line]} { puts $summary $line }
+    if {[regexp {^(registers|area) } $line]} { puts $summary $line }
+    if {[regexp {^(worst slack|total negative slack) (.*)$} $line -> name value]} {
+        puts $summary "$name with wide nets unbuffered $value"
+    }
 }
 close $results
 set estimate [open $out_dir/estimate.txt]
