@@ -199,8 +199,9 @@ module bureya_dpd_tb;
       "reset_sweep": begin
         test_core_reset_during_lms();
         test_err_reset_fifo();
-        test_reset_during_table_write(1);
-        test_reset_during_table_write(0);
+        test_reset_during_table_write(1, 6.1, 0);
+        test_reset_during_table_write(0, 6.1, 0);
+        test_reset_during_table_write(1, 2.0, 1);
       end
       "reset_len": begin
         test_reset_lengths(10);

@@ -286,6 +286,8 @@
   localparam int EXPECT_ERROR = 1;
   bit apb_busy = 0;
   int apb_max_waits = 0;
+  int apb_setup_count = 0;
+  longint apb_setup_core_edge = 0;
 
   // What the reset timing allows for an access whose setup cycle is sampled now
   // 0 must be served, 1 must end with PSLVERR, 2 either
@@ -362,6 +364,8 @@
       apb_pwdata = wdata;
       @(posedge clk_apb);
       #0.01;
+      apb_setup_count++;
+      apb_setup_core_edge = core_edge;
       reset_class = apb_reset_class();
       fall_count = core_fall_count;
       rise_count = core_rise_count;

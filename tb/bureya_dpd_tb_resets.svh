@@ -386,8 +386,9 @@
       apb_check(pd_addr(0, used[i]), expected[used[i]], $sformatf("entry %0d after the error-link resets", used[i]));
   endtask
 
-  // (c) reset at every cycle of an APB table write
-  task automatic test_reset_during_table_write(input int which);
+  // (c) reset at every cycle of an APB table write, in steps of step_ns from the edge before its
+  // setup cycle, and with the bus idle before the write if from_idle is set
+  task automatic test_reset_during_table_write(input int which, input real step_ns, input bit from_idle);
     int neighbours [10];
     logic [31:0] neighbour_value [10];
     logic [31:0] current_value;
@@ -395,7 +396,12 @@
     logic [31:0] data;
     int old_seen;
     int new_seen;
+    int setups_before;
+    bit before_core_saw;
+    int early_steps;
     current_test = (which == 0) ? "core_reset_table_write" : "apb_reset_table_write";
+    if (from_idle)
+      current_test = {current_test, "_from_idle"};
     neighbours[0] = 0;
     for (int bit_index = 0; bit_index < 9; bit_index++)
       neighbours[bit_index + 1] = 511 & ~(1 << bit_index);
@@ -407,8 +413,13 @@
     apb_write(pd_addr(C - 1, 511), current_value);
     old_seen = 0;
     new_seen = 0;
+    early_steps = 0;
     for (int step = 0; step < 48; step++) begin
       new_value = ~current_value;
+      setups_before = apb_setup_count;
+      before_core_saw = 0;
+      if (from_idle)
+        apb_cycles(12);
       fork
         begin
           logic [31:0] rdata;
@@ -419,12 +430,22 @@
         begin
           @(posedge clk_apb);
           #0.01;
-          #(real'(step) * 6.1);
+          #(real'(step) * step_ns);
+
+          // The request passes two more clk_core flops than rst_apb_n, so a pin that falls before the
+          // second core edge after the setup edge reaches the core first and the write never starts.
+          if (which == 1 && apb_setup_count == setups_before + 1 && core_edge - apb_setup_core_edge <= 1) begin
+            before_core_saw = 1;
+            early_steps++;
+          end
           hold_reset(which, min_reset_ns());
         end
       join
       wait_core_up();
       apb_read(pd_addr(C - 1, 511), data);
+      if (before_core_saw && data !== current_value)
+        fail($sformatf("step %0d: rst_apb_n fell before the core could see the request, and the write happened",
+                       step));
       if (data === current_value) begin
         old_seen++;
       end else if (data === new_value) begin
@@ -436,9 +457,12 @@
         current_value = data;
       end
     end
-    note($sformatf("table write against the reset: old %0d times, new %0d times", old_seen, new_seen));
+    note($sformatf("table write against the reset: old %0d times, new %0d times, %0d of them before the core saw the request",
+                   old_seen, new_seen, early_steps));
     if (old_seen == 0 || new_seen == 0)
       fail("the sweep did not straddle the table write");
+    if (which == 1 && early_steps == 0)
+      fail("no rst_apb_n fell between the setup edge and the second core edge after it");
     foreach (neighbours[i])
       apb_check(pd_addr(C - 1, neighbours[i]), neighbour_value[i], $sformatf("entry %0d beside the written one",
                                                                         neighbours[i]));
