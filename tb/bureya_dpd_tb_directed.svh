@@ -568,6 +568,23 @@
     stop_case();
     run_case("latency_q", DISTURB_NONE);
     stop_case();
+    run_case("latency_d", DISTURB_NONE);
+    stop_case();
+
+    // Lanes 0 and 2 stopped in full flow
+    load_case("extreme");
+    write_case_setup();
+    start_case("extreme");
+    wait_core_edge(case_e0 + 402);
+    case_outputs = 400;
+    compare_output("extreme (first 400 cycles)", 1'b0);
+    write_ctrl(32'h0);
+    arm_sources(SOURCE_IDLE);
+    core_cycles(10);
+    run_case("latency_n", DISTURB_NONE);
+    stop_case();
+    run_case("latency_d", DISTURB_NONE);
+    stop_case();
   endtask
 
   // Output of the last cycles against one value
