@@ -94,3 +94,25 @@ layout-picture: $(PNR_DIR)/3_place.def
 	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
 	  PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=doc/layout_placed.png PICTURE_WIDTH=800 \
 	  $(OPENROAD) scripts/layout_picture.tcl
+
+# Stages from the clock tree on, timed at the slow and the fast corner
+FAST_LIB_FILES = $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+LATE_ENV = $(STAGE_ENV) SLOW_LIB_FILES='$(LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)'
+LATE_INPUTS = flow/read_corners.tcl flow/timing_report.tcl $(MACRO_LEFS)
+
+define late_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(LATE_ENV)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: cts
+
+$(PNR_DIR)/4_cts.sum: flow/cts.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/3_place.odb FORCE
+	$(late_sum)
+
+$(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def &: $(PNR_DIR)/4_cts.sum
+	$(LATE_ENV) $(PNR) flow/cts.tcl > $(PNR_DIR)/4_cts.log 2>&1 || { tail -30 $(PNR_DIR)/4_cts.log; exit 1; }
+
+cts: $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def

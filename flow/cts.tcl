@@ -1,0 +1,75 @@
+# Clock trees of bureya_dpd, then timing repair at both corners
+
+source [file join [file dirname [info script]] read_corners.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+
+set_thread_count $::env(THREADS)
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(RC_FILE)
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+set report $::env(RESULTS_DIR)/4_cts.rpt
+file delete $report
+estimate_parasitics -placement
+report_corner_timing $report "placed, ideal clocks"
+
+# Clock trees
+# The skew limit keeps the tree builder from spending skew on timing. It also holds the SRAM clock
+# pins, which are sinks like the registers, to the arrival at their capture registers.
+# Clock buffers alone gave a tree 0.7 ns slower than with the strong plain buffers and inverters beside them.
+set clock_cells {}
+foreach size {4 8 16} {
+  lappend clock_cells sky130_fd_sc_hd__clkbuf_$size sky130_fd_sc_hd__clkinv_$size
+}
+foreach size {8 12 16} {
+  lappend clock_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -buf_list $clock_cells -max_skew 0.15 -apply_ndr half
+report_cts -out_file $::env(RESULTS_DIR)/4_cts_tree.rpt
+
+# A clock of a few registers can be left without a tree. Its port then gets one buffer.
+set block [ord::get_db_block]
+foreach clock {clk_core clk_apb clk_err} {
+  set net [$block findNet $clock]
+  set loads [llength [$net getITerms]]
+  if {$loads > 1} {
+    insert_buffer -net $clock -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+      -buffer_name ${clock}_root -net_name ${clock}_root
+  }
+}
+
+# Port budgets count from the mean clock arrival at the registers, so the constraints are read again.
+# scan_en's delays are set with -add_delay, which would keep those from before the tree beside the
+# new ones, and the old minimum, a whole tree earlier, would then pad scan_en for hold.
+foreach clock {clk_core clk_apb clk_err} {
+  unset_input_delay -clock $clock [get_ports scan_en]
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_trees $report
+report_macro_clocks $report
+report_corner_timing $report "clock trees built"
+
+# Setup at the slow corner, then hold at the fast corner
+# dlygate4sd1 is kept out of the repair, since the kit update bans it.
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlygate4sd1_1}
+set_opt_config -close_reachable 1
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.15
+
+# Legal placement of the cells that repair added or resized
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def
+
+estimate_parasitics -placement
+report_clock_trees $report
+report_corner_timing $report "clock trees and repair, wires estimated from the placement"
+report_worst_paths $report 20
