@@ -32,8 +32,7 @@ set_output_delay {*}$outside -max 8.0 [get_ports {apb_prdata* apb_pready apb_psl
 set_output_delay {*}$outside -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # Resets
-# The reset pins are asynchronous and carry no input delay. Each is bounded to one core period, into its
-# synchronizers and, in test mode, into every register that it clears.
+# The reset pins are asynchronous and carry no input delay. Each is bounded to one core period into its synchronizers.
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n rst_err_n}]
 # An asynchronous pin has no hold relation to any clock. The bound above stays.
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n rst_err_n}]

@@ -14,6 +14,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_apb clk_err}]
 set_case_analysis 1 [get_ports scan_en]
 # The tester holds test_mode high through every scan pattern, so each reset comes from its own pin and is held inactive there.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every reset pin high through shift, so they are held here too. Through the test-mode bypass each pin
+# reaches every register it clears and some output ports, and none of those paths switches while the chains shift.
+set_case_analysis 1 [get_ports {rst_core_n rst_apb_n rst_err_n}]
 
 source [file join [file dirname [info script]] interfaces.sdc]
 
