@@ -1,12 +1,12 @@
-# Bureya-DPD layout constraints: the functional mode with the test pins left free
+# Bureya-DPD layout constraints: the functional mode with scan_en left free
 
 source [file join [file dirname [info script]] func.sdc]
 
 # Test pins
-# Freed so that placement and repair also time the shift paths (scan input to D) and the reset bypass.
-# Sign-off holds them again in each mode.
+# scan_en is freed so that placement and repair also time the shift paths (scan input to D). Sign-off holds it
+# in each mode. test_mode stays low as in func.sdc, because shift holds every reset pin, so no sign-off mode
+# times the reset bypass, and its paths from test_mode and the reset pins would only steer repair.
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 
 # scan_en reaches flops, clock gates and chip selects of every clock, with the scan pins' share of each period.
 set clocks {clk_core clk_apb clk_err}
@@ -19,8 +19,3 @@ foreach clock $clocks {
     # arrival given against one clock says nothing at the registers of the other two.
     set_false_path -from [get_clocks $clock] -through [get_ports scan_en] -to [get_clocks $others]
 }
-
-# test_mode is static while the clocks run. It only selects each reset's source, so it is bounded as the resets are.
-set_max_delay 9.0 -ignore_clock_latency -from [get_ports test_mode]
-# A static pin has no hold relation to any clock. The bound above stays.
-set_false_path -hold -from [get_ports test_mode]
