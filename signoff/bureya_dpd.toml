@@ -81,13 +81,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps flops for scan flops and stitches the chains, which drive scan_out that the RTL ties low"
 
-# Crossings in test mode
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_core_n", "rst_apb_n", "rst_err_n"]
-reason = "in test mode each reset comes straight from its pin, which the tester holds inactive through shift"
-
 # Crossings between clocks
 [[crossing]]
 scheme = "synchroniser"
