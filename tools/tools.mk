@@ -7,8 +7,8 @@ SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -no_init -no_splash -threads 4 -exit
 PNR_EXE = $(shell command -v laypnr)
 
-# Simulation: $(SIM) FILES.. --top TOP
-SIM = poppy sim
+# Simulation in four states from all X, kit cells on their functional models: $(SIM) TOP FILES..
+SIM = tools/simulate.sh
 
 # Equivalence of a netlist with the RTL: $(EQUIV) NETLIST STAGES WORK_DIR TOP RTL_FILES..
 EQUIV = tools/eqcheck.sh
