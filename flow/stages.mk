@@ -98,21 +98,31 @@ layout-picture: $(PNR_DIR)/3_place.def
 # Stages from the clock tree on, timed at the slow and the fast corner
 FAST_LIB_FILES = $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   $(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
-LATE_ENV = $(STAGE_ENV) SLOW_LIB_FILES='$(LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)'
+RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+LATE_ENV = $(STAGE_ENV) SLOW_LIB_FILES='$(LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
+  RCX_MAX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre RCX_MIN_RULES=$(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 LATE_INPUTS = flow/read_corners.tcl flow/timing_report.tcl $(MACRO_LEFS)
 
-define late_sum
+# Sum of a stage's inputs and of the settings given as the argument
+define stage_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(LATE_ENV)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: cts
+.PHONY: cts route
 
 $(PNR_DIR)/4_cts.sum: flow/cts.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/3_place.odb FORCE
-	$(late_sum)
+	$(call stage_sum,$(LATE_ENV))
 
 $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def &: $(PNR_DIR)/4_cts.sum
 	$(LATE_ENV) $(PNR) flow/cts.tcl > $(PNR_DIR)/4_cts.log 2>&1 || { tail -30 $(PNR_DIR)/4_cts.log; exit 1; }
 
+$(PNR_DIR)/5_route.sum: flow/route.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/4_cts.odb FORCE
+	$(call stage_sum,$(LATE_ENV))
+
+$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.sum
+	$(LATE_ENV) $(PNR) flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1 || { tail -30 $(PNR_DIR)/5_route.log; exit 1; }
+
 cts: $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def
+route: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def

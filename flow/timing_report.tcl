@@ -1,5 +1,23 @@
 # Slack, skew and worst paths at each corner, appended to a stage's report
 
+# Constraints of a routed stage, read in a session of its own behind the tree
+proc read_routed_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Parasitics of the routes, with the kit's maximum rules at the slow corner and minimum at the fast one
+proc extract_corners {stem} {
+  foreach {corner rules} [list ss_100C_1v60 $::env(RCX_MAX_RULES) ff_n40C_1v95 $::env(RCX_MIN_RULES)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $stem.$corner.spef
+  }
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner $stem.$corner.spef
+  }
+}
+
 proc append_report {report text} {
   set file [open $report a]
   puts $file $text

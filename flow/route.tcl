@@ -1,0 +1,79 @@
+# Global and detailed routing of bureya_dpd, with antenna repair
+
+source [file join [file dirname [info script]] read_corners.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+
+set_thread_count $::env(THREADS)
+read_db $::env(RESULTS_DIR)/4_cts.odb
+source $::env(RC_FILE)
+read_routed_constraints $::env(SDC_FILE)
+
+set report $::env(RESULTS_DIR)/5_route.rpt
+file delete $report
+
+# Signals on met1 to met4, clock trunks on met3 and met4
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Layer adjustments for a flat block with SRAMs. They stay out of the placement stage,
+# where the placer would read them and inflate the cells.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# Global route
+# Without -allow_congestion an overflow stops the stage here, before detailed routing.
+global_route -congestion_iterations 100 \
+  -congestion_report_file $::env(RESULTS_DIR)/5_route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_corner_timing $report "global routes"
+
+# Repair on the global routes, whose wires read about 0.6 ns worse on clk_core than the placement
+# estimate. Hold keeps the margin of the clock tree stage.
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlygate4sd1_1}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.15
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_corner_timing $report "global routes after repair"
+
+# Antenna repair on the global routes
+# The SRAM views give every input pin a gate area, so nets into the macros are repaired too.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+
+# Detailed route
+set drc_report $::env(RESULTS_DIR)/5_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Router violations, antennas and nets left without wire
+set file [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+set antennas [check_antennas -report_file $::env(RESULTS_DIR)/5_route_antenna.rpt]
+check_wiring
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_route.def
+
+append_report $report [format "\n== detailed routes\nrouter violations %d\nantenna violations %d\nunrouted nets %d" \
+  $violations $antennas $unrouted]
+
+# Timing on the extracted routes
+extract_corners $::env(RESULTS_DIR)/5_route
+report_corner_timing $report "detailed routes, extracted"
+report_clock_trees $report
+report_worst_paths $report 20
