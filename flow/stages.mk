@@ -110,7 +110,7 @@ define stage_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: cts route
+.PHONY: cts route finish
 
 $(PNR_DIR)/4_cts.sum: flow/cts.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/3_place.odb FORCE
 	$(call stage_sum,$(LATE_ENV))
@@ -124,5 +124,12 @@ $(PNR_DIR)/5_route.sum: flow/route.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/4
 $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.sum
 	$(LATE_ENV) $(PNR) flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1 || { tail -30 $(PNR_DIR)/5_route.log; exit 1; }
 
+$(PNR_DIR)/6_final.sum: flow/finish.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/5_route.odb FORCE
+	$(call stage_sum,$(LATE_ENV))
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def &: $(PNR_DIR)/6_final.sum
+	$(LATE_ENV) $(PNR) flow/finish.tcl > $(PNR_DIR)/6_final.log 2>&1 || { tail -30 $(PNR_DIR)/6_final.log; exit 1; }
+
 cts: $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def
 route: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def
+finish: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def
