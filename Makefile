@@ -17,7 +17,8 @@ RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.jso
 CI_CHECKS = lock,design,bench,mutants
 SIGNOFF = signoff run $(CONFIG) -j 4
 
-.PHONY: synth eqcheck bench early ci ci-rtl ci-layout ci-early ci-floorplan ci-eqcheck signoff
+.PHONY: synth eqcheck bench early ci ci-rtl ci-layout ci-early ci-floorplan ci-eqcheck signoff \
+  scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -45,6 +46,59 @@ early: $(SYNTH_DIR)/$(TOP).v
 	@placed=$(PNR_DIR)/3_place.def; \
 	if [ ! -f $$placed ]; then placed=$(SYNTH_DIR)/$(TOP).v; echo "early: no placed layout, judging $$placed"; fi; \
 	$(SIGNOFF) --early $$placed --out $(SIGNOFF_DIR)/early
+
+# Own simulations: scan shift through every chain of the newest stitched layout, and the RTL's
+# outputs from an all-X start through the resets. Both run on the kit's cell and SRAM models.
+SIM_DIR = build/s
+KIT_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(foreach macro,$(MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(macro).v)
+MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+SCAN_CHECK = python3 scripts/check_scan.py --simulator '$(SIM)' --models $(KIT_MODELS)
+XRESET_CHECK = python3 scripts/check_xreset.py --simulator '$(SIM)' --models $(KIT_MODELS)
+
+scan-netlist:
+	@last=$$(ls $(PNR_DIR)/[3-9]_*.def 2>/dev/null | tail -1); \
+	if [ -z "$$last" ]; then echo "check-scan: no stitched layout DEF in $(PNR_DIR)"; exit 1; fi; \
+	echo "check-scan: $$last"; \
+	mkdir -p $(SIM_DIR)/scan; \
+	DEF=$$last NETLIST=$(SIM_DIR)/scan/layout.v $(DEF_NETLIST) > $(SIM_DIR)/scan/netlist.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/scan/netlist.log; exit 1; }
+
+check-scan: scan-netlist
+	$(SCAN_CHECK) --netlist $(SIM_DIR)/scan/layout.v --chains $(PNR_DIR)/scan_chains.txt --work $(SIM_DIR)/scan
+
+# The check must fail on a netlist with the scan inputs of two flops of chain 2 exchanged, which
+# shortens that chain, on a chain list that moves the last flop of chain 6 to the end of chain 7 and
+# lists two neighbours of chain 4 in each other's place, and on one that leaves that flop out.
+SCAN_FAULTS = $(SIM_DIR)/scan/faults
+
+check-scan-fails: scan-netlist
+	python3 scripts/scan_faults.py $(SIM_DIR)/scan/layout.v $(PNR_DIR)/scan_chains.txt $(SCAN_FAULTS)
+	! $(SCAN_CHECK) --netlist $(SCAN_FAULTS)/layout.v --chains $(SCAN_FAULTS)/scan_chains.txt \
+	  --work $(SCAN_FAULTS) > $(SCAN_FAULTS)/check.log 2>&1
+	grep '^scan chain 2: cycle .* before the chain length' $(SCAN_FAULTS)/check.log
+	grep '^scan chain 6: cycle .* after the chain length' $(SCAN_FAULTS)/check.log
+	grep '^scan chain 7: cycle .* before the chain length' $(SCAN_FAULTS)/check.log
+	grep '^scan chain 4: cycle .* flop at position' $(SCAN_FAULTS)/check.log
+	grep '^check-scan: FAIL: 4 of 8 chains failed' $(SCAN_FAULTS)/check.log
+	! $(SCAN_CHECK) --netlist $(SIM_DIR)/scan/layout.v --chains $(SCAN_FAULTS)/scan_chains_short.txt \
+	  --work $(SCAN_FAULTS) > $(SCAN_FAULTS)/short.log 2>&1
+	grep '^check-scan: FAIL: 1 scan flops .* are on no listed chain' $(SCAN_FAULTS)/short.log
+
+check-xreset:
+	$(XRESET_CHECK) --rtl $(RTL) --work $(SIM_DIR)/xreset
+
+# The check must fail on a copy of the RTL whose OUT_EN register has lost its reset.
+XRESET_FAULT = $(SIM_DIR)/xreset/faults/csr_block.sv
+
+check-xreset-fails:
+	mkdir -p $(dir $(XRESET_FAULT))
+	sed "/^ *out_en *<= 1'b0;$$/d" rtl/csr_block.sv > $(XRESET_FAULT)
+	! cmp -s rtl/csr_block.sv $(XRESET_FAULT)
+	! $(XRESET_CHECK) --rtl $(patsubst rtl/csr_block.sv,$(XRESET_FAULT),$(RTL)) --work $(dir $(XRESET_FAULT)) \
+	  > $(SIM_DIR)/xreset/faults/check.log 2>&1
+	grep '^check-xreset: FAIL: functional: dac_valid unknown' $(SIM_DIR)/xreset/faults/check.log
 
 # Continuous integration: the testbench and its mutants, and apart from them the flow as far as it
 # goes, then the early check, the floorplan check and the equivalence of the last layout. A failure
