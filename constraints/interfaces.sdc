@@ -37,6 +37,9 @@ set_max_delay 9.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n r
 # An asynchronous pin has no hold relation to any clock. The bound above stays.
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n rst_err_n}]
 
+# rst_apb_n and rst_err_n also reach output ports (the APB response, err_ready) through register clears. The
+# timer does not follow clear arcs, so those paths are not timed, and a bound on them would match nothing.
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
