@@ -81,7 +81,8 @@ Test
 
 ``test_mode`` selects every reset straight from its pin. ``scan_en`` shifts the eight chains (six on
 clk_core, one each on clk_apb and clk_err) and holds every SRAM chip select inactive, so shifting
-never changes a table. Both must be low in functional operation.
+never changes a table. Both must be low in functional operation. The tester must hold every reset
+pin high while it shifts, because the shift mode was timed with the resets inactive.
 
 Power
 -----
