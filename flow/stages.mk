@@ -110,7 +110,7 @@ define stage_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: cts route finish
+.PHONY: cts route finish gds
 
 $(PNR_DIR)/4_cts.sum: flow/cts.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/3_place.odb FORCE
 	$(call stage_sum,$(LATE_ENV))
@@ -133,3 +133,19 @@ $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def &: $(PNR_DIR)/6_final.sum
 cts: $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def
 route: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def
 finish: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def
+
+# GDS of the final DEF, with the kit's layer map and the cell and SRAM layouts read in place
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_ENV = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+  LAYER_MAP=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+  CELL_GDS=$(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  MACRO_GDS='$(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/gds/$(sram).gds)' \
+  FINAL_DEF=$(PNR_DIR)/6_final.def GDS_FILE=$(PNR_DIR)/6_final.gds
+
+$(PNR_DIR)/6_final_gds.sum: flow/gds.py $(PNR_DIR)/6_final.def $(MACRO_LEFS) FORCE
+	$(call stage_sum,$(GDS_ENV))
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sum
+	$(GDS_ENV) $(KLAYOUT_PYTHON) flow/gds.py > $(PNR_DIR)/6_final_gds.log 2>&1 || { tail -30 $(PNR_DIR)/6_final_gds.log; exit 1; }
+
+gds: $(PNR_DIR)/6_final.gds
