@@ -55,14 +55,23 @@ module sram_256x32 (
   assign csb1 = !p1_req | scan_en;
 
   // Address drivers
-  // Each address pin gets a clkinv_16 beside it, fed by a small inverter, because the macro allows
-  // 0.04 ns of slew there and no buffer meets that at the slow corner.
+  // Each address pin is driven by a clkinv_16 beside it, fed by a second clkinv_16 and a buf_8, to
+  // meet the macro's 0.04 ns slew limit at the slow corner. The macro measures slew from 10% to 90%
+  // and the cells from 20% to 80%, so the driver's own figure reads 4/3 larger at the pin.
+  logic [AW-1:0] addr0_buf;
   logic [AW-1:0] addr0_inv;
+  logic [AW-1:0] addr1_buf;
   logic [AW-1:0] addr1_inv;
 
   (* keep *)
-  sky130_fd_sc_hd__clkinv_4 u_addr0_pre [AW-1:0] (
+  sky130_fd_sc_hd__buf_8 u_addr0_buf [AW-1:0] (
     .A (addr0),
+    .X (addr0_buf)
+  );
+
+  (* keep *)
+  sky130_fd_sc_hd__clkinv_16 u_addr0_pre [AW-1:0] (
+    .A (addr0_buf),
     .Y (addr0_inv)
   );
 
@@ -73,8 +82,14 @@ module sram_256x32 (
   );
 
   (* keep *)
-  sky130_fd_sc_hd__clkinv_4 u_addr1_pre [AW-1:0] (
+  sky130_fd_sc_hd__buf_8 u_addr1_buf [AW-1:0] (
     .A (p1_addr),
+    .X (addr1_buf)
+  );
+
+  (* keep *)
+  sky130_fd_sc_hd__clkinv_16 u_addr1_pre [AW-1:0] (
+    .A (addr1_buf),
     .Y (addr1_inv)
   );
 
