@@ -17,7 +17,7 @@ RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.jso
 CI_CHECKS = lock,design,bench,mutants
 SIGNOFF = signoff run $(CONFIG) -j 4
 
-.PHONY: synth eqcheck bench early ci ci-rtl ci-layout ci-early ci-floorplan ci-eqcheck signoff \
+.PHONY: synth eqcheck bench early ci ci-rtl ci-model ci-xreset ci-scan ci-layout ci-early ci-floorplan ci-eqcheck signoff \
   scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails
 
 # Synthesis
@@ -105,10 +105,21 @@ check-xreset-fails:
 # stops only the steps that need its result.
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
-	$(MAKE) -k ci-rtl ci-early ci-floorplan ci-eqcheck
+	$(MAKE) -k ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-scan ci-eqcheck
 
 ci-rtl:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
+
+ci-model:
+	python3 model/test_model.py
+
+ci-xreset:
+	$(MAKE) check-xreset
+	$(MAKE) check-xreset-fails
+
+ci-scan: ci-layout
+	$(MAKE) check-scan
+	$(MAKE) check-scan-fails
 
 ci-layout:
 	$(MAKE) synth
@@ -119,6 +130,7 @@ ci-early: ci-layout
 
 ci-floorplan: ci-layout
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
 
 ci-eqcheck: ci-layout
 	$(MAKE) eqcheck
