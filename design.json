@@ -15,6 +15,9 @@
     "rtl/lane_input.sv",
     "rtl/pd_table.sv",
     "rtl/resample_ctrl.sv",
+    "rtl/booth_recoder.sv",
+    "rtl/booth_rows.sv",
+    "rtl/carry_save_tree.sv",
     "rtl/rrc_filter.sv",
     "rtl/farrow_interp.sv",
     "rtl/nco.sv",

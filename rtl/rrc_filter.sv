@@ -3,6 +3,7 @@
 // from the 12 taps and the coefficients of its phase. Three multipliers per component work
 // through the taps in four groups on consecutive cycles while an accumulator adds each group, so a
 // sample is out 7 cycles after its start and the next start may come 4 cycles after this one.
+// Products and accumulator stay in carry-save form, and only the output stage resolves the carries.
 
 module rrc_filter (
   input  logic         clk_lane,
@@ -19,7 +20,12 @@ module rrc_filter (
   localparam int TAPS = 12;
   localparam int MULTIPLIERS = 3;
   localparam int ACC_WIDTH = 35;
-  localparam logic signed [ACC_WIDTH-1:0] ROUNDING = ACC_WIDTH'(1) <<< 14;
+  localparam int DIGITS = 8;
+  localparam int PRODUCT_WIDTH = 32;
+  localparam logic [ACC_WIDTH-1:0] BIAS = (ACC_WIDTH'(1) << 16) * ((4 ** DIGITS - 1) / 3);
+
+  // The accumulator starts from the rounding constant less the bias of the 12 products of a sample.
+  localparam logic [ACC_WIDTH-1:0] START = (ACC_WIDTH'(1) << 14) - TAPS * BIAS;
 
   // Coefficient h[2 * tap + phase] as an index into c[0..11]
   function automatic int coef_index(input int tap, input logic phase);
@@ -111,17 +117,45 @@ module rrc_filter (
   end
 
   // Multiplier operands
-  // Multiplier m takes tap 4 m + group, and the coefficient of that tap and phase.
+  // Multiplier m takes tap 4 m + group, and the coefficient of that tap and phase. The coefficient
+  // is registered as Booth digits, so the product stage starts from the digit selects.
   logic signed [15:0] data_operand [2][MULTIPLIERS];
-  logic signed [15:0] coef_operand [MULTIPLIERS];
+  logic [DIGITS-1:0]  coef_negative [MULTIPLIERS];
+  logic [DIGITS-1:0]  coef_one [MULTIPLIERS];
+  logic [DIGITS-1:0]  coef_two [MULTIPLIERS];
+
+  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_operand
+    logic [15:0]       coef_selected;
+    logic [DIGITS-1:0] negative;
+    logic [DIGITS-1:0] one;
+    logic [DIGITS-1:0] two;
+
+    assign coef_selected = coef_word[coef_index(4 * m + int'(group), phase)];
+
+    booth_recoder #(
+      .WIDTH (16)
+    ) u_recoder (
+      .value    (coef_selected),
+      .negative (negative),
+      .one      (one),
+      .two      (two)
+    );
+
+    always_ff @(posedge clk_lane) begin
+      if (clear) begin
+        coef_negative[m] <= '0;
+        coef_one[m] <= '0;
+        coef_two[m] <= '0;
+      end else if (load) begin
+        coef_negative[m] <= negative;
+        coef_one[m] <= one;
+        coef_two[m] <= two;
+      end
+    end
+  end
 
   always_ff @(posedge clk_lane) begin
     for (int m = 0; m < MULTIPLIERS; m++) begin
-      if (clear) begin
-        coef_operand[m] <= '0;
-      end else if (load) begin
-        coef_operand[m] <= coef_word[coef_index(4 * m + int'(group), phase)];
-      end
       for (int c = 0; c < 2; c++) begin
         if (clear) begin
           data_operand[c][m] <= '0;
@@ -132,46 +166,87 @@ module rrc_filter (
     end
   end
 
-  // Partial products
-  // The coefficient is split into bytes, the low byte unsigned, and the partial products are
-  // added in the accumulator stage.
-  logic signed [23:0] product_low [2][MULTIPLIERS];
-  logic signed [23:0] product_high [2][MULTIPLIERS];
+  // Products
+  // Each product is registered as a sum and a carry row, which add up to the product plus BIAS.
+  // Their other bits are always zero.
+  logic [PRODUCT_WIDTH-2:0] product_sum [2][MULTIPLIERS];
+  logic [PRODUCT_WIDTH-1:4] product_carry [2][MULTIPLIERS];
 
-  always_ff @(posedge clk_lane) begin
-    for (int c = 0; c < 2; c++) begin
-      for (int m = 0; m < MULTIPLIERS; m++) begin
+  for (genvar c = 0; c < 2; c++) begin : g_component
+    for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_product
+      logic [DIGITS:0][PRODUCT_WIDTH-1:0] rows;
+      logic [PRODUCT_WIDTH-1:0]           sum;
+      logic [PRODUCT_WIDTH-1:1]           carry;
+
+      booth_rows #(
+        .DATA_WIDTH (16),
+        .DIGITS     (DIGITS),
+        .WIDTH      (PRODUCT_WIDTH)
+      ) u_rows (
+        .data     (data_operand[c][m]),
+        .negative (coef_negative[m]),
+        .one      (coef_one[m]),
+        .two      (coef_two[m]),
+        .rows     (rows)
+      );
+
+      carry_save_tree #(
+        .ROWS  (DIGITS + 1),
+        .WIDTH (PRODUCT_WIDTH)
+      ) u_tree (
+        .rows  (rows),
+        .sum   (sum),
+        .carry (carry)
+      );
+
+      always_ff @(posedge clk_lane) begin
         if (clear) begin
-          product_low[c][m] <= '0;
-          product_high[c][m] <= '0;
+          product_sum[c][m] <= '0;
+          product_carry[c][m] <= '0;
         end else begin
-          product_low[c][m] <= data_operand[c][m] * $signed({1'b0, coef_operand[m][7:0]});
-          product_high[c][m] <= data_operand[c][m] * $signed(coef_operand[m][15:8]);
+          product_sum[c][m] <= sum[PRODUCT_WIDTH-2:0];
+          product_carry[c][m] <= carry[PRODUCT_WIDTH-1:4];
         end
       end
     end
   end
 
   // Accumulator
-  // The first group starts from the rounding constant, so the output stage only shifts and clips.
-  logic signed [ACC_WIDTH-1:0] acc [2];
-  logic signed [ACC_WIDTH-1:0] acc_next [2];
+  // The output stage only adds the two rows, shifts and clips. Bits 1 and 0 of the carry row are
+  // always zero.
+  logic [ACC_WIDTH-1:0] acc_sum [2];
+  logic [ACC_WIDTH-1:2] acc_carry [2];
 
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      acc_next[c] = stage[1] ? ROUNDING : acc[c];
+  for (genvar c = 0; c < 2; c++) begin : g_accumulator
+    logic [2*MULTIPLIERS+1:0][ACC_WIDTH-1:0] rows;
+    logic [ACC_WIDTH-1:0]                    sum;
+    logic [ACC_WIDTH-1:1]                    carry;
+
+    always_comb begin
+      rows[0] = stage[1] ? START : acc_sum[c];
+      rows[1] = stage[1] ? '0 : {acc_carry[c], 2'b00};
       for (int m = 0; m < MULTIPLIERS; m++) begin
-        acc_next[c] = acc_next[c] + (ACC_WIDTH'(product_high[c][m]) <<< 8) + ACC_WIDTH'(product_low[c][m]);
+        rows[2*m+2] = ACC_WIDTH'(product_sum[c][m]);
+        rows[2*m+3] = ACC_WIDTH'({product_carry[c][m], 4'b0000});
       end
     end
-  end
 
-  always_ff @(posedge clk_lane) begin
-    for (int c = 0; c < 2; c++) begin
+    carry_save_tree #(
+      .ROWS  (2 * MULTIPLIERS + 2),
+      .WIDTH (ACC_WIDTH)
+    ) u_tree (
+      .rows  (rows),
+      .sum   (sum),
+      .carry (carry)
+    );
+
+    always_ff @(posedge clk_lane) begin
       if (clear) begin
-        acc[c] <= '0;
+        acc_sum[c] <= '0;
+        acc_carry[c] <= '0;
       end else if (stage[1] | stage[2] | stage[3] | stage[4]) begin
-        acc[c] <= acc_next[c];
+        acc_sum[c] <= sum;
+        acc_carry[c] <= carry[ACC_WIDTH-1:2];
       end
     end
   end
@@ -187,13 +262,21 @@ module rrc_filter (
     return value[15:0];
   endfunction
 
+  logic signed [ACC_WIDTH-1:0] total [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      total[c] = acc_sum[c] + {acc_carry[c], 2'b00};
+    end
+  end
+
   always_ff @(posedge clk_lane) begin
     if (clear) begin
       y_i <= '0;
       y_q <= '0;
     end else if (stage[5]) begin
-      y_i <= saturate(acc[0][ACC_WIDTH-1:15]);
-      y_q <= saturate(acc[1][ACC_WIDTH-1:15]);
+      y_i <= saturate(total[0][ACC_WIDTH-1:15]);
+      y_q <= saturate(total[1][ACC_WIDTH-1:15]);
     end
   end
 
