@@ -1,8 +1,10 @@
 // Control and status registers in clk_core, and the APB windows onto the lane tables.
-// An access from apb_bridge is decoded in the cycle of acc_valid. A register access is
-// performed at the next edge and answered in the cycle after it; a table access is handed to
-// lms_update and answered in the cycle after lms_update returns it. Unmapped addresses are
-// answered with an error, change nothing and read 0.
+// An access from apb_bridge is decoded in the cycle of acc_valid. A register write is
+// performed at the next edge. A register read registers its word select at that edge and the
+// word at the edge after, so that decode and mux get a cycle each, and either access is answered
+// in the cycle after that second edge. A table access is handed to lms_update and answered in
+// the cycle after lms_update returns it. Unmapped addresses are answered with an error, change
+// nothing and read 0.
 module csr_block #(
   parameter int NUM_CARRIERS = 3
 ) (
@@ -66,6 +68,7 @@ module csr_block #(
   localparam logic [3:0] LANE_PHASE      = 4'd3;
   localparam logic [3:0] LANE_UNDERRUNS  = 4'd4;
   localparam logic [3:0] LANE_COEF0      = 4'd8;
+  localparam int         LANE_WORDS      = 11;
 
   logic [C-1:0]  underrun_flag;
   logic          queue_full_flag;
@@ -92,10 +95,14 @@ module csr_block #(
   logic          table_hit;
   logic          reg_hit;
   logic          reg_write;
-  logic [31:0]   global_rdata;
-  logic [31:0]   lane_rdata;
-  logic [31:0]   read_value;
   logic [31:0]   step_write;
+  logic          reg_pending;
+  logic [7:0]    read_global;
+  logic [C-1:0]  read_lane;
+  logic [LANE_WORDS-1:0] read_word;
+  logic [31:0]   global_word [8];
+  logic [31:0]   lane_word   [C][LANE_WORDS];
+  logic [31:0]   read_value;
 
   // address decode
   assign global_hit    = acc_addr[15:5] == '0;
@@ -203,90 +210,84 @@ module csr_block #(
     end
   end
 
-  // read mux
-  always_comb begin
-    global_rdata = '0;
-    case (global_offset)
-      REG_ID: begin
-        global_rdata = ID_VALUE;
-      end
-      REG_CTRL: begin
-        global_rdata[C-1:0] = lane_en;
-        global_rdata[8]     = out_en;
-      end
-      REG_STATUS: begin
-        global_rdata[C-1:0] = underrun_flag;
-        global_rdata[8]     = queue_full_flag;
-      end
-      REG_GAIN: begin
-        global_rdata[15:0] = gain;
-      end
-      REG_MU: begin
-        global_rdata[15:0] = mu;
-      end
-      REG_DROPPED: begin
-        global_rdata[15:0] = dropped_count;
-      end
-      REG_APPLIED: begin
-        global_rdata[15:0] = applied_count;
-      end
-      REG_QUEUE_LEVEL: begin
-        global_rdata[8:0] = queue_level;
-      end
-    endcase
+  // Lane word j is at offset j up to UNDERRUNS, then COEF0 onwards.
+  function automatic logic [3:0] word_offset(input int j);
+    if (j <= int'(LANE_UNDERRUNS)) begin
+      return 4'(j);
+    end
+    return LANE_COEF0 + 4'(j - int'(LANE_UNDERRUNS) - 1);
+  endfunction
+
+  // read select
+  // The decoded selection is registered, so the word mux of the next cycle starts from one-hot
+  // selects. A write selects nothing and reads 0.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      read_global[i] <= acc_valid && !acc_write && global_hit && global_offset == 3'(i);
+    end
+    for (int l = 0; l < C; l++) begin
+      read_lane[l] <= acc_valid && !acc_write && lane_hit && lane_mapped && lane_index == 3'(l);
+    end
+    for (int j = 0; j < LANE_WORDS; j++) begin
+      read_word[j] <= lane_offset == word_offset(j);
+    end
   end
 
+  // read mux
   always_comb begin
-    lane_rdata = '0;
+    for (int i = 0; i < 8; i++) begin
+      global_word[i] = '0;
+    end
+    global_word[REG_ID]               = ID_VALUE;
+    global_word[REG_CTRL][C-1:0]      = lane_en;
+    global_word[REG_CTRL][8]          = out_en;
+    global_word[REG_STATUS][C-1:0]    = underrun_flag;
+    global_word[REG_STATUS][8]        = queue_full_flag;
+    global_word[REG_GAIN][15:0]       = gain;
+    global_word[REG_MU][15:0]         = mu;
+    global_word[REG_DROPPED][15:0]    = dropped_count;
+    global_word[REG_APPLIED][15:0]    = applied_count;
+    global_word[REG_QUEUE_LEVEL][8:0] = queue_level;
+
     for (int l = 0; l < C; l++) begin
-      if (lane_index == 3'(l)) begin
-        case (lane_offset)
-          LANE_STEP: begin
-            lane_rdata = step_reg[l];
-          end
-          LANE_FCW: begin
-            lane_rdata = fcw_reg[l];
-          end
-          LANE_FORMAT: begin
-            lane_rdata[2:0] = format_reg[l];
-          end
-          LANE_PHASE: begin
-            lane_rdata = phase_reg[l];
-          end
-          LANE_UNDERRUNS: begin
-            lane_rdata[15:0] = underrun_count[l];
-          end
-          default: begin
-            for (int i = 0; i < 6; i++) begin
-              if (lane_offset == LANE_COEF0 + 4'(i)) begin
-                lane_rdata = coef_reg[l][i];
-              end
-            end
-          end
-        endcase
+      for (int j = 0; j < LANE_WORDS; j++) begin
+        lane_word[l][j] = '0;
+      end
+      lane_word[l][LANE_STEP]            = step_reg[l];
+      lane_word[l][LANE_FCW]             = fcw_reg[l];
+      lane_word[l][LANE_FORMAT][2:0]     = format_reg[l];
+      lane_word[l][LANE_PHASE]           = phase_reg[l];
+      lane_word[l][LANE_UNDERRUNS][15:0] = underrun_count[l];
+      for (int i = 0; i < 6; i++) begin
+        lane_word[l][int'(LANE_UNDERRUNS)+1+i] = coef_reg[l][i];
       end
     end
   end
 
   always_comb begin
     read_value = '0;
-    if (global_hit) begin
-      read_value = global_rdata;
-    end else if (lane_hit && lane_mapped) begin
-      read_value = lane_rdata;
+    for (int i = 0; i < 8; i++) begin
+      read_value = read_value | ({32{read_global[i]}} & global_word[i]);
+    end
+    for (int l = 0; l < C; l++) begin
+      for (int j = 0; j < LANE_WORDS; j++) begin
+        read_value = read_value | ({32{read_lane[l] & read_word[j]}} & lane_word[l][j]);
+      end
     end
   end
 
   // answer and table requests
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_done <= 1'b0;
-      tab_req  <= 1'b0;
+      acc_done    <= 1'b0;
+      tab_req     <= 1'b0;
+      reg_pending <= 1'b0;
     end else begin
-      acc_done <= 1'b0;
+      acc_done    <= 1'b0;
+      reg_pending <= acc_valid && !table_hit;
       if (acc_valid && table_hit) begin
         tab_req <= 1'b1;
-      end else if (acc_valid) begin
+      end else if (reg_pending) begin
         acc_done <= 1'b1;
       end else if (tab_req && tab_done) begin
         tab_req  <= 1'b0;
@@ -297,8 +298,10 @@ module csr_block #(
 
   always_ff @(posedge clk) begin
     if (acc_valid) begin
-      acc_err   <= !reg_hit && !table_hit;
-      acc_rdata <= acc_write ? '0 : read_value;
+      acc_err <= !reg_hit && !table_hit;
+    end
+    if (reg_pending) begin
+      acc_rdata <= read_value;
     end else if (tab_req && tab_done) begin
       acc_rdata <= tab_we ? '0 : tab_rdata;
     end
