@@ -4,7 +4,8 @@
 // access goes first; otherwise the engine takes the next record, drops it when its carrier is
 // C or more or its lane is disabled, and else reads the entry, computes
 // new = sat16(old - ((e * MU + 128) >> 8)) for I and Q while the read is in flight, and writes it
-// back five cycles after the read.
+// back six cycles after the read. The read data of the selected table pass one register before
+// they are used, because the tables stand up to 2 mm away across the die.
 module lms_update #(
   parameter int NUM_CARRIERS = 3
 ) (
@@ -52,10 +53,10 @@ module lms_update #(
   } state_t;
 
   state_t             state;
-  logic [1:0]         wait_count;
-  logic               select_nco;
-  logic [2:0]         select_lane;
+  logic [2:0]         wait_count;
+  logic [2*C-1:0]     read_select;
   logic [31:0]        select_rdata;
+  logic [31:0]        read_data;
 
   logic [2:0]         rec_carrier;
   logic               rec_lane_on;
@@ -117,7 +118,7 @@ module lms_update #(
       tab_done    <= 1'b0;
       rec_dropped <= 1'b0;
       rec_applied <= 1'b0;
-      wait_count  <= wait_count + 2'd1;
+      wait_count  <= wait_count + 3'd1;
       case (state)
         IDLE: begin
           wait_count <= '0;
@@ -138,20 +139,18 @@ module lms_update #(
           end
         end
         APB_READ: begin
-          if (wait_count == 2'd3) begin
+          if (wait_count == 3'd4) begin
             tab_done <= 1'b1;
             state    <= FINISH;
           end
         end
         LMS_READ: begin
-          if (wait_count == 2'd3) begin
+          if (wait_count == 3'd4) begin
             state <= LMS_WRITE;
           end
         end
         LMS_WRITE: begin
-          for (int l = 0; l < C; l++) begin
-            table_req[l] <= select_lane == 3'(l);
-          end
+          table_req <= read_select[C-1:0];
           rec_applied <= 1'b1;
           state       <= IDLE;
         end
@@ -163,18 +162,23 @@ module lms_update #(
   end
 
   // port 0 address and data
+  // read_select holds one bit a table, the predistortion tables first, then the oscillator tables.
   always_ff @(posedge clk) begin
     if (apb_start) begin
       port_we     <= tab_we;
       port_addr   <= tab_addr;
       port_wdata  <= tab_wdata;
-      select_nco  <= tab_nco;
-      select_lane <= tab_lane;
+      for (int l = 0; l < C; l++) begin
+        read_select[l]   <= !tab_nco && tab_lane == 3'(l);
+        read_select[C+l] <= tab_nco && tab_lane == 3'(l);
+      end
     end else if (lms_start) begin
       port_we     <= 1'b0;
       port_addr   <= rec_data[28:20];
-      select_nco  <= 1'b0;
-      select_lane <= rec_carrier;
+      for (int l = 0; l < C; l++) begin
+        read_select[l]   <= rec_carrier == 3'(l);
+        read_select[C+l] <= 1'b0;
+      end
       err_i       <= rec_data[9:0];
       err_q       <= rec_data[19:10];
       step_mu     <= mu;
@@ -184,23 +188,26 @@ module lms_update #(
     end
   end
 
-  // read data of the selected table
+  // read data of the selected table, registered before use
   always_comb begin
     select_rdata = '0;
     for (int l = 0; l < C; l++) begin
-      if (select_lane == 3'(l)) begin
-        select_rdata = select_nco ? nco_rdata[32*l +: 32] : table_rdata[32*l +: 32];
-      end
+      select_rdata = select_rdata | ({32{read_select[l]}} & table_rdata[32*l +: 32]);
+      select_rdata = select_rdata | ({32{read_select[C+l]}} & nco_rdata[32*l +: 32]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == APB_READ && wait_count == 2'd3) begin
-      tab_rdata <= select_rdata;
+    read_data <= select_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == APB_READ && wait_count == 3'd4) begin
+      tab_rdata <= read_data;
     end
-    if (state == LMS_READ && wait_count == 2'd3) begin
-      old_i <= select_rdata[15:0];
-      old_q <= select_rdata[31:16];
+    if (state == LMS_READ && wait_count == 3'd4) begin
+      old_i <= read_data[15:0];
+      old_q <= read_data[31:16];
     end
   end
 
