@@ -718,46 +718,74 @@ proc outside_of {macro inst width} {
   return [list $x [expr {$y + $::row_height}]]
 }
 
-# Address drivers: a clkinv_16 at each address pin, and the inverter that feeds it beside it
+# Cell of an address chain that drives the given input, checked by master and by name: the
+# wrapper's own instance for that port and bit, with no other load on its output.
+proc chain_cell {iterm macro port bit role master} {
+  set inst [driver_of $iterm]
+  set prefix [regsub {u_macro$} [$macro getName] {}]
+  set expected "u_addr${port}_$role\\W*$bit\\W*"
+  set owner [expr {$inst eq "" ? "nothing" : [$inst getName]}]
+  if {$inst eq "" || [[$inst getMaster] getName] ne $master \
+      || [string first $prefix [$inst getName]] != 0 \
+      || ![regexp "^$expected\$" [string range [$inst getName] [string length $prefix] end]]} {
+    error "[$macro getName]/addr$port\[$bit\]: the chain's $role cell is $owner, not a $master u_addr${port}_$role\[$bit\] of the wrapper"
+  }
+  set loads 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1 || [llength [[$iterm getNet] getBTerms]] > 0} {
+    error "[$inst getName] drives $loads loads, not the one of its chain"
+  }
+  return $inst
+}
+
+# Address chains: at each address pin a clkinv_16 driver, beside it the clkinv_16 that feeds
+# it, and beside that the buf_8 that takes the address register
 set macros [concat [dict values $tables] [dict values $ncos] [list $queue]]
 set driver_count 0
 set driver_worst 0
 set pre_worst 0
-set pairs {}
+set buffer_worst 0
+set chains {}
 foreach macro $macros {
   foreach iterm [$macro getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![regexp {^addr[01]\[} $pin]} {
+    if {![regexp {^addr([01])\[([0-9]+)\]$} $pin -> port bit]} {
       continue
     }
-    set driver [driver_of $iterm]
-    if {$driver eq "" || [[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkinv_16" \
-        || ![regexp {u_addr[01]_drv[^a-zA-Z]*[0-9]+[^a-zA-Z]*$} [$driver getName]]} {
-      error "[$macro getName]/$pin is not driven by an address driver clkinv_16"
-    }
-    set pre [driver_of [$driver findITerm A]]
-    if {$pre eq "" || ![regexp {^sky130_fd_sc_hd__(clk)?inv_[0-9]+$} [[$pre getMaster] getName]] \
-        || ![regexp {u_addr[01]_pre[^a-zA-Z]*[0-9]+[^a-zA-Z]*$} [$pre getName]]} {
-      error "[$driver getName] is not fed by its own inverter"
-    }
+    set driver [chain_cell $iterm $macro $port $bit drv sky130_fd_sc_hd__clkinv_16]
+    set pre [chain_cell [$driver findITerm A] $macro $port $bit pre sky130_fd_sc_hd__clkinv_16]
+    set buffer [chain_cell [$pre findITerm A] $macro $port $bit buf sky130_fd_sc_hd__buf_8]
     set width [[$driver getMaster] getWidth]
     lassign [beside_pin $macro $iterm $width] x y
     pin_cell $driver $x $y $width
     $driver setDoNotTouch 1
     set driver_worst [expr {max($driver_worst, [pin_distance $iterm $driver $width])}]
-    lappend pairs [list $macro $driver $pre]
+    lappend chains [list $macro $driver $pre $buffer]
     incr driver_count
   }
 }
 
-# The drivers take the sites next to the pins first, where pins stand close together.
-foreach pair $pairs {
-  lassign $pair macro driver pre
+# The drivers take the sites next to the pins first, where pins stand close together, then the
+# inverters, then the buffers.
+foreach chain $chains {
+  lassign $chain macro driver pre
   set width [[$pre getMaster] getWidth]
   lassign [outside_of $macro $driver $width] x y
   pin_cell $pre $x $y $width
   $pre setDoNotTouch 1
   set pre_worst [expr {max($pre_worst, [pin_distance [$driver findITerm A] $pre $width])}]
+}
+foreach chain $chains {
+  lassign $chain macro driver pre buffer
+  set width [[$buffer getMaster] getWidth]
+  lassign [outside_of $macro $pre $width] x y
+  pin_cell $buffer $x $y $width
+  $buffer setDoNotTouch 1
+  set buffer_worst [expr {max($buffer_worst, [pin_distance [$pre findITerm A] $buffer $width])}]
 }
 
 # Gates that a macro output drives on its way to the capture register, such as the forwarding
@@ -823,6 +851,7 @@ foreach macro $macros {
 puts $report "\n[join $channel_report \n]"
 puts $report [format "\naddress drivers %d, farthest %s um from its pin (Manhattan, centre)" $driver_count [to_um $driver_worst]]
 puts $report [format "address pre-drivers %d, farthest %s um from its driver's input" $driver_count [to_um $pre_worst]]
+puts $report [format "address buffers %d, farthest %s um from its pre-driver's input" $driver_count [to_um $buffer_worst]]
 puts $report [format "read gates %d, farthest %s um from its pin" $gate_count [to_um $gate_worst]]
 puts $report [format "capture registers %d, farthest %s um from its pin" $capture_count [to_um $capture_worst]]
 puts $report "pins: north [llength $north_ports], west [llength [concat {*}[dict values $west_groups]]], east [llength $east_ports], south [llength $south_ports]"
