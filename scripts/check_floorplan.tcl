@@ -11,7 +11,10 @@ set gcell_offset 0.8
 set gcell_tolerance 0.05
 set farthest_capture 50.0
 set farthest_driver 20.0
-set farthest_pre 15.0
+# The pre-driver is a clkinv_16 as wide as the driver, so its centre is 11 um from the driver's
+# input even on the next site, and a tap in that row can put it two rows off.
+set farthest_pre 20.0
+set farthest_buffer 15.0
 set scan_en_fanout 24
 
 set passed 0
@@ -455,6 +458,30 @@ proc loads_past_buffers {nets} {
   return $loads
 }
 
+# Cell of an address chain that drives the given input: the wrapper's own instance for that
+# port and bit, of the given master, with that input as its only load
+proc chain_cell {iterm macro port bit role master} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  set inst [[$net getFirstOutput] getInst]
+  set prefix [regsub {u_macro$} [$macro getName] {}]
+  set name [$inst getName]
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {[[$inst getMaster] getName] ne $master || [string first $prefix $name] != 0 \
+      || ![regexp "^u_addr${port}_$role\\W*$bit\\W*\$" [string range $name [string length $prefix] end]] \
+      || $loads != 1 || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  return $inst
+}
+
 proc is_register {inst} {
   return [regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]
 }
@@ -463,6 +490,11 @@ set driver_worst 0
 set driver_bad {}
 set pre_worst 0
 set pre_bad {}
+set buffer_worst 0
+set buffer_bad {}
+set address_pins 0
+set pre_count 0
+set buffer_count 0
 set capture_worst 0
 set capture_bad {}
 set capture_count 0
@@ -470,29 +502,41 @@ foreach macro $macros {
   foreach iterm [$macro getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if {[regexp {^addr[01]\[} $pin]} {
-      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_16" \
-          || ![regexp {u_addr[01]_drv[^a-zA-Z]*[0-9]+[^a-zA-Z]*$} [[$driver getInst] getName]]} {
+    if {[regexp {^addr([01])\[([0-9]+)\]$} $pin -> port bit]} {
+      incr address_pins
+      set driver [chain_cell $iterm $macro $port $bit drv sky130_fd_sc_hd__clkinv_16]
+      if {$driver eq ""} {
         lappend driver_bad "[$macro getName]/$pin"
         continue
       }
-      set far [distance $iterm [$driver getInst]]
+      set far [distance $iterm $driver]
       set driver_worst [expr {max($driver_worst, $far)}]
       if {$far > $farthest_driver * $dbu} {
         lappend driver_bad "[$macro getName]/$pin [um $far]"
       }
-      set input [[$driver getInst] findITerm A]
-      set pre [expr {[$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
-      if {$pre eq "NULL" || ![regexp {^sky130_fd_sc_hd__(clk)?inv_[0-9]+$} [[[$pre getInst] getMaster] getName]] \
-          || ![regexp {u_addr[01]_pre[^a-zA-Z]*[0-9]+[^a-zA-Z]*$} [[$pre getInst] getName]]} {
-        lappend pre_bad "[[$driver getInst] getName]"
+      set input [$driver findITerm A]
+      set pre [chain_cell $input $macro $port $bit pre sky130_fd_sc_hd__clkinv_16]
+      if {$pre eq ""} {
+        lappend pre_bad [$driver getName]
         continue
       }
-      set far [distance $input [$pre getInst]]
+      incr pre_count
+      set far [distance $input $pre]
       set pre_worst [expr {max($pre_worst, $far)}]
       if {$far > $farthest_pre * $dbu} {
-        lappend pre_bad "[[$pre getInst] getName] [um $far]"
+        lappend pre_bad "[$pre getName] [um $far]"
+      }
+      set input [$pre findITerm A]
+      set buffer [chain_cell $input $macro $port $bit buf sky130_fd_sc_hd__buf_8]
+      if {$buffer eq ""} {
+        lappend buffer_bad [$pre getName]
+        continue
+      }
+      incr buffer_count
+      set far [distance $input $buffer]
+      set buffer_worst [expr {max($buffer_worst, $far)}]
+      if {$far > $farthest_buffer * $dbu} {
+        lappend buffer_bad "[$buffer getName] [um $far]"
       }
     } elseif {[regexp {^dout[01]\[} $pin] && $net ne "NULL"} {
       set frontier [list $net]
@@ -520,10 +564,12 @@ foreach macro $macros {
     }
   }
 }
-check [expr {[llength $driver_bad] == 0}] \
-  [format "every address pin driven by its clkinv_16 within %.0f um (worst %.2f um) %s" $farthest_driver [um $driver_worst] [lrange $driver_bad 0 5]]
-check [expr {[llength $pre_bad] == 0}] \
-  [format "every address driver fed by its own inverter within %.0f um (worst %.2f um) %s" $farthest_pre [um $pre_worst] [lrange $pre_bad 0 5]]
+check [expr {$address_pins > 0 && [llength $driver_bad] == 0}] \
+  [format "every one of %d address pins driven by its own clkinv_16 u_addr*_drv within %.0f um (worst %.2f um) %s" $address_pins $farthest_driver [um $driver_worst] [lrange $driver_bad 0 5]]
+check [expr {$pre_count == $address_pins && [llength $pre_bad] == 0}] \
+  [format "every address driver fed by its own clkinv_16 u_addr*_pre within %.0f um (%d found, worst %.2f um) %s" $farthest_pre $pre_count [um $pre_worst] [lrange $pre_bad 0 5]]
+check [expr {$buffer_count == $address_pins && [llength $buffer_bad] == 0}] \
+  [format "every address pre-driver fed by its own buf_8 u_addr*_buf within %.0f um (%d found, worst %.2f um) %s" $farthest_buffer $buffer_count [um $buffer_worst] [lrange $buffer_bad 0 5]]
 check [expr {$capture_count > 0 && [llength $capture_bad] == 0}] \
   [format "%d read capture registers within %.0f um of their dout pins (worst %.2f um) %s" $capture_count $farthest_capture [um $capture_worst] [lrange $capture_bad 0 5]]
 
