@@ -87,10 +87,12 @@ multiple of 6.9 um, which routes cleanly on this kit.
      - 839.26
 
 Every macro has a 5 um halo, and soft placement blockages cover the channels so that the placer
-does not pack logic into their mouths. Each address pin is driven by its own strong inverter chain
-(a buf_8, then two clkinv_16), placed within 20 um of the pin, because the macros allow only
-0.04 ns of slew on their address pins. The read capture registers, and the forwarding gates ahead of
-them, stand within 50 um of the ``dout`` pins, because the macro can drive only 27.6 fF.
+does not pack logic into their mouths. Each address pin is driven by its own chain of a buf_8 and
+two clkinv_16, because the macros allow only 0.04 ns of slew on their address pins. The last
+clkinv_16 stands within 20 um of the pin and the other two cells on the next sites outward, which
+gives at most 0.0385 ns at the slow corner after placement. The read capture registers, and the
+forwarding gates ahead of them, stand within 50 um of the ``dout`` pins, because the macro can
+drive only 27.6 fF.
 
 Pins
 ----
