@@ -11,8 +11,26 @@ read_routed_constraints $::env(SDC_FILE)
 set report $::env(RESULTS_DIR)/5_route.rpt
 file delete $report
 
+# The kit's cell LEF gives the antenna diode a gate area as large as its diffusion, so each diode
+# counted as 0.43 um2 of gate and hid most of its net's metal: 23 met4 side-area ratios that sign-off
+# reads up to 13% over read a quarter of that here. Sign-off's cell views give the diode no gate area,
+# and the diode's pin model is cleared to match.
+set diode [[[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] findMTerm DIODE]
+$diode createDefaultAntennaModel
+
 # Signals on met1 to met4, clock trunks on met3 and met4
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Nets into the SRAM inputs stay below met4. Their pins lie on met4, where sign-off's antenna check
+# counts the net's whole met4 against the pin's own 0.06 um2 of gate and credits no diode, so a write
+# data net with 300 um of met4 read 20 times the limit.
+set sram_nets {}
+foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction == input"] {
+  if {![string match clk* [get_property $pin lib_pin_name]]} {
+    lappend sram_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+set_net_routing -layers met1-met3 [get_nets [lsort -unique $sram_nets]]
 
 # Layer adjustments for a flat block with SRAMs. They stay out of the placement stage,
 # where the placer would read them and inflate the cells.
@@ -51,6 +69,12 @@ check_placement
 
 # Detailed route
 set drc_report $::env(RESULTS_DIR)/5_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Antenna repair on the detailed routes, with the same margin, and the routes mended
+# The router cures antennas only to the exact limit.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_placement
 detailed_route -output_drc $drc_report -verbose 1
 
 # Router violations, antennas and nets left without wire
