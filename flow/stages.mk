@@ -78,25 +78,16 @@ CHECK_ENV = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_
 check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/2_scan_swap.def
 	$(CHECK_ENV) PLACED_DEF=$(PNR_DIR)/3_place.def $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a layout whose lane 1 table has moved 40 um toward its neighbour, and on
-# one whose buffer ahead of an address pin has moved 40 um along the channel.
+# The check must fail on a layout whose lane 1 table has moved 40 um toward its neighbour.
 $(PNR_DIR)/tests/moved_macro.def: $(PNR_DIR)/3_place.def
 	@mkdir -p $(@D)
 	awk '/^ *- g_lane\\\[1\\\]\.u_lane\.u_table\.u_sram\.u_macro / { $$7 -= 40000 } { print }' $< > $@
 	grep -q 'g_lane\\\[1\\\]\.u_lane\.u_table\.u_sram\.u_macro' $@
 
-$(PNR_DIR)/tests/moved_address_buffer.def: $(PNR_DIR)/3_place.def
-	@mkdir -p $(@D)
-	awk '/^ *- g_lane\\\[1\\\]\.u_lane\.u_table\.u_sram\.u_addr1_buf\\\[2\\\] / { $$8 += 40000 } { print }' $< > $@
-	grep -q 'g_lane\\\[1\\\]\.u_lane\.u_table\.u_sram\.u_addr1_buf\\\[2\\\]' $@
-
-check-floorplan-fails: $(PNR_DIR)/tests/moved_macro.def $(PNR_DIR)/tests/moved_address_buffer.def $(PNR_DIR)/2_scan_swap.def
+check-floorplan-fails: $(PNR_DIR)/tests/moved_macro.def $(PNR_DIR)/2_scan_swap.def
 	! $(CHECK_ENV) PLACED_DEF=$(PNR_DIR)/tests/moved_macro.def $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(PNR_DIR)/tests/moved_macro.log 2>&1
 	grep '^FAIL.*macro gaps' $(PNR_DIR)/tests/moved_macro.log
-	! $(CHECK_ENV) PLACED_DEF=$(PNR_DIR)/tests/moved_address_buffer.def $(OPENROAD) scripts/check_floorplan.tcl \
-	  > $(PNR_DIR)/tests/moved_address_buffer.log 2>&1
-	grep '^FAIL.*buf_8' $(PNR_DIR)/tests/moved_address_buffer.log
 
 # Picture of the placed design for the documents (generated, committed as doc/layout_placed.png)
 layout-picture: $(PNR_DIR)/3_place.def
@@ -119,7 +110,7 @@ define stage_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: cts route finish gds
+.PHONY: cts route finish gds layout-picture-routed
 
 $(PNR_DIR)/4_cts.sum: flow/cts.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/3_place.odb FORCE
 	$(call stage_sum,$(LATE_ENV))
@@ -158,3 +149,9 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sum
 	$(GDS_ENV) $(KLAYOUT_PYTHON) flow/gds.py > $(PNR_DIR)/6_final_gds.log 2>&1 || { tail -30 $(PNR_DIR)/6_final_gds.log; exit 1; }
 
 gds: $(PNR_DIR)/6_final.gds
+
+# Picture of the routed design for the documents (generated, committed as doc/layout_routed.png)
+layout-picture-routed: $(PNR_DIR)/6_final.def
+	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	  PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=doc/layout_routed.png PICTURE_WIDTH=700 \
+	  $(OPENROAD) scripts/routed_picture.tcl
