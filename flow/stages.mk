@@ -78,16 +78,25 @@ CHECK_ENV = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_
 check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/2_scan_swap.def
 	$(CHECK_ENV) PLACED_DEF=$(PNR_DIR)/3_place.def $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a layout whose lane 1 table has moved 40 um toward its neighbour.
+# The check must fail on a layout whose lane 1 table has moved 40 um toward its neighbour, and on
+# one whose buffer ahead of an address pin has moved 40 um along the channel.
 $(PNR_DIR)/tests/moved_macro.def: $(PNR_DIR)/3_place.def
 	@mkdir -p $(@D)
 	awk '/^ *- g_lane\\\[1\\\]\.u_lane\.u_table\.u_sram\.u_macro / { $$7 -= 40000 } { print }' $< > $@
 	grep -q 'g_lane\\\[1\\\]\.u_lane\.u_table\.u_sram\.u_macro' $@
 
-check-floorplan-fails: $(PNR_DIR)/tests/moved_macro.def $(PNR_DIR)/2_scan_swap.def
+$(PNR_DIR)/tests/moved_address_buffer.def: $(PNR_DIR)/3_place.def
+	@mkdir -p $(@D)
+	awk '/^ *- g_lane\\\[1\\\]\.u_lane\.u_table\.u_sram\.u_addr1_buf\\\[2\\\] / { $$8 += 40000 } { print }' $< > $@
+	grep -q 'g_lane\\\[1\\\]\.u_lane\.u_table\.u_sram\.u_addr1_buf\\\[2\\\]' $@
+
+check-floorplan-fails: $(PNR_DIR)/tests/moved_macro.def $(PNR_DIR)/tests/moved_address_buffer.def $(PNR_DIR)/2_scan_swap.def
 	! $(CHECK_ENV) PLACED_DEF=$(PNR_DIR)/tests/moved_macro.def $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(PNR_DIR)/tests/moved_macro.log 2>&1
 	grep '^FAIL.*macro gaps' $(PNR_DIR)/tests/moved_macro.log
+	! $(CHECK_ENV) PLACED_DEF=$(PNR_DIR)/tests/moved_address_buffer.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/tests/moved_address_buffer.log 2>&1
+	grep '^FAIL.*buf_8' $(PNR_DIR)/tests/moved_address_buffer.log
 
 # Picture of the placed design for the documents (generated, committed as doc/layout_placed.png)
 layout-picture: $(PNR_DIR)/3_place.def
