@@ -232,6 +232,13 @@
     end
   end
 
+  // Counts restart when the pin rises too, because from a random start state sym_ready may pulse in
+  // the edges before the core's delayed reset clears the counters.
+  always @(posedge rst_core_n) begin
+    for (int lane = 0; lane < C; lane++)
+      underruns_seen[lane] = 0;
+  end
+
   always @(negedge rst_core_n) begin
     for (int lane = 0; lane < C; lane++)
       underruns_seen[lane] = 0;
