@@ -30,3 +30,15 @@ foreach {bits clock} {{0 1 2 3 4 5} clk_core 6 clk_apb 7 clk_err} {
         set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$bit\]"]
     }
 }
+
+# Crossings
+# The functional crossings stay in the netlist while the chains shift, but no scan data use them, since
+# every chain keeps to one clock. The tester runs the three clocks from one timing set, so the timer
+# would pair their edges as if they were one clock. Each crossing keeps the one-period bound of the
+# functional mode and loses only its hold check, as there.
+foreach {from to} {clk_core clk_apb clk_apb clk_core clk_core clk_err clk_err clk_core} {
+    # Bound to one core period, as in functional mode.
+    set_max_delay 9.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    # The clocks are unrelated in use, so there is no hold relation. The bound above stays.
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
