@@ -1,4 +1,4 @@
-# Slack, skew and worst paths at each corner, appended to a stage's report
+# Constraints, parasitics and per-corner reports of the stages after placement
 
 # Constraints of a routed stage, read in a session of its own behind the tree
 proc read_routed_constraints {sdc} {
@@ -18,6 +18,7 @@ proc extract_corners {stem} {
   }
 }
 
+# Stage reports
 proc append_report {report text} {
   set file [open $report a]
   puts $file $text
