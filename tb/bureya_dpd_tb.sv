@@ -184,6 +184,7 @@ module bureya_dpd_tb;
       "reenable": begin
         test_reenable();
         test_disable_in_ready();
+        test_disable_offsets();
       end
       "resets": begin
         current_test = "apb_reset_in_traffic";

@@ -552,6 +552,82 @@
       fail("no disable landed at the end of a sym_ready cycle");
   endtask
 
+  // Every lane disabled at each cycle of the symbol period, then one lane from a fresh start
+  // At STEP 0x4000_0000 a lane wraps every 4 cycles and asks for a symbol at every second wrap, so
+  // a disable edge 1 to 3 or 8 cycles after a request stops it after an odd number of wraps, and
+  // one 4 to 7 cycles after it after an even number.
+  task automatic test_disable_offsets();
+    string fresh_case [3];
+    longint enabled_edge;
+    longint disable_edge;
+    longint cycles [$];
+    int lane;
+    int waited;
+    int delay;
+    int write_delay;
+    int offset;
+    int odd_stops [C];
+    int even_stops [C];
+    fresh_case = '{"latency_n", "latency_q", "latency_d"};
+    for (int l = 0; l < C; l++) begin
+      odd_stops[l] = 0;
+      even_stops[l] = 0;
+    end
+    write_delay = 1;
+    for (int trial = 0; trial < 16; trial++) begin
+      current_test = "disable_offsets";
+      lane = (trial % 2 == 0) ? C - 1 : (trial / 2) % 2;
+      for (int l = 0; l < C; l++)
+        apb_write(lane_reg(l, LANE_STEP), STEP_MAX);
+      arm_sources(SOURCE_RANDOM);
+      enabled_edge = core_edge;
+      write_ctrl(32'h100 | ((32'h1 << C) - 1));
+      core_cycles(20);
+
+      // Disable aimed at offset trial / 2 + 1, from the write's delay in the trials before
+      waited = 0;
+      while (ready_trace[(core_edge - 1) % TRACE][lane] !== 1'b1 && waited < 16) begin
+        core_cycles(1);
+        waited++;
+      end
+      delay = (trial / 2 + 1 - write_delay + 16) % 8;
+      core_cycles(delay);
+      write_ctrl(32'h0);
+      core_cycles(12);
+
+      // The disable edge is four cycles before dac_valid falls
+      disable_edge = -1;
+      for (longint cycle = enabled_edge + 8; cycle < core_edge; cycle++)
+        if (dac_valid_trace[(cycle - 1) % TRACE] === 1'b1 && dac_valid_trace[cycle % TRACE] === 1'b0) begin
+          disable_edge = cycle - 4;
+          break;
+        end
+      ready_cycles(lane, enabled_edge, disable_edge, cycles);
+      if (disable_edge < 0 || cycles.size() == 0) begin
+        fail($sformatf("trial %0d: no request of lane %0d before the disable", trial, lane));
+        continue;
+      end
+      offset = int'(disable_edge - cycles[cycles.size() - 1]);
+      write_delay = (offset - delay + 16) % 8;
+      if (offset < 1 || offset > 8)
+        fail($sformatf("trial %0d: lane %0d disabled %0d cycles after its last request", trial, lane, offset));
+      else if (offset <= 3 || offset == 8)
+        odd_stops[lane]++;
+      else
+        even_stops[lane]++;
+
+      current_test = $sformatf("disable_offsets lane %0d offset %0d", lane, offset);
+      run_case(fresh_case[lane], DISTURB_NONE);
+      stop_case();
+    end
+    current_test = "disable_offsets";
+    for (int l = 0; l < C; l++)
+      note($sformatf("lane %0d stopped after odd wrap counts %0d times, even %0d times", l, odd_stops[l],
+                     even_stops[l]));
+    if (odd_stops[C-1] == 0 || even_stops[C-1] == 0)
+      fail($sformatf("lane %0d was not stopped after both odd and even wrap counts", C - 1));
+  endtask
+
   // A running lane disabled, reconfigured and enabled again starts from zero
   task automatic test_reenable();
     current_test = "reenable";
