@@ -11,10 +11,11 @@ read_routed_constraints $::env(SDC_FILE)
 set report $::env(RESULTS_DIR)/6_final.rpt
 file delete $report
 
-# Filler cells, decap first
-# The widest fit first, so the one- and two-site gaps are all that get plain fill.
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# Filler cells
+# Plain fill only. A decap cell abutting and2_0 or and2_1 breaks the kit's npc.2 spacing, which the
+# first sign-off run found at ten places.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
+  sky130_fd_sc_hd__fill_1}
 check_placement
 
 # Supply connections of every cell, the repair, antenna and filler cells too
