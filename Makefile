@@ -138,5 +138,5 @@ ci-eqcheck: ci-layout
 # Full sign-off from a clean build
 signoff:
 	$(MAKE) synth
-	$(MAKE) layout
+	$(MAKE) layout cts route finish gds
 	$(SIGNOFF)
