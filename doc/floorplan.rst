@@ -22,24 +22,25 @@ start of placement.
    * - Item
      - Area (um2)
    * - standard cells with scan flops and taps
-     - 882,400
+     - 917,100
    * - 3 tables of 512x32 (683.1 by 416.5 um)
      - 853,600
    * - 4 tables of 256x32 for the NCOs and the queue (479.8 by 397.5 um)
      - 762,800
    * - total
-     - 2,498,900
+     - 2,533,600
    * - core at 58%
-     - 4,304,000
+     - 4,368,300
 
 The script solves the 4:3 die from that figure with a 5 um margin and snaps it to the rows and
-sites, which gives a die of 2407.88 by 1805.91 um and 58.06% at the start of placement. The outline
+sites, which gives a die of 2424.48 by 1818.36 um and 58.11% at the start of placement (commit
+15b86b6, pipelined lanes with three-cell address chains). The outline
 is fixed at RTL freeze.
 
 Macros
 ------
 
-A row of two tables and two NCO tables with 60 um gaps is 2506 um wide, more than the core's 2398
+A row of two tables and two NCO tables with 60 um gaps is 2506 um wide, more than the core's 2414
 um, so with three lanes each row holds three macros and lane 1 uses both rows.
 
 .. list-table::
@@ -69,7 +70,7 @@ multiple of 6.9 um, which routes cleanly on this kit.
 
    * - Channel
      - Minimum (um)
-     - Placed (um)
+     - Placed, first three-lane run (um)
    * - between macros of one group
      - 60
      - 60.26

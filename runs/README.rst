@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each layout or sign-off run that decided something. Timing is at ss (1.60 V, 100 C)
+with scan flops, 5% OCV and the setup uncertainty; hold is at ff (1.95 V, -40 C) once a clock tree
+exists and at ss before. Placement rows use ideal clocks. Figures that rest on the SRAMs' typical-only
+Liberty are estimates. Each record in this folder gives the paths and the diagnosis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 12 10 8 8 14 6 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - Trial synthesis, C = 2 to 5
+     - 6e44afd
+     - synthesis
+     - estimate only
+     -
+     -
+     -
+     -
+     - 55,728 to 132,827 logic cells
+   * - Placement, four lanes
+     - da53619
+     - placement
+     - -4.55 (scan_en constraint), clk_core -1.70
+     - -3833
+     - +0.27
+     - 2380 gcell edges over adjusted capacity
+     -
+     - die 2741 x 2056 um, 58.1%
+   * - Placement, three lanes
+     - cbeecf0
+     - global route
+     - clk_core +0.16 placed, -0.13 routed
+     - -942 (scan_en constraint)
+     - +0.34
+     - not recorded
+     -
+     - die 2408 x 1806 um, 58.06%
+   * - Placement, three-cell address chains, pipelined lanes
+     - 15b86b6
+     - global route
+     - clk_core +0.66 placed, +0.005 routed
+     - 0
+     - +0.40
+     - final placement overflow 0.05
+     -
+     - die 2424 x 1818 um, 58.11%
+   * - Clock tree, routing and GDS
+     - c5b22f3
+     - GDS
+     - +0.537 (extracted, flow's own)
+     - 0
+     - +0.126
+     - 116 after incremental repair, none left
+     - 0
+     - 2.585 mm2, 59%
+   * - First full sign-off
+     - c5b22f3
+     - sign-off, FAIL
+     - +0.664
+     - 0
+     - -2.07 (shift crossings)
+     -
+     - 10 npc.2
+     - 4.41 mm2 die
+   * - Full flow with plain fill, partial sign-off (slack, gatesim, clocks, electrical, equiv, drc)
+     - 142553a
+     - GDS
+     - +0.596 (flow), sign-off slack passes
+     - 0
+     - +0.132 (flow), sign-off passes
+     - none left after repair
+     - 0 router, DRC see record
+     - 2.592 mm2 cells and macros, 59%
+
+Records, by title:
+
+- *Trial synthesis and the carrier count*
+- *Placement of the three-lane netlist*
+- *Placement with three-cell address chains*
+- *Clock tree, routing and GDS of the three-lane design*
+- *First full sign-off*
