@@ -14,6 +14,10 @@ file delete $report
 estimate_parasitics -placement
 report_corner_timing $report "placed, ideal clocks"
 
+# conb_1 and and2_0 have npc at their edges and break npc.2 beside some cells and beside decap, so
+# every legalization keeps a site free on both sides of them.
+set npc_edge_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 # Clock trees
 # The skew limit keeps the tree builder from spending skew on timing. It also holds the SRAM clock
 # pins, which are sinks like the registers, to the arrival at their capture registers.
@@ -25,7 +29,7 @@ foreach size {4 8 16} {
 foreach size {8 12 16} {
   lappend clock_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_edge_cells -left 1 -right 1
 clock_tree_synthesis -buf_list $clock_cells -max_skew 0.15 -apply_ndr half
 report_cts -out_file $::env(RESULTS_DIR)/4_cts_tree.rpt
 
@@ -62,7 +66,7 @@ repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.15
 
 # Legal placement of the cells that repair added or resized
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_edge_cells -left 1 -right 1
 detailed_placement
 check_placement
 

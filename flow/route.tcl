@@ -18,6 +18,9 @@ file delete $report
 set diode [[[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] findMTerm DIODE]
 $diode createDefaultAntennaModel
 
+# conb_1 and and2_0 have npc at their edges, so each legalization keeps a site free beside them
+set npc_edge_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 # Signals on met1 to met4, clock trunks on met3 and met4
 set_routing_layers -signal met1-met4 -clock met3-met4
 
@@ -54,7 +57,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.15
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_edge_cells -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_route_congestion.rpt
 
@@ -63,7 +66,7 @@ report_corner_timing $report "global routes after repair"
 
 # Antenna repair on the global routes
 # The SRAM views give every input pin a gate area, so nets into the macros are repaired too.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_edge_cells -left 1 -right 1
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement
 
