@@ -80,7 +80,7 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      - 0
      - +0.132 (flow), sign-off passes
      - none left after repair
-     - 0 router, DRC see record
+     - 0 router, 6 npc.2
      - 2.592 mm2 cells and macros, 59%
 
 Records, by title:

@@ -28,6 +28,7 @@ figures that rest on the SRAMs' typical-only Liberty are estimates.
 | Outline | 4:3 at 58% | 2424.5 by 1818.4 um, 58.11% | placement record |
 | Layers | signals met1 to met4, grid met4 and met5 | as specified, checked in CI | floorplan check |
 | Router DRC, antennas, LVS | clean | 0, 0, LVS passes | first full sign-off |
+| Kit DRC | clean | 6 npc.2 markers (10 in the first run) | partial sign-off on 142553a |
 
 ## Status
 
@@ -41,8 +42,10 @@ Open (signoff/pending lists each with its figure):
 
 - The design is **not signed off**. The first full sign-off (commit c5b22f3) found shift-mode hold
   misses on crossings, an underrun count in gate simulation from a random start, and ten npc.2 DRC
-  markers. All three are fixed; slack, gate simulation, clocks, electrical rules and equivalence pass
-  on the new layout, and a second full run is still to come.
+  markers. The first two are fixed: slack, gate simulation, clocks, electrical rules and equivalence
+  pass on the layout of commit 142553a. Plain fill removed the npc.2 markers at decap cells, and six
+  remain where an and2_0 abuts an input buffer; the stages now keep a free site beside and2_0, which
+  the next full run must confirm.
 - The sign-off RTL comparison fails for a tool reason: its reader renumbers the bits of registers
   whose range does not start at 0. The project's equivalence check stands in.
 - The mutant score is exactly at its bar (26 of 30). One equivalent mutant's proof times out under
