@@ -82,6 +82,15 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      - none left after repair
      - 0 router, 6 npc.2
      - 2.592 mm2 cells and macros, 59%
+   * - Clock tree to GDS with a free site beside and2_0, partial sign-off (antenna, electrical, slack, clocks, drc)
+     - 820921d
+     - GDS
+     - +0.43 (flow), +0.624 sign-off
+     - 0
+     - +0.13 (flow), +0.114 sign-off
+     - 1059 gcell edges over adjusted capacity, none over the tracks
+     - 0 router, 0 DRC markers
+     - 2.586 mm2 cells and macros, 59%
 
 Records, by title:
 

@@ -48,7 +48,7 @@ Results
      - +0.19
      - 0
      - +0.13
-     - 179,000 decap and fill cells, router check clean
+     - 179,000 decap and fill cells (plain fill since, see below), router check clean
    * - GDS
      - 20 s
      - 
@@ -122,14 +122,73 @@ Sign-off's antenna check then passes. This took setup at ss from +0.43 to +0.19 
 Sign-off on the routed design
 -----------------------------
 
-A partial sign-off run on these files passes placement, macros, grid, routing, antennas and clocks
-(each only failing its stale pending row). Setup and hold pass in the functional mode at all three
-corners (+0.58 ns setup at ss and +0.11 ns hold at ff before the SRAM nets were moved). Two items
-fail:
+A partial sign-off run on these files passed placement, macros, grid, routing, antennas, clocks and
+LVS (each only failing its stale pending row). Setup and hold passed in the functional mode at all
+three corners (+0.58 ns setup at ss and +0.11 ns hold at ff before the SRAM nets were moved). Three
+items failed:
 
 - Hold in shift mode, -2.11 ns at ss over 84 ends, on crossings such as ``u_apb_bridge.request`` to
   ``u_request_sync.sync_stage0``. Shift times the three clocks as one, and their trees differ by
   2.7 ns. The paths end at D pins that shift does not select.
 - The slew at all 118 SRAM address pins, up to 0.083 ns at ss against 0.04 ns, as at placement.
+- DRC: 12 npc.2 markers, each at an and2_0. Nine lay against a decap filler and three against a logic
+  cell (o21ai_0, o21ai_1, buf_1).
 
-DRC and LVS on the GDS, power and IR drop were not run on this layout when this record was written.
+Cells with npc at their edge
+----------------------------
+
+The final stage now places plain fill only, which removes the markers at the decaps. The full flow
+with plain fill still left 6 npc.2 markers of the other kind. They come from the placement, which left 53 and2_0 and conb_1 cells touching a logic cell. The clock tree
+and routing stages now keep a free site on both sides of and2_0 as well as conb_1 at every
+legalization, and after the clock tree stage no such cell touches a logic cell.
+
+The stages were run again on the newest placed database, with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup at ss (ns)
+     - Hold at ff (ns)
+     - Notes
+   * - clock tree, before repair
+     - 
+     - -0.62
+     - -0.01
+     - clk_core 3.33 to 3.38 ns with 46 ps of skew, clk_apb 0.71 ns, clk_err 1.11 ns
+   * - clock tree, after repair
+     - 55 s
+     - +0.91
+     - +0.15
+     - 541 repair buffers, 430 hold buffers
+   * - global routes, before and after repair
+     - 
+     - +0.28, +0.38
+     - +0.08, +0.15
+     - 1059 gcell edges over the adjusted capacity by 1449 tracks, none over the tracks
+   * - detailed routes, extracted
+     - 81 s
+     - +0.43
+     - +0.13
+     - no router violation, antenna or unrouted net
+   * - final, with plain fill, extracted
+     - 44 s
+     - +0.43
+     - +0.13
+     - 253,000 fill cells, router and antenna checks clean, 59% of the core
+   * - GDS
+     - 20 s
+     - 
+     - 
+     - 
+
+TNS is 0 at both corners from the clock tree stage on. The SRAM clock pins arrive between 3.11 and
+3.26 ns early and 3.43 and 3.61 ns late at ss, against a mean of 3.40 ns at the registers. The worst
+setup path is the lane 1 mixer (``u_mixer.i_sin_sum[7]`` to ``mix_q[11]``, +0.43 ns), followed by
+Farrow sums from +0.51 ns.
+
+A partial sign-off run on this layout (antenna, electrical, slack, clocks and drc) passes every item,
+with no DRC marker. Its slack is +0.624 ns setup (func, ss) and +0.114 ns hold (func and shift, ff),
+the clock latency 3.47 ns, the skew between registers 0.33 ns and at port registers 0.15 ns, and the
+clock slew at typical 108 ps. The other checks were not run on it.
