@@ -91,6 +91,15 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      - 1059 gcell edges over adjusted capacity, none over the tracks
      - 0 router, 0 DRC markers
      - 2.586 mm2 cells and macros, 59%
+   * - Second full sign-off
+     - 32ccafb
+     - sign-off, open only on the RTL comparison (tool)
+     - +0.624
+     - 0
+     - +0.114
+     -
+     - 0
+     - 4.41 mm2 die
 
 Records, by title:
 
@@ -99,3 +108,4 @@ Records, by title:
 - *Placement with three-cell address chains*
 - *Clock tree, routing and GDS of the three-lane design*
 - *First full sign-off*
+- *Second full sign-off*

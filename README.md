@@ -11,46 +11,41 @@ error records. The block, `bureya_dpd`, is closed flat on sky130hd with seven SR
 
 ## Targets and results
 
-Layout figures are from the full flow at commit 142553a (the final stage with plain fill) and the
-partial sign-off run on it; the first full sign-off ran on commit c5b22f3 (see runs/). Timing and IR
-figures that rest on the SRAMs' typical-only Liberty are estimates.
+Figures are from the second full sign-off run, on the layout of commit 32ccafb (runs/, *Second full
+sign-off*), unless a row names another run. Timing and IR figures that rest on the SRAMs'
+typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 110 MHz, slack >= 0 | +0.60 ns (flow, extracted); sign-off slack check passes in both modes | runs/, partial sign-off |
-| Hold at ff | slack >= 0 | +0.13 ns (flow); sign-off passes | partial sign-off |
-| APB and error link clocks | 50 MHz, 62.5 MHz | +8.1 ns, +4.2 ns at ss | flow report |
+| Core clock, 110 MHz at ss 1.60 V 100 C | setup slack >= 0 in every mode | +0.624 ns worst over modes and corners | sign-off slack |
+| Hold, every corner | slack >= 0 | +0.114 ns | sign-off slack |
+| APB and error link clocks | 50 MHz, 62.5 MHz | met (part of the slack check) | sign-off slack |
 | Throughput per lane | 8 cycles a symbol (13.75 Msym/s) | 8.000 | bench `workload` |
 | Latency | fixed, at most 32 cycles | 26 at steps 0.25, 0.1875 and 0.2 | bench `workload` |
-| Static IR drop | 3% per rail | 0.29% VDD, 0.28% VSS (estimate, 6 mW per SRAM) | first full sign-off |
-| Power at the workload | | 125.3 mW (estimate) | first full sign-off |
-| Cells | planned 88,000 | 76,928 synthesized, three carriers | trial synthesis record |
+| Static IR drop | 3% per rail | 0.29% VDD, 0.28% VSS (estimate, 6 mW per SRAM) | sign-off ir |
+| Power at the workload | | 125.3 mW (estimate) | sign-off power |
+| Cells | planned 88,000 | 76,928 synthesized, three carriers | sign-off size |
 | Outline | 4:3 at 58% | 2424.5 by 1818.4 um, 58.11% | placement record |
-| Layers | signals met1 to met4, grid met4 and met5 | as specified, checked in CI | floorplan check |
-| Router DRC, antennas, LVS | clean | 0, 0, LVS passes | first full sign-off |
-| Kit DRC | clean | 6 npc.2 markers (10 in the first run) | partial sign-off on 142553a |
+| Layers | signals met1 to met4, grid met4 and met5 | as specified | sign-off routing, floorplan check |
+| DRC, LVS, antennas, router | clean | clean | sign-off decks and layout |
 
 ## Status
+
+The design is **not signed off**. The second full sign-off passes 27 checks, and the only open item is
+the RTL comparison, which fails for a tool reason: the sign-off RTL reader renumbers the bits of
+registers whose range does not start at 0, so it pairs 1,266 carry-save registers with the wrong
+partners. The project's equivalence check (`make eqcheck`, also in CI) proves the layout netlist
+equal to the RTL and stands in; signoff/pending lists the item.
 
 Closed: the specification and interface, the bit-exact model with eight golden cases, the full RTL
 with three carriers (the count nearest 88,000 cells in trial synthesis), the self-checking testbench
 (12 runs, line and branch coverage 100%), mutants at 26 of 30 and 16 of 20, the layout flow from
-synthesis to GDS with scan, the floorplan and scan checks, the scan shift and four-state reset
-simulations, and equivalence of the layout netlist with the RTL.
+synthesis to GDS with scan, and the project's own checks (floorplan and scan targets, scan shift
+through all eight chains, four-state reset simulation), each seen to fail on a bad input.
 
-Open (signoff/pending lists each with its figure):
-
-- The design is **not signed off**. The first full sign-off (commit c5b22f3) found shift-mode hold
-  misses on crossings, an underrun count in gate simulation from a random start, and ten npc.2 DRC
-  markers. The first two are fixed: slack, gate simulation, clocks, electrical rules and equivalence
-  pass on the layout of commit 142553a. Plain fill removed the npc.2 markers at decap cells, and six
-  remain where an and2_0 abuts an input buffer; the stages now keep a free site beside and2_0, which
-  the next full run must confirm.
-- The sign-off RTL comparison fails for a tool reason: its reader renumbers the bits of registers
-  whose range does not start at 0. The project's equivalence check stands in.
-- The mutant score is exactly at its bar (26 of 30). One equivalent mutant's proof times out under
-  heavy load, which gives 25.
-- RTL freeze is not declared yet, and the kit-update ECO is not started.
+Still to do: RTL freeze and the declaration of the outline, CI through detailed routing with its own
+gate, coverage in CI, and the kit-update ECO. The mutant score sits exactly at its bar, because one
+equivalent mutant's proof can time out under heavy load.
 
 ## Layout of the repository
 
