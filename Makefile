@@ -17,7 +17,7 @@ RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.jso
 CI_CHECKS = lock,design,bench,mutants
 SIGNOFF = signoff run $(CONFIG) -j 4
 
-.PHONY: synth eqcheck bench early ci ci-rtl ci-model ci-xreset ci-scan ci-layout ci-early ci-floorplan ci-eqcheck signoff \
+.PHONY: synth equiv bench early ci ci-rtl ci-model ci-xreset ci-scan ci-layout ci-early ci-floorplan ci-equiv signoff \
   scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails
 
 # Synthesis
@@ -29,13 +29,13 @@ $(SYNTH_DIR)/$(TOP).v: design.json $(RTL) constraints/func.sdc constraints/inter
 	cat $(SYNTH_DIR)/summary.txt
 
 # Equivalence of the last layout netlist with the RTL
-eqcheck: $(SYNTH_DIR)/$(TOP).v
+equiv: $(SYNTH_DIR)/$(TOP).v
 	@last=$$(ls $(PNR_DIR)/[1-6]_*.def 2>/dev/null | tail -1); \
-	if [ -z "$$last" ]; then echo "eqcheck: no layout DEF in $(PNR_DIR)"; exit 1; fi; \
-	echo "eqcheck: $$last"; \
-	mkdir -p build/eqcheck; \
-	DEF=$$last NETLIST=build/eqcheck/layout.v $(DEF_NETLIST) > build/eqcheck/netlist.log 2>&1 || { tail -20 build/eqcheck/netlist.log; exit 1; }; \
-	$(EQUIV) build/eqcheck/layout.v $(SYNTH_DIR)/stages build/eqcheck/run $(TOP) $(RTL)
+	if [ -z "$$last" ]; then echo "equiv: no layout DEF in $(PNR_DIR)"; exit 1; fi; \
+	echo "equiv: $$last"; \
+	mkdir -p build/equiv; \
+	DEF=$$last NETLIST=build/equiv/layout.v $(DEF_NETLIST) > build/equiv/netlist.log 2>&1 || { tail -20 build/equiv/netlist.log; exit 1; }; \
+	$(EQUIV) build/equiv/layout.v $(SYNTH_DIR)/stages build/equiv/run $(TOP) $(RTL)
 
 # Testbench on the RTL
 bench:
@@ -105,7 +105,7 @@ check-xreset-fails:
 # stops only the steps that need its result.
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
-	$(MAKE) -k ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-scan ci-eqcheck
+	$(MAKE) -k ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-scan ci-equiv
 
 ci-rtl:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
@@ -132,8 +132,8 @@ ci-floorplan: ci-layout
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 
-ci-eqcheck: ci-layout
-	$(MAKE) eqcheck
+ci-equiv: ci-layout
+	$(MAKE) equiv
 
 # Full sign-off from a clean build
 signoff:

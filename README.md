@@ -34,7 +34,7 @@ typical-only Liberty are estimates.
 The design is **not signed off**. The second full sign-off passes 27 checks, and the only open item is
 the RTL comparison, which fails for a tool reason: the sign-off RTL reader renumbers the bits of
 registers whose range does not start at 0, so it pairs 1,266 carry-save registers with the wrong
-partners. The project's equivalence check (`make eqcheck`, also in CI) proves the layout netlist
+partners. The project's equivalence check (`make equiv`, also in CI) proves the layout netlist
 equal to the RTL and stands in; signoff/pending lists the item.
 
 Closed: the specification and interface, the bit-exact model with eight golden cases, the full RTL
