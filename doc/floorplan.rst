@@ -184,6 +184,58 @@ macros have typical Liberty only, and sign-off derates them by 10%, but at ss th
 2.3 times slower than at tt, so we take the access as about 1.2 ns. Every timing figure that rests on
 the macros is an estimate.
 
+Clock trees
+-----------
+
+The sign-off command times the trees but holds no target on their shape, so ``make check-clocks``
+reads the routed layout at ss and at ff, one corner a session, without derates. It measures the
+arrival of the rising edge at every register and SRAM clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Where it comes from
+   * - skew, the spread of arrivals over the sinks of one clock
+     - 0.30 ns
+     - the setup uncertainty of the budget, which stood for the tree before it was built
+   * - SRAM clock pin against the mean arrival at the registers its outputs reach
+     - 0.15 ns
+     - the read path's half period, and the tree builder's own skew target
+   * - divergent part of the tree at ss, from the end of the shared trunk to the latest sink
+     - 1.86 ns
+     - the OCV row of the budget: 0.45 ns less 5% of a full 7.14 ns data path leaves 0.093 ns, which
+       is 5% of 1.86 ns
+
+On the layout of the second full sign-off (commit 32ccafb) the check reads these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at ss (ns)
+     - Skew at ss / ff (ns)
+     - Divergent part at ss (ns)
+   * - ``clk_core``
+     - 3.25 to 3.54
+     - 0.288 / 0.117
+     - 2.82
+   * - ``clk_apb``
+     - 0.75
+     - 0.005 / 0.004
+     - 0.16
+   * - ``clk_err``
+     - 1.16 to 1.17
+     - 0.012 / 0.006
+     - 0.37
+
+Every SRAM clock pin lies within 0.11 ns of its capture registers. The clk_core tree misses the
+divergent-part target. Each lane's clock passes its sdlclkp (0.45 ns at ss) and a six-level tree
+behind it, and the free branches are balanced to that depth. The OCV that the extra 0.96 ns costs is
+about 0.05 ns, which the sign-off setup slack (+0.624 ns at ss) carries, and the miss is listed as
+pending. Gates near the leaves, one per register group, would shorten the tree.
+
 Scan
 ----
 
