@@ -34,8 +34,8 @@ start of placement.
 
 The script solves the 4:3 die from that figure with a 5 um margin and snaps it to the rows and
 sites, which gives a die of 2424.48 by 1818.36 um and 58.11% at the start of placement (commit
-15b86b6, pipelined lanes with three-cell address chains). The outline
-is fixed at RTL freeze.
+15b86b6, pipelined lanes with three-cell address chains). That commit is the RTL freeze, and the
+outline is fixed there: the sign-off configuration holds the die to 2424.48 by 1818.36 um as a goal.
 
 Macros
 ------

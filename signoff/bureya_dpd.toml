@@ -115,3 +115,14 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_apb_n", "rst_err_n"]
 reason = "each reset pin reaches only its own synchronizer chains, in every domain that it resets"
+
+# Outline, fixed at RTL freeze: a 4:3 die at 58% utilization of the scan-inserted netlist with taps
+[[goal]]
+figure = "die_width_um"
+min = 2424.48
+max = 2424.48
+
+[[goal]]
+figure = "die_height_um"
+min = 1818.36
+max = 1818.36
