@@ -14,10 +14,11 @@ include tools/tools.mk
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Sign-off checks on the RTL in CI
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF = signoff run $(CONFIG) -j 4
 
-.PHONY: synth equiv bench early ci ci-rtl ci-model ci-xreset ci-scan ci-layout ci-early ci-floorplan ci-equiv signoff \
+.PHONY: synth equiv bench early ci ci-rtl ci-model ci-xreset ci-scan ci-layout ci-early ci-floorplan ci-routed ci-route \
+  ci-clocks ci-equiv signoff \
   scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails
 
 # Synthesis
@@ -100,12 +101,12 @@ check-xreset-fails:
 	  > $(SIM_DIR)/xreset/faults/check.log 2>&1
 	grep '^check-xreset: FAIL: functional: dac_valid unknown' $(SIM_DIR)/xreset/faults/check.log
 
-# Continuous integration: the testbench and its mutants, and apart from them the flow as far as it
-# goes, then the early check, the floorplan check and the equivalence of the last layout. A failure
-# stops only the steps that need its result.
+# Continuous integration: the testbench, its coverage and mutants, and beside them the flow through
+# detailed routing with its own checks on each stage, then the equivalence of the routed layout.
+# Two jobs run at once, each with four threads. A failure stops only the steps that need its result.
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
-	$(MAKE) -k ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-scan ci-equiv
+	$(MAKE) -k -j 2 --output-sync=target ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-route ci-clocks ci-scan ci-equiv
 
 ci-rtl:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
@@ -116,10 +117,6 @@ ci-model:
 ci-xreset:
 	$(MAKE) check-xreset
 	$(MAKE) check-xreset-fails
-
-ci-scan: ci-layout
-	$(MAKE) check-scan
-	$(MAKE) check-scan-fails
 
 ci-layout:
 	$(MAKE) synth
@@ -132,7 +129,22 @@ ci-floorplan: ci-layout
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 
-ci-equiv: ci-layout
+ci-routed: ci-layout
+	$(MAKE) cts route
+
+ci-route: ci-routed
+	$(MAKE) check-route
+	$(MAKE) check-route-fails
+
+ci-clocks: ci-routed
+	$(MAKE) check-clocks
+	$(MAKE) check-clocks-fails
+
+ci-scan: ci-routed
+	$(MAKE) check-scan
+	$(MAKE) check-scan-fails
+
+ci-equiv: ci-routed
 	$(MAKE) equiv
 
 # Full sign-off from a clean build
