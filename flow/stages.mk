@@ -31,11 +31,12 @@ STAGE_ENV = DESIGN=$(DESIGN) \
   PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS)
 
 # A stage runs again when the content of its inputs or settings changes, whatever their dates.
-# Each stage's sum file is rewritten only then, and the stage depends on it.
+# Each stage's sum file is rewritten only then, and the stage depends on it. The scratch copy has
+# the shell's process number in its name, because checks that run side by side sum the same stages.
 define content_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAGE_ENV)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); echo '$(STAGE_ENV)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE floorplan place layout check-floorplan check-floorplan-fails layout-picture
@@ -115,8 +116,8 @@ LATE_INPUTS = flow/read_corners.tcl flow/timing_report.tcl $(MACRO_LEFS)
 # Sum of a stage's inputs and of the settings given as the argument
 define stage_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: cts route finish gds layout-picture-routed

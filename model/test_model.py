@@ -282,7 +282,8 @@ class CarrierCount(unittest.TestCase):
 
 class CommittedCases(unittest.TestCase):
     def test_cases_replay(self):
-        names = sorted(name for name in os.listdir(CASES_FOLDER) if os.path.isdir(os.path.join(CASES_FOLDER, name)))
+        names = sorted(name for name in os.listdir(CASES_FOLDER)
+                       if os.path.isfile(os.path.join(CASES_FOLDER, name, "meta.hex")))
         self.assertTrue(names, "no cases in %s" % CASES_FOLDER)
         for name in names:
             case = model.load_case(os.path.join(CASES_FOLDER, name), CARRIERS)
