@@ -212,6 +212,7 @@ module bureya_dpd_tb;
       end
       "clock_stopped": begin
         test_clock_stopped();
+        test_stopped_core_reset();
         current_test = "after_clock_stopped";
         run_case("latency_n", DISTURB_NONE);
         stop_case();

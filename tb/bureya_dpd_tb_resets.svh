@@ -703,3 +703,71 @@
     test_mode = 1'b0;
     apb_check(REG_ID, ID_BASE + C, "ID after leaving test mode");
   endtask
+
+  // Core reset in test mode with clk_core stopped, then records after it
+  // In test mode the pin reaches the core's flops directly, so we also reset the core the way a
+  // tester may, with no clk_core edge while the pin is low.
+  task automatic test_stopped_core_reset();
+    logic [31:0] dropped_base;
+    logic [31:0] expected [8];
+    logic [31:0] record;
+    logic [15:0] mu;
+    current_test = "test_mode_stopped_reset";
+    stop_case();
+    apb_cycles(4);
+    test_mode = 1'b1;
+
+    // Link reset, then 16 records, so both FIFO pointers stand at zero again. The core's copy of
+    // the write pointer has no reset and only clk_core edges flush it, so a reset without edges
+    // must find it at zero.
+    wait_clear_of_edges();
+    rst_err_n = 1'b0;
+    #(min_reset_ns());
+    wait_clear_of_edges();
+    rst_err_n = 1'b1;
+    err_cycles(4);
+    apb_read(REG_REC_DROPPED, dropped_base);
+    for (int i = 0; i < 16; i++)
+      send_record(make_record(C + i % (8 - C), i, 1, -1));
+    wait_records_sent(400, current_test);
+    wait_records_done(32'h0, dropped_base, 16, current_test);
+    apb_check(REG_QUEUE_LEVEL, 32'h0, "QUEUE_LEVEL before the stopped reset");
+
+    // Clock stopped low, pin pulsed, clock started
+    core_clock_on = 0;
+    #(2.0 * core_period_ns);
+    rst_core_n = 1'b0;
+    #(min_reset_ns());
+    rst_core_n = 1'b1;
+    #(core_period_ns);
+    core_clock_on = 1;
+    core_cycles(8);
+    check_core_reset_values("after a core reset with clk_core stopped");
+    apb_check(REG_REC_DROPPED, 32'h0, "after a core reset with clk_core stopped: REC_DROPPED");
+    apb_check(REG_STATUS, 32'h0, "after a core reset with clk_core stopped: STATUS");
+
+    // Each new record applied exactly once
+    mu = 16'h0100;
+    apb_write(REG_MU, 32'(mu));
+    write_ctrl(32'h1);
+    for (int i = 0; i < 8; i++) begin
+      expected[i] = $urandom & 32'h3FFF_3FFF;
+      set_entry(0, 260 + i, expected[i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      record = random_record(0, 260 + i);
+      expected[i] = lms_apply(expected[i], record, mu);
+      send_record(record);
+    end
+    wait_records_sent(400, current_test);
+    wait_records_done(32'h0, 32'h0, 8, current_test);
+    apb_check(REG_REC_APPLIED, 32'h8, "REC_APPLIED after 8 records");
+    apb_check(REG_REC_DROPPED, 32'h0, "REC_DROPPED after 8 records");
+    apb_check(REG_QUEUE_LEVEL, 32'h0, "QUEUE_LEVEL after 8 records");
+    for (int i = 0; i < 8; i++)
+      apb_check(pd_addr(0, 260 + i), expected[i], $sformatf("entry %0d after one record", 260 + i));
+    write_ctrl(32'h0);
+    core_cycles(12);
+    apb_cycles(4);
+    test_mode = 1'b0;
+  endtask
