@@ -364,7 +364,11 @@ This covers the eight-edge delay of the core reset, the synchronizers of every f
 flush of the FIFO pointers. The resets may overlap in any order.
 
 **Test mode.** With ``test_mode`` high every internal reset, and every far-side reset, comes straight
-from its pin, so the tester controls reset.
+from its pin, so the tester controls reset. A reset then works with the clocks stopped, but the core's
+synchronized copy of the FIFO write pointer has no reset and is flushed only by clk_core edges. If
+that copy differs from zero when a core reset is taken with clk_core stopped, the core reads stale
+FIFO words as records once the clock runs again. The functional rule above, with all clocks running,
+avoids this.
 
 Configuration registers are reset only by ``rst_core_n``. The tables are never cleared.
 
