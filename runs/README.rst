@@ -100,6 +100,24 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      - 0
      - 4.41 mm2 die
+   * - CI on a clean clone
+     - 7e0718e
+     - bench, FAIL: mutants 25 of 30 (an equivalent mutant's proof did not finish)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CI layout lane through detailed routing, clean clone
+     - 75308ab
+     - detailed route, routing gate and clock check pass
+     - +0.434 (flow)
+     - 0
+     - +0.131 (flow)
+     - none left after repair
+     - 0 router
+     - 2.586 mm2 cells and macros, 59%
 
 Records, by title:
 
@@ -109,3 +127,4 @@ Records, by title:
 - *Clock tree, routing and GDS of the three-lane design*
 - *First full sign-off*
 - *Second full sign-off*
+- *CI on the mutant score, and checks through detailed routing*
