@@ -118,6 +118,15 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      - none left after repair
      - 0 router
      - 2.586 mm2 cells and macros, 59%
+   * - Third full sign-off, ``make signoff`` from a clean clone
+     - 13ae0a2
+     - sign-off, open only on the RTL comparison (tool)
+     - +0.624
+     - 0
+     - +0.114
+     -
+     - 0
+     - 4.41 mm2 die
 
 Records, by title:
 
@@ -128,3 +137,4 @@ Records, by title:
 - *First full sign-off*
 - *Second full sign-off*
 - *CI on the mutant score, and checks through detailed routing*
+- *Third full sign-off*
