@@ -10,6 +10,8 @@ export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
 -include flow/stages.mk
+-include flow/sram_timing.mk
+-include flow/kit_update.mk
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

@@ -107,3 +107,9 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# Outline, fixed at RTL freeze: the 4:3 die at 58% starting utilization, 2424.48 by 1818.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 4408000
+max = 4409200
