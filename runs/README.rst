@@ -127,6 +127,15 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      - 0
      - 4.41 mm2 die
+   * - SRAM paths with the macros scaled to ss and ff (own check, estimates)
+     - 32ccafb
+     - routed layout, every SRAM group passes
+     - +1.953 (SRAM read, ss)
+     -
+     - +0.178 (SRAM data in, ff)
+     -
+     -
+     -
 
 Records, by title:
 
@@ -138,3 +147,4 @@ Records, by title:
 - *Second full sign-off*
 - *CI on the mutant score, and checks through detailed routing*
 - *Third full sign-off*
+- *SRAM timing at scaled corners*
