@@ -36,10 +36,16 @@ set_dont_use $dont_use
 
 # Register handling
 # Registers keep their names and polarity, and constant or equal ones stay, so that the RTL comparison
-# pairs every flop. Clock gates come from the RTL's own wrappers with their scan enable, so none is inferred.
+# pairs every flop.
 set_keep_registers
 set_register_policy keep
 set_design_rules -same_polarity
+
+# Clock gating
+# Register groups of 8 bits or more that share a load enable get an sdlclkp, whose scan enable the
+# layout ties to scan_en. Below 8 bits the latch toggles about as much clock load as it saves.
+# Enables that read a register just behind a clock crossing keep their multiplexer.
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 8
 
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
