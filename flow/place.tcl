@@ -8,6 +8,7 @@ read_db $::env(RESULTS_DIR)/2_scan_swap.odb
 read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
 set_routing_layers -signal met1-met4 -clock met3-met4
+source [file join [file dirname [info script]] dont_use.tcl]
 
 # The floorplan set the address drivers beside their pins. Repair would put a chain of
 # buffers between them and the macro, so their output nets are kept too.
@@ -35,6 +36,36 @@ buffer_ports
 set_max_fanout 24 [current_design]
 repair_design
 
+# Clock gates at their registers' centroid
+# The placer pulls a gate toward its enable logic as much as toward its registers. At the centroid
+# the local tree behind it is shortest, and the trunk up to it is shared by all its registers.
+set gate_report {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__sdlclkp_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  lassign [$inst getLocation] old_x old_y
+  set new_x [expr {round($sum_x / $sinks)}]
+  set new_y [expr {round($sum_y / $sinks)}]
+  $inst setLocation $new_x $new_y
+  lappend gate_report [list [$inst getName] $sinks [expr {hypot($new_x - $old_x, $new_y - $old_y) / 1000.0}]]
+}
+
 # Legal placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -43,7 +74,11 @@ detailed_placement
 estimate_parasitics -placement
 set report $::env(RESULTS_DIR)/3_place.rpt
 set file [open $report w]
-puts $file "== after design repair, wires estimated from the placement"
+puts $file "== clock gates moved to their registers' centroid"
+foreach gate [lsort -index 0 $gate_report] {
+  puts $file [format "  %-48s %5d registers, moved %7.1f um" {*}$gate]
+}
+puts $file "\n== after design repair, wires estimated from the placement"
 close $file
 report_worst_slack -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report

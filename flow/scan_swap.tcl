@@ -37,6 +37,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Inferred clock gates
+# Synthesis ties the scan enable of the gates that it infers low. In shift they must pass the clock.
+foreach gate $clock_gates {
+  set enable [$gate findITerm SCE]
+  set net [$enable getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] getMaster] eq [$db findMaster sky130_fd_sc_hd__conb_1]
+      && [$driver getMTerm] eq [[$db findMaster sky130_fd_sc_hd__conb_1] findMTerm LO]} {
+    $enable disconnect
+    $enable connect $scan_en
+  }
+}
+
 foreach gate $clock_gates {
   set enable [$gate findITerm SCE]
   lassign [source_port $enable] port inversions

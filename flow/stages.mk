@@ -48,7 +48,7 @@ $(PNR_DIR)/views/%.lef: $(KIT_DIR)/sky130_sram_macros/lef/%.lef
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
-COMMON_INPUTS = flow/read_views.tcl flow/scan_cells.tcl $(MACRO_LEFS)
+COMMON_INPUTS = flow/read_views.tcl flow/scan_cells.tcl flow/dont_use.tcl $(MACRO_LEFS)
 
 $(PNR_DIR)/1_floorplan.sum: flow/floorplan.tcl $(COMMON_INPUTS) $(SYNTH_NETLIST) $(SDC_INPUTS) FORCE
 	$(content_sum)
@@ -111,7 +111,7 @@ FAST_LIB_FILES = $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.li
 RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 LATE_ENV = $(STAGE_ENV) SLOW_LIB_FILES='$(LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
   RCX_MAX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre RCX_MIN_RULES=$(RCX_DIR)/rules.openrcx.sky130A.min.calibre
-LATE_INPUTS = flow/read_corners.tcl flow/timing_report.tcl $(MACRO_LEFS)
+LATE_INPUTS = flow/read_corners.tcl flow/timing_report.tcl flow/dont_use.tcl $(MACRO_LEFS)
 
 # Sum of a stage's inputs and of the settings given as the argument
 define stage_sum
