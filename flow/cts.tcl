@@ -29,59 +29,6 @@ foreach size {4 8 16} {
 foreach size {8 12 16} {
   lappend clock_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
 }
-# Trunk of clk_core
-# An unbranched chain of clkbuf_16 carries the clock from the east-edge pin to the centroid of its
-# sinks, where each lane gate counts for its registers. Everything below branches there, so every
-# register shares the trunk, and the lane gates, placed at their own registers' centroid, start
-# short local trees.
-set block [ord::get_db_block]
-set clock_net [$block findNet clk_core]
-set sinks [$clock_net getITerms]
-set weight_sum 0.0
-set hub_x 0.0
-set hub_y 0.0
-foreach iterm $sinks {
-  set inst [$iterm getInst]
-  set weight 1.0
-  if {[regexp {^sky130_fd_sc_hd__s?dlclkp_} [[$inst getMaster] getName]]} {
-    set weight [llength [[[$inst findITerm GCLK] getNet] getITerms]]
-  }
-  lassign [$inst getLocation] x y
-  set hub_x [expr {$hub_x + $weight * $x}]
-  set hub_y [expr {$hub_y + $weight * $y}]
-  set weight_sum [expr {$weight_sum + $weight}]
-}
-set hub_x [expr {$hub_x / $weight_sum}]
-set hub_y [expr {$hub_y / $weight_sum}]
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
-
-# A clkbuf_16 every 300 um or less, the first 20 um inside the pin
-set trunk_length [expr {hypot($hub_x - $pin_x, $hub_y - $pin_y)}]
-set trunk_count [expr {max(2, int(ceil(($trunk_length - 20000.0) / 300000.0)) + 1)}]
-set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set input_net $clock_net
-for {set index 0} {$index < $trunk_count} {incr index} {
-  set share [expr {(20000.0 + $index * ($trunk_length - 20000.0) / ($trunk_count - 1)) / $trunk_length}]
-  set trunk [odb::dbInst_create $block $trunk_master clk_core_trunk_$index]
-  $trunk setLocation [expr {round($pin_x + $share * ($hub_x - $pin_x))}] [expr {round($pin_y + $share * ($hub_y - $pin_y))}]
-  $trunk setPlacementStatus PLACED
-  [$trunk findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block clk_core_trunk_$index]
-  [$trunk findITerm X] connect $output_net
-  set input_net $output_net
-}
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $input_net
-}
-global_connect
-puts [format "clk_core trunk: %d clkbuf_16 over %.0f um to (%.0f, %.0f) um" \
-  $trunk_count [expr {$trunk_length / 1000.0}] [expr {$hub_x / 1000.0}] [expr {$hub_y / 1000.0}]]
-set_placement_padding -masters $npc_edge_cells -left 1 -right 1
-detailed_placement
-
 set_placement_padding -masters $npc_edge_cells -left 1 -right 1
 clock_tree_synthesis -buf_list $clock_cells -max_skew 0.15 -apply_ndr half
 report_cts -out_file $::env(RESULTS_DIR)/4_cts_tree.rpt

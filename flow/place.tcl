@@ -36,12 +36,13 @@ buffer_ports
 set_max_fanout 24 [current_design]
 repair_design
 
-# Clock gates at their registers' centroid
-# The placer pulls a gate toward its enable logic as much as toward its registers. At the centroid
-# the local tree behind it is shortest, and the trunk up to it is shared by all its registers.
+# Inferred clock gates at their registers' centroid
+# The placer pulls a gate toward its enable logic as much as toward its registers. The lane gates
+# stay where the placer put them, near the root: each lane spans most of the die's width, and with
+# the gate at the lane's centroid the tree behind it took 2.6 ns at ss and the clk_core skew grew to 0.39 ns.
 set gate_report {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^sky130_fd_sc_hd__sdlclkp_} [[$inst getMaster] getName]]} {
+  if {![regexp {^sky130_fd_sc_hd__sdlclkp_} [[$inst getMaster] getName]] || [string match *u_clock_gate* [$inst getName]]} {
     continue
   }
   set sum_x 0.0
@@ -74,7 +75,7 @@ detailed_placement
 estimate_parasitics -placement
 set report $::env(RESULTS_DIR)/3_place.rpt
 set file [open $report w]
-puts $file "== clock gates moved to their registers' centroid"
+puts $file "== inferred clock gates moved to their registers' centroid"
 foreach gate [lsort -index 0 $gate_report] {
   puts $file [format "  %-48s %5d registers, moved %7.1f um" {*}$gate]
 }

@@ -52,7 +52,7 @@ report_corner_timing $report "global routes"
 
 # Repair on the global routes, whose wires read about 0.6 ns worse on clk_core than the placement
 # estimate. Hold keeps the margin of the clock tree stage.
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlygate4sd1_1}
+source [file join [file dirname [info script]] dont_use.tcl]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.1
