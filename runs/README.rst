@@ -136,6 +136,15 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      -
      -
+   * - Kit update, met1 to met3 capacitance +12% (own check, installed / scaled, extracted)
+     - 31befe3
+     - routed layout, FAIL: ``u_err_queue`` ``addr1[7]`` 0.04024 ns at ss, 59 banned cells
+     - +0.434 / +0.300
+     - 0 / 0
+     - +0.131 / +0.140
+     -
+     -
+     -
 
 Records, by title:
 
@@ -148,3 +157,4 @@ Records, by title:
 - *CI on the mutant score, and checks through detailed routing*
 - *Third full sign-off*
 - *SRAM timing at scaled corners*
+- *Kit update margin on the routed layout*
