@@ -66,11 +66,19 @@ unset_timing_derate
 
 # Every driver on the clock networks carries extracted parasitics
 # Unused SRAM outputs and tie cells have no wire, so the count over the whole design is not zero.
+# Antenna repair hangs gates with an open output on some clock nets as loads; those drive nothing.
 set clock_drivers {}
+set open_outputs 0
 foreach pin [get_fanout -from [get_ports {clk_core clk_apb clk_err}] -flat -trace_arcs all] {
-  if {[get_property $pin direction] eq "output"} {
-    dict set clock_drivers [get_full_name $pin] 1
+  if {[get_property $pin direction] ne "output"} {
+    continue
   }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr open_outputs
+    continue
+  }
+  dict set clock_drivers [get_full_name $pin] 1
 }
 if {[dict size $clock_drivers] == 0} {
   fail_now "no clock network found from the clock ports"
@@ -89,7 +97,7 @@ foreach line [split $annotation "\n"] {
 if {[llength $missing] > 0} {
   fail_now "[llength $missing] clock drivers have no parasitics in $::env(CORNER_SPEF): [lrange $missing 0 4]"
 }
-puts "check-clocks: [dict size $clock_drivers] clock drivers, all with parasitics"
+puts "check-clocks: [dict size $clock_drivers] clock drivers, all with parasitics, and $open_outputs open outputs of clock loads"
 
 # Arrival of the rising clock edge. Inside the tree an inverter's output falls on it, and its rise
 # comes half a period later, so the earlier of the two belongs to the rising edge.
@@ -114,13 +122,20 @@ foreach clock {clk_core clk_apb clk_err} {
   set sum 0.0
   foreach pin $sinks {
     set value [arrival $pin]
-    set low [expr {min($low, $value)}]
-    set high [expr {max($high, $value)}]
+    if {$value < $low} {
+      set low $value
+      set low_pin [get_full_name $pin]
+    }
+    if {$value > $high} {
+      set high $value
+      set high_pin [get_full_name $pin]
+    }
     set sum [expr {$sum + $value}]
   }
   set mean [expr {$sum / [llength $sinks]}]
   puts [format "%-9s %-30s %d sinks, insertion %.3f to %.3f, mean %.3f" insertion $clock \
     [llength $sinks] $low $high $mean]
+  puts [format "%-9s %-30s earliest %s, latest %s" insertion $clock $low_pin $high_pin]
   judge [expr {$high - $low <= $skew_limit}] skew $clock [format "%.3f (limit %.2f)" [expr {$high - $low}] $skew_limit]
 
   # Common trunk: from the port through cells that drive a single load
