@@ -318,8 +318,22 @@ for {set trial 0} {$trial < 5} {incr trial} {
   set band_y0 [tcl::mathfunc::max {*}[lmap macro [row_macros south] {[$macro getBBox] yMax}]]
   set band_y1 [tcl::mathfunc::min {*}[lmap macro [row_macros north] {[$macro getBBox] yMin}]]
   set queue_x [snap_down [expr {$core_x0 + $core_width / 4 - $small_width / 2}] $site_width]
+  # Its addr1 pins face north. Of the routing-grid tops within two cells below the centred one, we
+  # take the one whose halo leaves the least gap to the first whole row above it, since the address
+  # drivers stack there four rows deep and the last wire sets the pin's slew.
   set queue_top_least [expr {($band_y0 + $band_y1 + $small_height) / 2 - $gcell / 2}]
-  set queue_y [macro_bottom $small_height $queue_top_least $band_y1]
+  set centred_y [macro_bottom $small_height $queue_top_least $band_y1]
+  set queue_y $centred_y
+  set queue_gap ""
+  for {set step 0} {$step <= 2} {incr step} {
+    set y [expr {$centred_y - $step * $gcell}]
+    set top [expr {$y + $small_height}]
+    set first_row [expr {$core_y0 + [snap_up [expr {$top + [to_dbu $halo] - $core_y0}] $row_height]}]
+    if {$queue_gap eq "" || $first_row - $top < $queue_gap} {
+      set queue_gap [expr {$first_row - $top}]
+      set queue_y $y
+    }
+  }
   place_block $queue $queue_orient $queue_x $queue_y
 
   tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
@@ -743,7 +757,10 @@ proc chain_cell {iterm macro port bit role master} {
 }
 
 # Address chains: at each address pin a clkinv_16 driver, beside it the clkinv_16 that feeds
-# it, and beside that the buf_8 that takes the address register
+# it, and beside that the buffer that takes the address register
+# The wrapper's buf_8 is placed as a buf_16. Its sharper edge speeds the pre-driver and the driver,
+# which keeps the pin under 0.04 ns with the kit update's heavier met1 to met3 wires.
+set chain_buffer [$db findMaster sky130_fd_sc_hd__buf_16]
 set macros [concat [dict values $tables] [dict values $ncos] [list $queue]]
 set driver_count 0
 set driver_worst 0
@@ -759,6 +776,7 @@ foreach macro $macros {
     set driver [chain_cell $iterm $macro $port $bit drv sky130_fd_sc_hd__clkinv_16]
     set pre [chain_cell [$driver findITerm A] $macro $port $bit pre sky130_fd_sc_hd__clkinv_16]
     set buffer [chain_cell [$pre findITerm A] $macro $port $bit buf sky130_fd_sc_hd__buf_8]
+    $buffer swapMaster $chain_buffer
     set width [[$driver getMaster] getWidth]
     lassign [beside_pin $macro $iterm $width] x y
     pin_cell $driver $x $y $width

@@ -527,7 +527,7 @@ foreach macro $macros {
         lappend pre_bad "[$pre getName] [um $far]"
       }
       set input [$pre findITerm A]
-      set buffer [chain_cell $input $macro $port $bit buf sky130_fd_sc_hd__buf_8]
+      set buffer [chain_cell $input $macro $port $bit buf sky130_fd_sc_hd__buf_16]
       if {$buffer eq ""} {
         lappend buffer_bad [$pre getName]
         continue
@@ -569,7 +569,7 @@ check [expr {$address_pins > 0 && [llength $driver_bad] == 0}] \
 check [expr {$pre_count == $address_pins && [llength $pre_bad] == 0}] \
   [format "every address driver fed by its own clkinv_16 u_addr*_pre within %.0f um (%d found, worst %.2f um) %s" $farthest_pre $pre_count [um $pre_worst] [lrange $pre_bad 0 5]]
 check [expr {$buffer_count == $address_pins && [llength $buffer_bad] == 0}] \
-  [format "every address pre-driver fed by its own buf_8 u_addr*_buf within %.0f um (%d found, worst %.2f um) %s" $farthest_buffer $buffer_count [um $buffer_worst] [lrange $buffer_bad 0 5]]
+  [format "every address pre-driver fed by its own buf_16 u_addr*_buf within %.0f um (%d found, worst %.2f um) %s" $farthest_buffer $buffer_count [um $buffer_worst] [lrange $buffer_bad 0 5]]
 check [expr {$capture_count > 0 && [llength $capture_bad] == 0}] \
   [format "%d read capture registers within %.0f um of their dout pins (worst %.2f um) %s" $capture_count $farthest_capture [um $capture_worst] [lrange $capture_bad 0 5]]
 
