@@ -21,12 +21,11 @@ set npc_edge_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # Clock trees
 # The skew limit keeps the tree builder from spending skew on timing. It also holds the SRAM clock
 # pins, which are sinks like the registers, to the arrival at their capture registers.
-# Clock buffers alone gave a tree 0.7 ns slower than with the strong plain buffers and inverters beside them.
-set clock_cells {}
-foreach size {4 8 16} {
-  lappend clock_cells sky130_fd_sc_hd__clkbuf_$size sky130_fd_sc_hd__clkinv_$size
-}
-foreach size {8 12 16} {
+# Clock buffers alone gave a tree 0.7 ns slower than with the strong plain buffers and inverters beside
+# them. The weaker drives are left out too: with them the routed tree read 0.38 to 0.41 ns of skew,
+# against 0.29 ns without, because its long branches around the macros came out slower than estimated.
+set clock_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
+foreach size {12 16} {
   lappend clock_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
 }
 set_placement_padding -masters $npc_edge_cells -left 1 -right 1

@@ -80,6 +80,10 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement
 detailed_route -output_drc $drc_report -verbose 1
 
+# Clock balance on the extracted routes
+extract_corners $::env(RESULTS_DIR)/5_route
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Router violations, antennas and nets left without wire
 set file [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $file]]
@@ -98,6 +102,7 @@ write_def $::env(RESULTS_DIR)/5_route.def
 
 append_report $report [format "\n== detailed routes\nrouter violations %d\nantenna violations %d\nunrouted nets %d" \
   $violations $antennas $unrouted]
+append_report $report "\n== clock balance of clk_core at ss\n[join $balance_log \n]"
 
 # Timing on the extracted routes
 extract_corners $::env(RESULTS_DIR)/5_route

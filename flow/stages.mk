@@ -97,7 +97,7 @@ check-floorplan-fails: $(PNR_DIR)/tests/moved_macro.def $(PNR_DIR)/tests/moved_a
 	grep '^FAIL.*macro gaps' $(PNR_DIR)/tests/moved_macro.log
 	! $(CHECK_ENV) PLACED_DEF=$(PNR_DIR)/tests/moved_address_buffer.def $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(PNR_DIR)/tests/moved_address_buffer.log 2>&1
-	grep '^FAIL.*buf_8' $(PNR_DIR)/tests/moved_address_buffer.log
+	grep '^FAIL.*buf_16' $(PNR_DIR)/tests/moved_address_buffer.log
 
 # Picture of the placed design for the documents (generated, committed as doc/layout_placed.png)
 layout-picture: $(PNR_DIR)/3_place.def
@@ -128,7 +128,7 @@ $(PNR_DIR)/4_cts.sum: flow/cts.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/3_pla
 $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def &: $(PNR_DIR)/4_cts.sum
 	$(LATE_ENV) $(PNR) flow/cts.tcl > $(PNR_DIR)/4_cts.log 2>&1 || { tail -30 $(PNR_DIR)/4_cts.log; exit 1; }
 
-$(PNR_DIR)/5_route.sum: flow/route.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/4_cts.odb FORCE
+$(PNR_DIR)/5_route.sum: flow/route.tcl flow/clock_balance.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/4_cts.odb FORCE
 	$(call stage_sum,$(LATE_ENV))
 
 $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.sum
