@@ -276,14 +276,34 @@ foreach section {slew capacitance} {
   judge [expr {[dict get $counts $section] == 0}] $section "other pins" $text
 }
 
-# Cells that the update bans, every drive. The non-inverting 2111 cells are counted beside them, since
-# the ECO takes them out too, but they do not fail the check.
+# Cells that the update bans, every drive. Those that synthesis chose stay until the update's ECO
+# replaces them, and are counted. One that the layout added or resized fails, since every repair step
+# keeps them out. The non-inverting 2111 cells are counted beside them and do not fail the check.
+set banned_pattern {^sky130_fd_sc_hd__(mux4|a2111oi|o2111ai|dlygate4sd1)_[0-9]+$}
+if {![file readable $::env(SYNTH_NETLIST)]} {
+  fail_now "no synthesized netlist $::env(SYNTH_NETLIST)"
+}
+set synthesized [dict create]
+set netlist [open $::env(SYNTH_NETLIST)]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*(sky130_fd_sc_hd__\w+)\s+\\?(\S+)\s*\($} $line -> master name]
+      && [regexp $banned_pattern $master]} {
+    dict set synthesized [string map {\\ {}} $name] $master
+  }
+}
+close $netlist
 set banned [dict create]
+set added [dict create]
 set kin [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^sky130_fd_sc_hd__(mux4|a2111oi|o2111ai|dlygate4sd1)_[0-9]+$} $master]} {
-    dict incr banned $master
+  if {[regexp $banned_pattern $master]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $synthesized $name] && [dict get $synthesized $name] eq $master} {
+      dict incr banned $master
+    } else {
+      dict incr added $master
+    }
   } elseif {[regexp {^sky130_fd_sc_hd__(a2111o|o2111a)_[0-9]+$} $master]} {
     dict incr kin $master
   }
@@ -295,7 +315,8 @@ proc cell_counts {counts} {
   }
   return "$total: [join [lmap master [lsort [dict keys $counts]] {format "%s %d" $master [dict get $counts $master]}] {, }]"
 }
-judge [expr {[dict size $banned] == 0}] banned "cells in the layout" [cell_counts $banned]
+puts [format "%-12s %-28s %s" counted "banned, from synthesis" [cell_counts $banned]]
+judge [expr {[dict size $added] == 0}] banned "cells added by the layout" [cell_counts $added]
 puts [format "%-12s %-28s %s" counted "a2111o and o2111a" [cell_counts $kin]]
 
 if {[llength $failures] > 0} {
