@@ -20,7 +20,7 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF = signoff run $(CONFIG) -j 4
 
 .PHONY: synth equiv bench early ci ci-rtl ci-model ci-xreset ci-scan ci-layout ci-early ci-floorplan ci-routed ci-route \
-  ci-clocks ci-equiv signoff \
+  ci-clocks ci-sram ci-kit ci-equiv signoff \
   scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails
 
 # Synthesis
@@ -73,7 +73,8 @@ check-scan: scan-netlist
 
 # The check must fail on a netlist with the scan inputs of two flops of chain 2 exchanged, which
 # shortens that chain, on a chain list that moves the last flop of chain 6 to the end of chain 7 and
-# lists two neighbours of chain 4 in each other's place, and on one that leaves that flop out.
+# lists two neighbours of chain 4 in each other's place, on one that leaves that flop out, and on a
+# netlist whose first inferred clock gate has its scan enable tied low.
 SCAN_FAULTS = $(SIM_DIR)/scan/faults
 
 check-scan-fails: scan-netlist
@@ -88,6 +89,9 @@ check-scan-fails: scan-netlist
 	! $(SCAN_CHECK) --netlist $(SIM_DIR)/scan/layout.v --chains $(SCAN_FAULTS)/scan_chains_short.txt \
 	  --work $(SCAN_FAULTS) > $(SCAN_FAULTS)/short.log 2>&1
 	grep '^check-scan: FAIL: 1 scan flops .* are on no listed chain' $(SCAN_FAULTS)/short.log
+	! $(SCAN_CHECK) --netlist $(SCAN_FAULTS)/layout_gate.v --chains $(PNR_DIR)/scan_chains.txt \
+	  --work $(SCAN_FAULTS)/gate > $(SCAN_FAULTS)/gate.log 2>&1
+	grep '^check-scan: FAIL: 1 of 8 chains failed' $(SCAN_FAULTS)/gate.log
 
 check-xreset:
 	$(XRESET_CHECK) --rtl $(RTL) --work $(SIM_DIR)/xreset
@@ -108,7 +112,8 @@ check-xreset-fails:
 # Two jobs run at once, each with four threads. A failure stops only the steps that need its result.
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
-	$(MAKE) -k -j 2 --output-sync=target ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-route ci-clocks ci-scan ci-equiv
+	$(MAKE) -k -j 2 --output-sync=target ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-route ci-clocks \
+	  ci-sram ci-kit ci-scan ci-equiv
 
 ci-rtl:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
@@ -141,6 +146,14 @@ ci-route: ci-routed
 ci-clocks: ci-routed
 	$(MAKE) check-clocks
 	$(MAKE) check-clocks-fails
+
+ci-sram: ci-routed
+	$(MAKE) check-sram-timing
+	$(MAKE) check-sram-timing-fails
+
+ci-kit: ci-routed
+	$(MAKE) check-kit-update
+	$(MAKE) check-kit-update-fails
 
 ci-scan: ci-routed
 	$(MAKE) check-scan

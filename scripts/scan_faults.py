@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Bad inputs for the scan shift check: a netlist with the scan inputs of two flops of one chain
-exchanged, chain lists that move the last flop of another chain to the next or leave it out, and
-two neighbours of a third chain listed in each other's place."""
+exchanged, chain lists that move the last flop of another chain to the next or leave it out, two
+neighbours of a third chain listed in each other's place, and a netlist whose first inferred clock
+gate has its scan enable tied low."""
 
 import argparse
 import re
@@ -49,6 +50,21 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "layout.v").write_text("".join(lines))
 
+    # Scan enable of the first inferred clock gate tied low
+    gated = args.netlist.read_text().splitlines(keepends=True)
+    gate_header = re.compile(r"^\s*sky130_fd_sc_hd__sdlclkp_\w+\s+\\?(clockgate\S*)\s*\(")
+    gate = None
+    for index, line in enumerate(gated):
+        match = gate_header.match(line)
+        if match and gate is None:
+            gate = match.group(1)
+        if gate is not None and ".SCE(" in line:
+            gated[index] = re.sub(r"\.SCE\([^()]*\)", ".SCE(1'b0)", line)
+            break
+    else:
+        sys.exit(f"no inferred clock gate with a scan enable in {args.netlist}")
+    (args.out / "layout_gate.v").write_text("".join(gated))
+
     # Chain lists: the last flop of one chain moved to the end of the next, and left out
     short = [row for row in rows if int(row[0]) == args.short_chain]
     longer = [row for row in rows if int(row[0]) == args.short_chain + 1]
@@ -71,6 +87,7 @@ def main():
     print(f"chain {args.short_chain}: last flop listed at the end of chain {args.short_chain + 1} "
           f"(scan_chains.txt) and left out (scan_chains_short.txt)")
     print(f"chain {args.order_chain}: positions {first_row[2]} and {second_row[2]} exchanged in scan_chains.txt")
+    print(f"{gate}: scan enable tied low (layout_gate.v)")
 
 
 if __name__ == "__main__":
