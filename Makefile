@@ -20,8 +20,8 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF = signoff run $(CONFIG) -j 4
 
 .PHONY: synth equiv bench early ci ci-rtl ci-model ci-xreset ci-scan ci-layout ci-early ci-floorplan ci-routed ci-route \
-  ci-clocks ci-sram ci-kit ci-equiv signoff \
-  scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails
+  ci-clocks ci-sram ci-kit ci-freeze ci-equiv signoff \
+  scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails check-rtl-freeze check-rtl-freeze-fails
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -107,13 +107,35 @@ check-xreset-fails:
 	  > $(SIM_DIR)/xreset/faults/check.log 2>&1
 	grep '^check-xreset: FAIL: functional: dac_valid unknown' $(SIM_DIR)/xreset/faults/check.log
 
+# Proof that every RTL module changed since the freeze equals its frozen version
+RTL_FREEZE = 15b86b6
+FREEZE_DIR = build/freeze
+KIT_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach macro,$(MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+FREEZE_CHECK = python3 scripts/check_rtl_freeze.py --freeze $(RTL_FREEZE) --liberty $(KIT_LIBERTY)
+
+check-rtl-freeze:
+	$(FREEZE_CHECK) --rtl $(RTL) --work $(FREEZE_DIR)
+
+# The proof must fail on a copy of the RTL whose filter start is read one bit too far down the wrap
+# delay line, as if its index had not been shifted with the line's range.
+FREEZE_FAULT = $(FREEZE_DIR)/faults/resample_ctrl.sv
+
+check-rtl-freeze-fails:
+	mkdir -p $(dir $(FREEZE_FAULT))
+	sed 's/wrap_delay\[START_DELAY-1\]/wrap_delay[START_DELAY]/' rtl/resample_ctrl.sv > $(FREEZE_FAULT)
+	! cmp -s rtl/resample_ctrl.sv $(FREEZE_FAULT)
+	! $(FREEZE_CHECK) --rtl $(patsubst rtl/resample_ctrl.sv,$(FREEZE_FAULT),$(RTL)) --work $(dir $(FREEZE_FAULT)) \
+	  > $(FREEZE_DIR)/faults/check.log 2>&1
+	grep '^check-rtl-freeze: FAIL: .*resample_ctrl: [1-9][0-9]* of [0-9]* points unproven' $(FREEZE_DIR)/faults/check.log
+
 # Continuous integration: the testbench, its coverage and mutants, and beside them the flow through
 # detailed routing with its own checks on each stage, then the equivalence of the routed layout.
 # Two jobs run at once, each with four threads. A failure stops only the steps that need its result.
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
 	$(MAKE) -k -j 2 --output-sync=target ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-route ci-clocks \
-	  ci-sram ci-kit ci-scan ci-equiv
+	  ci-sram ci-kit ci-scan ci-equiv ci-freeze
 
 ci-rtl:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
@@ -146,6 +168,10 @@ ci-route: ci-routed
 ci-clocks: ci-routed
 	$(MAKE) check-clocks
 	$(MAKE) check-clocks-fails
+
+ci-freeze:
+	$(MAKE) check-rtl-freeze
+	$(MAKE) check-rtl-freeze-fails
 
 ci-sram: ci-routed
 	$(MAKE) check-sram-timing
