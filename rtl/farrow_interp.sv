@@ -181,19 +181,19 @@ module farrow_interp (
   // The first stage of a step registers product plus weight as a sum and a carry row, and takes off
   // the bias of the Booth rows with a constant row. The second adds the two rows and keeps bits 16
   // and up, which is the floor of the product over 2**16 plus the weight. Bits 4 to 0 of a carry
-  // row are always zero.
+  // row are always zero, so a carry register holds bit 5 and up, with bit 5 at its bit 0.
   localparam logic [B_WIDTH+15:0] FIRST_CONSTANT = -((B_WIDTH+16)'(1) << W3_WIDTH) * ((4 ** DIGITS - 1) / 3);
   localparam logic [C_WIDTH+15:0] SECOND_CONSTANT = -((C_WIDTH+16)'(1) << B_WIDTH) * ((4 ** DIGITS - 1) / 3);
   localparam logic [D_WIDTH+15:0] THIRD_CONSTANT = ((D_WIDTH+16)'(4) << 16) - ((D_WIDTH+16)'(1) << C_WIDTH) * ((4 ** DIGITS - 1) / 3);
 
   logic [B_WIDTH+15:0]        first_sum [2];
-  logic [B_WIDTH+15:5]        first_carry [2];
+  logic [B_WIDTH+10:0]        first_carry [2];
   logic signed [B_WIDTH-1:0]  b [2];
   logic [C_WIDTH+15:0]        second_sum [2];
-  logic [C_WIDTH+15:5]        second_carry [2];
+  logic [C_WIDTH+10:0]        second_carry [2];
   logic signed [C_WIDTH-1:0]  c_term [2];
   logic [D_WIDTH+15:0]        third_sum [2];
-  logic [D_WIDTH+15:5]        third_carry [2];
+  logic [D_WIDTH+10:0]        third_carry [2];
   logic [D_WIDTH+15:0]        d_sum [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_component

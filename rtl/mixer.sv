@@ -80,7 +80,8 @@ module mixer (
   // Products
   // Inverting the sign of every digit negates a product, which gives -fq sin of mix_i. Each
   // product is registered as a sum and a carry row, which add up to the product plus the bias of
-  // the Booth rows. Their other bits are always zero.
+  // the Booth rows. Their other bits are always zero. A carry register holds bit 4 of its row and
+  // up, with bit 4 at its bit 0.
   logic [DIGITS:0][PRODUCT_WIDTH-1:0] i_cos_rows;
   logic [DIGITS:0][PRODUCT_WIDTH-1:0] q_sin_rows;
   logic [DIGITS:0][PRODUCT_WIDTH-1:0] i_sin_rows;
@@ -135,13 +136,13 @@ module mixer (
   );
 
   logic [PRODUCT_WIDTH-2:0] i_cos_sum;
-  logic [PRODUCT_WIDTH-1:4] i_cos_carry;
+  logic [PRODUCT_WIDTH-5:0] i_cos_carry;
   logic [PRODUCT_WIDTH-2:0] q_sin_sum;
-  logic [PRODUCT_WIDTH-1:4] q_sin_carry;
+  logic [PRODUCT_WIDTH-5:0] q_sin_carry;
   logic [PRODUCT_WIDTH-2:0] i_sin_sum;
-  logic [PRODUCT_WIDTH-1:4] i_sin_carry;
+  logic [PRODUCT_WIDTH-5:0] i_sin_carry;
   logic [PRODUCT_WIDTH-2:0] q_cos_sum;
-  logic [PRODUCT_WIDTH-1:4] q_cos_carry;
+  logic [PRODUCT_WIDTH-5:0] q_cos_carry;
   logic [PRODUCT_WIDTH-1:0] i_cos_sum_next;
   logic [PRODUCT_WIDTH-1:1] i_cos_carry_next;
   logic [PRODUCT_WIDTH-1:0] q_sin_sum_next;

@@ -35,7 +35,7 @@ module nco (
 
   // Delay to the table read
   logic [9:0]             angle [1:READ_STAGE];
-  logic [READ_STAGE-1:1]  live;
+  logic [READ_STAGE-2:0]  live;
   logic                   read_req;
 
   always_ff @(posedge clk_lane) begin
@@ -49,7 +49,7 @@ module nco (
       for (int i = 2; i <= READ_STAGE; i++) begin
         angle[i] <= angle[i-1];
       end
-      live <= {live[READ_STAGE-2:1], 1'b1};
+      live <= {live[READ_STAGE-3:0], 1'b1};
     end
   end
 
@@ -58,7 +58,7 @@ module nco (
     if (!rst_n) begin
       read_req <= 1'b0;
     end else begin
-      read_req <= live[READ_STAGE-1] & !clear;
+      read_req <= live[READ_STAGE-2] & !clear;
     end
   end
 

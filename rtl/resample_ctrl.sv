@@ -60,9 +60,9 @@ module resample_ctrl (
   end
 
   // Filter and interpolator timing
-  logic [SHIFT_DELAY:1] wrap_delay;
-  logic [START_DELAY:1] odd_delay;
-  logic [15:0]          mu_delay [1:MU_DELAY];
+  logic [SHIFT_DELAY-1:0] wrap_delay;
+  logic [START_DELAY-1:0] odd_delay;
+  logic [15:0]            mu_delay [1:MU_DELAY];
 
   always_ff @(posedge clk_lane) begin
     if (clear) begin
@@ -72,8 +72,8 @@ module resample_ctrl (
         mu_delay[i] <= '0;
       end
     end else begin
-      wrap_delay <= {wrap_delay[SHIFT_DELAY-1:1], wrap};
-      odd_delay <= {odd_delay[START_DELAY-1:1], wrap_odd};
+      wrap_delay <= {wrap_delay[SHIFT_DELAY-2:0], wrap};
+      odd_delay <= {odd_delay[START_DELAY-2:0], wrap_odd};
       mu_delay[1] <= lead_now[31:16];
       for (int i = 2; i <= MU_DELAY; i++) begin
         mu_delay[i] <= mu_delay[i-1];
@@ -81,9 +81,9 @@ module resample_ctrl (
     end
   end
 
-  assign filt_start = wrap_delay[START_DELAY];
-  assign filt_odd = odd_delay[START_DELAY];
-  assign farrow_shift = wrap_delay[SHIFT_DELAY];
+  assign filt_start = wrap_delay[START_DELAY-1];
+  assign filt_odd = odd_delay[START_DELAY-1];
+  assign farrow_shift = wrap_delay[SHIFT_DELAY-1];
   assign farrow_mu = mu_delay[MU_DELAY];
 
 endmodule

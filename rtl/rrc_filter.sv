@@ -168,9 +168,10 @@ module rrc_filter (
 
   // Products
   // Each product is registered as a sum and a carry row, which add up to the product plus BIAS.
-  // Their other bits are always zero.
+  // Their other bits are always zero. A carry register holds bit 4 of its row and up, with bit 4
+  // at its bit 0.
   logic [PRODUCT_WIDTH-2:0] product_sum [2][MULTIPLIERS];
-  logic [PRODUCT_WIDTH-1:4] product_carry [2][MULTIPLIERS];
+  logic [PRODUCT_WIDTH-5:0] product_carry [2][MULTIPLIERS];
 
   for (genvar c = 0; c < 2; c++) begin : g_component
     for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_product
@@ -213,9 +214,9 @@ module rrc_filter (
 
   // Accumulator
   // The output stage only adds the two rows, shifts and clips. Bits 1 and 0 of the carry row are
-  // always zero.
+  // always zero, so acc_carry holds bit 2 and up, with bit 2 at its bit 0.
   logic [ACC_WIDTH-1:0] acc_sum [2];
-  logic [ACC_WIDTH-1:2] acc_carry [2];
+  logic [ACC_WIDTH-3:0] acc_carry [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_accumulator
     logic [2*MULTIPLIERS+1:0][ACC_WIDTH-1:0] rows;
