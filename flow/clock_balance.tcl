@@ -21,6 +21,26 @@ proc clock_sink_arrivals {} {
   return $arrivals
 }
 
+# Mean arrival at the registers that an SRAM's outputs reach
+proc capture_arrival {macro} {
+  set sum 0.0
+  set count 0
+  set seen [dict create]
+  foreach dout [get_pins -of_objects $macro -filter "direction == output"] {
+    foreach endpoint [get_fanout -from $dout -endpoints_only -flat] {
+      set cell [get_cells -of_objects $endpoint]
+      if {![get_property $cell is_sequential] || [dict exists $seen [get_full_name $cell]]} {
+        continue
+      }
+      dict set seen [get_full_name $cell] 1
+      set pin [get_pins [get_full_name $cell]/CLK]
+      set sum [expr {$sum + min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : ""}]
+}
+
 # Buffer for a lack of time, in ns at ss with a leaf cluster behind it
 proc balance_cell {lack} {
   foreach {limit cell} {0.12 clkbuf_16 0.18 clkbuf_8 1e9 clkbuf_4} {
@@ -38,13 +58,28 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   set floor [expr {$latest - $balance_window}]
   lappend balance_log [format "round %d: sinks %.3f to %.3f ns, spread %.3f" $round $earliest $latest [expr {$latest - $earliest}]]
 
+  # An SRAM clock pin also stays within 0.10 ns of its capture registers, inside the check's 0.15.
+  set pin_floor [dict create]
+  foreach macro [get_cells -hierarchical *u_macro] {
+    set captures [capture_arrival $macro]
+    if {$captures ne ""} {
+      foreach pin [get_pins -of_objects $macro -filter "name =~ clk*"] {
+        dict set pin_floor [get_full_name $pin] [expr {max($floor, $captures - 0.10)}]
+      }
+    }
+  }
+
   # Early sinks by leaf net
   set early [dict create]
   foreach entry $arrivals {
     lassign $entry name arrival
-    if {$arrival < $floor} {
+    set limit $floor
+    if {[dict exists $pin_floor $name]} {
+      set limit [dict get $pin_floor $name]
+    }
+    if {$arrival < $limit} {
       set net [get_full_name [get_nets -of_objects [get_pins $name]]]
-      dict lappend early $net [list $name $arrival]
+      dict lappend early $net [list $name [expr {$arrival - ($limit - $floor)}]]
     }
   }
   if {[dict size $early] == 0} {

@@ -70,13 +70,23 @@ set_placement_padding -masters $npc_edge_cells -left 1 -right 1
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement
 
+# The antenna repair puts repeaters and load gates on long nets, whose drivers then broke the slew
+# limit by up to 1.4 ns, so slew and load are repaired once more before the wires are drawn.
+global_route -start_incremental
+repair_design
+set_placement_padding -masters $npc_edge_cells -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_route_congestion.rpt
+check_placement
+
 # Detailed route
 set drc_report $::env(RESULTS_DIR)/5_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
 # Antenna repair on the detailed routes, with the same margin, and the routes mended
-# The router cures antennas only to the exact limit.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+# The router cures antennas only to the exact limit. Here diodes alone, since nothing repairs the
+# slew of a repeater's net after this point.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
 check_placement
 detailed_route -output_drc $drc_report -verbose 1
 
