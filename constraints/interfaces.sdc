@@ -49,8 +49,10 @@ set_timing_derate -late 1.05 -net_delay
 # SRAMs
 # They have a typical view only, so they get twice the derate of the cells. In a sign-off session, which
 # loads one corner, the slow corner scales their delays and setup checks and the fast corner their delays
-# and hold checks by the kit's own corner ratios (scripts/sram_scale.tcl, generated from its Liberty),
-# with the cells' 5% on top. The other side keeps the 10%, which is the pessimistic side there.
+# by the kit's own corner ratios (scripts/sram_scale.tcl, generated from its Liberty), with the cells'
+# 5% on top. The other side keeps the 10%, which is the pessimistic side there. The macros' hold
+# values are negative, so sign-off reads any early derate on them as one that helps, and the hold
+# checks stay unscaled here. The SRAM timing check scales them.
 set sram_cells [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
@@ -62,6 +64,5 @@ if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE in {slow fast}} {
         set_timing_derate -late [dict get $ratios setup max] -cell_check $sram_cells
     } else {
         set_timing_derate -early [expr {0.95 * [dict get $ratios delay min]}] -cell_delay $sram_cells
-        set_timing_derate -early [dict get $ratios hold min] -cell_check $sram_cells
     }
 }
