@@ -72,10 +72,12 @@ finding; where it is not run yet, the row says so and signoff/pending lists it.
      - The plan stripped the macros' 0.04 ns slew limit on address and mask pins, but a strong
        driver within about 20 um meets it at ss.
      - medium
-     - Each address pin has its own chain of a buf_8 and two clkinv_16, the last within 20 um of
-       the pin, and the mask is tied. The limit stays.
-     - floorplan check (chain placement), sign-off electrical check in the second full sign-off
-       (worst 0.0394 ns at ss, on ``u_err_queue`` ``addr1[7]``)
+     - Each address pin has its own chain of a buffer and two clkinv_16, the last within 20 um of
+       the pin, and the mask is tied. The wrapper's buf_8 is placed as a buf_16, and the record
+       queue stands on the routing-grid line nearest a whole row, for margin against the kit
+       update's 12% more wire capacitance. The limit stays.
+     - floorplan check (chain placement), sign-off electrical check, kit-update check with met1 to
+       met3 capacitance +12% (runs/, *Kit update margin on the routed layout*)
    * - 8
      - Capture registers up to 100 um from ``dout`` would use most of the macro's 27.6 fF output
        load limit, more after the kit update.
@@ -89,7 +91,8 @@ finding; where it is not run yet, the row says so and signoff/pending lists it.
      - 1.2 ns for the scan flop, 0.45 ns OCV, 7.1 ns of logic; macro access taken as 1.2 ns at ss,
        an estimate.
      - placed timing at ss with scan flops, clock gates, OCV and uncertainty (runs table), sign-off
-       slack in the second full sign-off (+0.624 ns), clock check (the tree's divergent part, listed)
+       slack with the macros scaled by the kit's own ss/tt and ff/tt ratios, SRAM timing check at
+       scaled corners, clock check (the tree's divergent part, listed)
    * - 10
      - The plan counted 247 signal pins; the port table gives 248 with C = 4.
      - low

@@ -378,9 +378,11 @@ Scan and clock gating
 The design has full scan with mux-D flops in 8 chains: chains 0 to 5 in clk_core, chain 6 in
 clk_apb and chain 7 in clk_err. Chains never mix clocks, so no lockup latch is needed, and no chain
 ends on the first stage of a synchronizer. The scan ports stand in the RTL, with ``scan_out`` tied
-low; the layout swaps the flops and stitches the chains by location. Every clock gate is the
-``clock_gate`` wrapper of sky130_fd_sc_hd__sdlclkp with its scan enable on ``scan_en``, so all flops
-shift while ``scan_en`` is high.
+low; the layout swaps the flops and stitches the chains by location. Every clock gate is a
+sky130_fd_sc_hd__sdlclkp with its scan enable on ``scan_en``, so all flops shift while ``scan_en``
+is high. The lane gates are the RTL's ``clock_gate`` wrappers. Synthesis adds a gate for every group
+of 8 to 16 register bits that share a timed load enable, and the layout moves its scan enable from
+the tie-low that synthesis gives it to ``scan_en``.
 
 Floorplan
 ---------
