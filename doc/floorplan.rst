@@ -145,16 +145,16 @@ Clocks
      - Gating
    * - ``clk_core``
      - 9.091
-     - 11,501
+     - 12,837
      - one sdlclkp per lane for the datapath and the read ports
    * - ``clk_apb``
      - 20
      - 88
-     - none
+     - 3 inferred sdlclkp on the holding registers (47 bits)
    * - ``clk_err``
      - 16
      - 277
-     - none
+     - 16 inferred sdlclkp on the FIFO words (256 bits)
 
 Every clock gate is an sdlclkp whose scan enable is ``scan_en``. The tree of clk_core balances the
 SRAM clock pins with their capture registers, because the read data arrive after the falling edge
@@ -180,9 +180,12 @@ Timing budget at the slow corner
      - about 7.1
 
 A table read has half a period, 4.55 ns, for the macro's access, the wire and the capture flop. The
-macros have typical Liberty only, and sign-off derates them by 10%, but at ss the cells are 2.1 to
-2.3 times slower than at tt, so we take the access as about 1.2 ns. Every timing figure that rests on
-the macros is an estimate.
+macros have typical Liberty only, while at ss the kit's cells are 2.1 to 2.3 times slower than at tt,
+so we take the access as about 1.2 ns. Sign-off scales the macros' delays and setup checks at ss, and
+their delays at ff, by the ratios that ``scripts/sram_scale.py`` reads off the kit's flops, buffers
+and inverters (late delay x2.175, setup x3.551 at ss, early delay x0.467 at ff, with the 5% OCV), and
+keeps the 10% derate of a typical-only view on the other side. ``make check-sram-timing`` also scales
+the hold checks at ff. Every timing figure that rests on the macros is an estimate.
 
 Clock trees
 -----------
@@ -208,7 +211,14 @@ arrival of the rising edge at every register and SRAM clock pin.
      - the OCV row of the budget: 0.45 ns less 5% of a full 7.14 ns data path leaves 0.093 ns, which
        is 5% of 1.86 ns
 
-On the layout of the second full sign-off (commit 32ccafb) the check reads these figures.
+The tree is built from 16-drive clock cells and 12- and 16-drive buffers and inverters only. The
+routing stage ends with a clock balance: on the extracted routes, every leaf net whose sinks arrive
+more than 0.22 ns before the latest sink of clk_core, or an SRAM clock pin more than 0.10 ns before
+its capture registers, gets a clock buffer ahead of those sinks, and the touched nets are routed
+again. The tree builder's own estimate reads far less skew than the routed tree, whose branches
+round the macros come out slower, so the balance works on extracted figures.
+
+On the layout of the fourth full sign-off (commit c93e8a2) the check reads these figures.
 
 .. list-table::
    :header-rows: 1
@@ -218,23 +228,25 @@ On the layout of the second full sign-off (commit 32ccafb) the check reads these
      - Skew at ss / ff (ns)
      - Divergent part at ss (ns)
    * - ``clk_core``
-     - 3.25 to 3.54
-     - 0.288 / 0.117
-     - 2.82
+     - 3.49 to 3.74
+     - 0.250 / 0.097
+     - 2.80
    * - ``clk_apb``
-     - 0.75
-     - 0.005 / 0.004
-     - 0.16
+     - 1.21 to 1.22
+     - 0.011 / 0.035
+     - 0.58
    * - ``clk_err``
-     - 1.16 to 1.17
-     - 0.012 / 0.006
-     - 0.37
+     - 1.42 to 1.48
+     - 0.057 / 0.026
+     - 0.84
 
-Every SRAM clock pin lies within 0.11 ns of its capture registers. The clk_core tree misses the
-divergent-part target. Each lane's clock passes its sdlclkp (0.45 ns at ss) and a six-level tree
-behind it, and the free branches are balanced to that depth. The OCV that the extra 0.96 ns costs is
-about 0.05 ns, which the sign-off setup slack (+0.624 ns at ss) carries, and the miss is listed as
-pending. Gates near the leaves, one per register group, would shorten the tree.
+Every SRAM clock pin lies within 0.15 ns of its capture registers. The clk_core tree misses the
+divergent-part target. Each lane's clock passes its sdlclkp and a tree of about twelve levels behind
+it, since a lane's registers spread over most of the die's width (lane 0 from x = 203 to 2,158 um),
+and the free branches are balanced to that depth. A trunk from the pin to the lane gates, moved to
+their registers' centroid, grew the shared part by 1.1 ns and the insertion by 1.2 ns, and was taken
+back (runs/, *Clock gating, the clk_core tree and the clock balance*). The OCV that the extra 0.94 ns
+costs is about 0.05 ns, which the sign-off setup slack carries, and the miss is listed as pending.
 
 Scan
 ----

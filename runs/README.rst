@@ -145,6 +145,51 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      -
      -
+   * - Clock trunk attempt, lane gates at their registers' centroid
+     - 753aabd
+     - detailed route, taken back
+     - +0.358 (flow)
+     - 0
+     - +0.100 (flow)
+     - none left after repair
+     - 0 router
+     - clk_core skew 0.390 ns, divergent 2.94 ns
+   * - Inferred clock gates, strong tree cells and clock balance
+     - 527f801
+     - detailed route
+     - +0.445 (flow)
+     - 0
+     - +0.072 (flow)
+     - none left after repair
+     - 0 router
+     - clk_core skew 0.436 -> 0.246 ns by the balance
+   * - Routing stage repairing against +12% met1 to met3 capacitance
+     - f9dd43c, route stage changed
+     - detailed route, taken back
+     - -0.621 (core reset recovery)
+     - -0.867
+     - +0.093 (flow)
+     - none left after repair
+     -
+     -
+   * - Fourth full sign-off
+     - c93e8a2
+     - sign-off, PASS
+     - +0.648
+     - 0
+     - +0.092
+     -
+     - 0
+     - 4.41 mm2 die, 0.94 mm2 cells
+   * - Kit update on the signed-off layout (own check, installed / scaled, extracted)
+     - c93e8a2
+     - routed layout, pass by extraction; estimate misses one path (pending)
+     - +0.528 / +0.391
+     - 0 / 0
+     - +0.099 / +0.106
+     -
+     -
+     -
 
 Records, by title:
 
@@ -158,3 +203,6 @@ Records, by title:
 - *Third full sign-off*
 - *SRAM timing at scaled corners*
 - *Kit update margin on the routed layout*
+- *Register ranges from 0 and the RTL comparison*
+- *Clock gating, the clk_core tree and the clock balance*
+- *Fourth full sign-off*

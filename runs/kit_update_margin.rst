@@ -190,3 +190,40 @@ scaled, so li1's coupling to met1 is unchanged, and the platform's setRC gives o
 both corners. ``make check-kit-update-fails`` fails the check on a copy of the layout with the driver
 of the lane 2 table's ``addr0[4]`` moved 74 um from its pin (0.05271 ns extracted, 0.05528 estimated)
 and a buf_2 swapped for dlygate4sd1_1, and on a database that does not exist.
+
+On the signed-off layout
+------------------------
+
+The check ran again on the routing stage of commit c93e8a2, after the buf_16 chain buffer and the
+lower record queue went in and the repair steps kept the banned cells out. Extracted figures at ss,
+installed against +12%, hold at ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Installed
+     - +12%
+   * - setup at ss, extracted
+     - +0.528
+     - +0.391
+   * - hold at ff, extracted
+     - +0.099
+     - +0.106
+   * - worst address pin at ss, extracted (``g_lane[2]`` NCO ``addr1[7]``)
+     - 0.03906
+     - 0.03960
+   * - setup at ss, estimated on the global routes
+     - +0.198
+     - -0.236
+   * - banned cells
+     - 19 from synthesis (a2111oi_0 7, o2111ai_1 12), none added by the layout
+     - the same
+
+Every figure holds by extraction with the scaled rules, and the address pins keep 0.4 ps of margin
+(estimate). The estimate misses by 0.236 ns on one path, from the lane 2 NCO table's read register
+``p0_rdata[30]`` across the die into the LMS read mux, and that miss is pending. We tried repairing
+against the scaled capacitance in the routing stage (met1 to met3 at 1.12 times during the repair on
+the global routes). After detailed routing a recovery path of the core reset then read -0.621 ns, so
+the change was taken back. The figures above rest on the SRAMs' typical view for their pins and
+are estimates there.

@@ -1,16 +1,16 @@
 name,figure,value
 bureya_dpd,bench_cycles_per_symbol,8
 bureya_dpd,bench_latency_cycles,26
-bureya_dpd,cell_area_um2,924652
+bureya_dpd,cell_area_um2,939609
 bureya_dpd,core_area_um2,4.36002e+06
 bureya_dpd,die_area_um2,4.40858e+06
 bureya_dpd,excepted_endpoints,526
 bureya_dpd,exceptions,17
-bureya_dpd,hold_slack_ns,0.113575
+bureya_dpd,hold_slack_ns,0.091546
 bureya_dpd,max_delays_ns,9
 bureya_dpd,period_ns,9.0909
-bureya_dpd,power_mw,125.303
-bureya_dpd,setup_slack_ns,0.624432
-bureya_dpd,synth_cells,76928
-bureya_dpd,timed_endpoints,57305
-bureya_dpd,wire_length_um,4.06355e+06
+bureya_dpd,power_mw,129.253
+bureya_dpd,setup_slack_ns,0.648056
+bureya_dpd,synth_cells,76936
+bureya_dpd,timed_endpoints,56637
+bureya_dpd,wire_length_um,4.10507e+06

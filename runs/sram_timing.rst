@@ -395,3 +395,12 @@ What is not covered
   them they would need 3.47 and 6.95 ns, against 4.55 and 9.09 ns.
 - Only the functional mode is timed. In shift, the chip selects are held inactive.
 - The check is not in the CI target list.
+
+On the signed-off layout
+------------------------
+
+On the routing stage of commit c93e8a2 every group of the seven SRAMs passes again: the worst setup is
++1.879 ns at ss (lane 1 NCO ``dout1``) and the worst hold +0.092 ns at ff (record queue ``din0``),
+both estimates. The sign-off constraints now scale the SRAMs' delays and setup checks at ss and their
+delays at ff by the same ratios, and the fourth full sign-off's slack check passed with them. Sign-off
+reads an early derate on a check as one that helps, so the hold checks at ff are scaled here only.
