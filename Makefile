@@ -12,6 +12,8 @@ include tools/tools.mk
 -include flow/stages.mk
 -include flow/sram_timing.mk
 -include flow/kit_update.mk
+-include flow/handoff.mk
+-include eco/eco.mk
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -31,14 +33,16 @@ $(SYNTH_DIR)/$(TOP).v: design.json $(RTL) constraints/func.sdc constraints/inter
 	$(SYNTH) $(TOP) $(SYNTH_DIR) constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/summary.txt
 
-# Equivalence of the last layout netlist with the RTL
+# Equivalence of the last layout netlist, or of LAYOUT_DEF, with the RTL
+EQUIV_DIR = build/equiv
+
 equiv: $(SYNTH_DIR)/$(TOP).v
-	@last=$$(ls $(PNR_DIR)/[1-6]_*.def 2>/dev/null | tail -1); \
+	@last=$${LAYOUT_DEF:-$$(ls $(PNR_DIR)/[1-6]_*.def 2>/dev/null | tail -1)}; \
 	if [ -z "$$last" ]; then echo "equiv: no layout DEF in $(PNR_DIR)"; exit 1; fi; \
 	echo "equiv: $$last"; \
-	mkdir -p build/equiv; \
-	DEF=$$last NETLIST=build/equiv/layout.v $(DEF_NETLIST) > build/equiv/netlist.log 2>&1 || { tail -20 build/equiv/netlist.log; exit 1; }; \
-	$(EQUIV) build/equiv/layout.v $(SYNTH_DIR)/stages build/equiv/run $(TOP) $(RTL)
+	mkdir -p $(EQUIV_DIR); \
+	DEF=$$last NETLIST=$(EQUIV_DIR)/layout.v $(DEF_NETLIST) > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }; \
+	$(EQUIV) $(EQUIV_DIR)/layout.v $(SYNTH_DIR)/stages $(EQUIV_DIR)/run $(TOP) $(RTL)
 
 # Testbench on the RTL
 bench:
@@ -61,7 +65,7 @@ SCAN_CHECK = python3 scripts/check_scan.py --simulator '$(SIM)' --models $(KIT_M
 XRESET_CHECK = python3 scripts/check_xreset.py --simulator '$(SIM)' --models $(KIT_MODELS)
 
 scan-netlist:
-	@last=$$(ls $(PNR_DIR)/[3-9]_*.def 2>/dev/null | tail -1); \
+	@last=$${LAYOUT_DEF:-$$(ls $(PNR_DIR)/[3-9]_*.def 2>/dev/null | tail -1)}; \
 	if [ -z "$$last" ]; then echo "check-scan: no stitched layout DEF in $(PNR_DIR)"; exit 1; fi; \
 	echo "check-scan: $$last"; \
 	mkdir -p $(SIM_DIR)/scan; \
@@ -135,7 +139,7 @@ check-rtl-freeze-fails:
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
 	$(MAKE) -k -j 2 --output-sync=target ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-route ci-clocks \
-	  ci-sram ci-kit ci-scan ci-equiv ci-freeze
+	  ci-sram ci-kit ci-scan ci-equiv ci-freeze ci-eco
 
 ci-rtl:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
@@ -188,8 +192,15 @@ ci-scan: ci-routed
 ci-equiv: ci-routed
 	$(MAKE) equiv
 
-# Full sign-off from a clean build
+# Full sign-off from a clean build, on the installed kit and then of the kit-update ECO, one at a
+# time since each takes some 30 GB
+ECO_CONFIG = signoff/$(TOP)_eco.toml
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout cts route finish gds
-	$(SIGNOFF)
+	$(MAKE) eco-rules eco eco-gds
+	@status=0; \
+	signoff run $(CONFIG) -j 8 || status=1; \
+	signoff run $(ECO_CONFIG) -j 8 || status=1; \
+	exit $$status

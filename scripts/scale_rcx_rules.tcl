@@ -1,8 +1,12 @@
 # Copy of extraction rules with the capacitance of some metals scaled: tclsh scale_rcx_rules.tcl FROM TO SCALE METAL..
 #
 # METAL counts routing layers from the bottom as the rules do, so li1 is 1 and met1 to met3 are 2 to 4.
-# Each data row of a capacitance table reads distance, coupling, ground and resistance, and only the two
-# capacitances change. The RESOVER tables hold resistance alone and stay as they are.
+# Each data row of a capacitance table reads distance, coupling, ground and resistance. We scale the
+# coupling to the neighbouring wire and the ground column, which holds the area and fringe capacitance
+# to the layers below and above, in every table of the named metals (OVER, UNDER, DIAGUNDER and
+# OVERUNDER), because the kit update raises the whole capacitance of those metals' wires. Resistance
+# and the RESOVER tables, which hold resistance alone, stay as they are. Tables of the other metals
+# are left alone too, so a met4 wire over met3 keeps its old value.
 
 lassign $argv source target scale
 set metals [lrange $argv 3 end]
