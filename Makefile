@@ -185,12 +185,13 @@ ci-kit: ci-routed
 	$(MAKE) check-kit-update
 	$(MAKE) check-kit-update-fails
 
+# The routed DEF is named, since the ECO job writes the final one beside these.
 ci-scan: ci-routed
-	$(MAKE) check-scan
-	$(MAKE) check-scan-fails
+	$(MAKE) check-scan LAYOUT_DEF=$(PNR_DIR)/5_route.def
+	$(MAKE) check-scan-fails LAYOUT_DEF=$(PNR_DIR)/5_route.def
 
 ci-equiv: ci-routed
-	$(MAKE) equiv
+	$(MAKE) equiv LAYOUT_DEF=$(PNR_DIR)/5_route.def
 
 # Full sign-off from a clean build, on the installed kit and then of the kit-update ECO, one at a
 # time since each takes some 30 GB
