@@ -1,0 +1,71 @@
+# The block's abstract and Liberty model in a stand-in top: floorplan, macro placement and port timing
+
+source [file join [file dirname [info script]] handoff_figures.tcl]
+
+proc fail_now {message} {
+  puts "check-handoff: FAIL: $message"
+  exit 1
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(BLOCK_LEF)
+foreach lib $::env(CORNER_LIBS) {
+  read_liberty $lib
+}
+read_liberty $::env(BLOCK_LIB)
+read_verilog $::env(TOP_NETLIST)
+link_design handoff_top
+
+# Pins of the abstract against the model
+set block [ord::get_db_block]
+set instance [$block findInst u_block]
+if {$instance eq "NULL"} {
+  fail_now "the top has no instance u_block"
+}
+set master [$instance getMaster]
+set model [get_lib_cells -quiet */[$master getName]]
+if {[llength $model] != 1} {
+  fail_now "[llength $model] Liberty cells named [$master getName]"
+}
+set model_name [get_full_name $model]
+set missing {}
+set signals 0
+set supplies {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    lappend supplies [$mterm getName]
+    continue
+  }
+  incr signals
+  if {[llength [get_lib_pins -quiet $model_name/[$mterm getName]]] == 0} {
+    lappend missing [$mterm getName]
+  }
+}
+if {[llength $missing]} {
+  fail_now "[llength $missing] of $signals abstract pins are not in $::env(BLOCK_LIB): [lrange $missing 0 9]"
+}
+puts "check-handoff: abstract $signals signal pins, all in the model; supply pins [lsort $supplies]"
+write_figures $::env(ANTENNA_FILE) [abstract_antenna_figures $::env(BLOCK_LEF)]
+
+# Floorplan with a 90 um ring round the block
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+set margin 90.0
+initialize_floorplan -site unithd -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+  -core_area [list 10 10 [expr {$width + 2 * $margin - 10}] [expr {$height + 2 * $margin - 10}]]
+make_tracks
+place_pins -hor_layers met3 -ver_layers met2
+place_macro -macro_name u_block -location [list $margin $margin] -orientation R0
+check_placement -verbose
+set box [$instance getBBox]
+puts [format "check-handoff: u_block placed at %.2f %.2f to %.2f %.2f, %s" \
+  [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+  [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] [$instance getPlacementStatus]]
+
+# Timing through the model
+read_sdc $::env(TOP_SDC)
+read_sdc $::env(PORT_SDC)
+write_figures $::env(FIGURES_FILE) [port_figures]
