@@ -125,6 +125,8 @@ handoff-files-eco: $(call handoff_files,eco)
 # Read-back of a kit's views
 # 1. The abstract and each corner's model in a stand-in top (OpenROAD), placed and timed, against the
 #    flat block at that corner under the model's constraints.
+#    The abstract's antenna areas against the routed nets, and the netlist with supplies (OpenROAD, on
+#    the kit's LEF) against the routed database's instances and supply connections.
 # 2. The netlist, the SDC of each mode and the SPEF of the SDC's corner in the timer, against the
 #    project's constraints on the routed database with its own extraction.
 HANDOFF_CASES = tests/cases/handoff
@@ -143,6 +145,11 @@ handoff_readback = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
   CORNER_LIBS='$(HANDOFF_LIBS_$(HANDOFF_SDC_CORNER))' NETLIST_FILE=$(1)/$(DESIGN).v DESIGN=$(DESIGN) \
   SPEF_FILE=$(1)/$(DESIGN).$(HANDOFF_SDC_CORNER).spef SDC_FILE=$(2) FIGURES_FILE=$(3) THREADS=$(THREADS) \
   $(PNR) flow/handoff_readback.tcl > $(4) 2>&1
+
+# $(call handoff_supplies,NETLIST,FIGURES,LOG)
+handoff_supplies = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
+  SRAM_LEFS='$(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/lef/$(sram).lef)' DESIGN=$(DESIGN) \
+  SUPPLY_NETLIST_FILE=$(1) FIGURES_FILE=$(2) $(OPENROAD) flow/handoff_supplies.tcl > $(3) 2>&1
 
 define handoff_check
 .PHONY: check-handoff-$(1) check-handoff-$(1)-files
@@ -166,6 +173,7 @@ check-handoff-$(1): check-handoff-$(1)-files
 	  HANDOFF_DB=$($(1)_DB) CORNER_LIBS="$$$$libs" SPEF_FILE=$$$$dir/$(DESIGN).$$$$corner.spef \
 	    CLOCK_SDC=$$$$dir/work/func.$$$$corner.model.sdc PORT_SDC=$(HANDOFF_CASES)/ports.sdc \
 	    FIGURES_FILE=$$$$check/flat.$$$$corner.txt ANTENNA_FILE=$$$$check/flat.$$$$corner.antenna.txt \
+	    SUPPLY_FILE=$$$$check/flat.$$$$corner.supplies.txt \
 	    THREADS=$(THREADS) $(PNR) flow/handoff_flat.tcl \
 	    > $$$$check/flat.$$$$corner.log 2>&1 || status=1; \
 	  $(call handoff_top,$$$$dir,$$$$cells,$$$$dir/$(DESIGN).$$$$corner.lib,$$$$check/top.$$$$corner.txt,$$$$check/top.$$$$corner.log) \
@@ -176,6 +184,9 @@ check-handoff-$(1): check-handoff-$(1)-files
 	done; \
 	python3 scripts/handoff_compare.py --label "abstract antenna areas" --tolerance 0.0005 --unit um2 --failures-only \
 	  $$$$check/flat.$(HANDOFF_SDC_CORNER).antenna.txt $$$$check/top.$(HANDOFF_SDC_CORNER).antenna.txt || status=1; \
+	$(call handoff_supplies,$$$$dir/$(DESIGN).pg.v,$$$$check/supplies.txt,$$$$check/supplies.log) || status=1; \
+	python3 scripts/handoff_compare.py --label "netlist with supplies" --tolerance 0.5 --unit count \
+	  $$$$check/flat.$(HANDOFF_SDC_CORNER).supplies.txt $$$$check/supplies.txt || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_DB=$($(1)_DB) CORNER=$(HANDOFF_SDC_CORNER) CORNER_LIBS='$(HANDOFF_LIBS_$(HANDOFF_SDC_CORNER))' \
 	    RULES=$(call handoff_rules,$(1),$(HANDOFF_SDC_CORNER)) MODE=$$$$mode MODE_SDC=constraints/$$$$mode.sdc \
@@ -202,12 +213,13 @@ check-handoff:
 # The read-back must fail on a model without the dac_valid pin, on a model of the fast corner set
 # against the slow corner's flat figures, on an abstract whose clk_core pin claims 1 um2 more gate
 # area, on a functional SDC whose clk_core period is 9.5 ns, on one that sources the sign-off helper
-# again, and on a hand-off that lacks the typical model.
+# again, on a netlist with supplies whose first cell has VPWR on VSS, and on a hand-off that lacks the
+# typical model.
 HANDOFF_FAULTS = $(HANDOFF_DIR)/installed/tests
 HANDOFF_FAULT_TOP = $(call handoff_top,$(HANDOFF_DIR)/installed,$(firstword $(LIB_FILES)),$(1),$(HANDOFF_FAULTS)/$(2).txt,$(HANDOFF_FAULTS)/$(2).log)
 
 check-handoff-fails: check-handoff-installed-files
-	@for file in flat.ss_100C_1v60.txt flat.ss_100C_1v60.antenna.txt reference.func.txt; do \
+	@for file in flat.ss_100C_1v60.txt flat.ss_100C_1v60.antenna.txt flat.ss_100C_1v60.supplies.txt reference.func.txt; do \
 	  test -s $(HANDOFF_DIR)/installed/check/$$file || { echo "check-handoff-fails: no $$file, run make check-handoff-installed first"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF_FAULTS)
@@ -238,6 +250,12 @@ check-handoff-fails: check-handoff-installed-files
 	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/installed/$(DESIGN).func.sdc; } > $(HANDOFF_FAULTS)/helper.sdc
 	! $(call handoff_readback,$(HANDOFF_DIR)/installed,$(HANDOFF_FAULTS)/helper.sdc,$(HANDOFF_FAULTS)/helper.txt,$(HANDOFF_FAULTS)/helper.log)
 	grep '^check-handoff: FAIL: .*helper.sdc holds commands that are no constraints: {1 source}' $(HANDOFF_FAULTS)/helper.log
+	awk '!done && /\.VPWR\(VDD\)/ { sub(/\.VPWR\(VDD\)/, ".VPWR(VSS)"); done = 1 } { print }' \
+	  $(HANDOFF_DIR)/installed/$(DESIGN).pg.v > $(HANDOFF_FAULTS)/swapped.pg.v
+	$(call handoff_supplies,$(HANDOFF_FAULTS)/swapped.pg.v,$(HANDOFF_FAULTS)/swapped.txt,$(HANDOFF_FAULTS)/swapped.log)
+	! python3 scripts/handoff_compare.py --label "netlist with supplies" --tolerance 0.5 --unit count \
+	  $(HANDOFF_DIR)/installed/check/flat.ss_100C_1v60.supplies.txt $(HANDOFF_FAULTS)/swapped.txt > $(HANDOFF_FAULTS)/swapped.cmp
+	grep '^netlist with supplies  *supply_pins_open_or_swapped  *0\.0000  *1\.0000 .*FAIL$$' $(HANDOFF_FAULTS)/swapped.cmp
 	rm -rf $(HANDOFF_FAULTS)/missing; mkdir -p $(HANDOFF_FAULTS)/missing/installed
 	for file in $(call handoff_files,installed); do ln -s $(CURDIR)/$$file $(HANDOFF_FAULTS)/missing/installed/; done
 	rm $(HANDOFF_FAULTS)/missing/installed/$(DESIGN).tt_025C_1v80.lib

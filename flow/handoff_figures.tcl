@@ -1,9 +1,9 @@
-# Figures that the read-back compares, one "name value" line each, in ns
+# Figures that the read-back compares, one "name value" line each
 
 proc write_figures {path figures} {
   set file [open $path w]
   dict for {name value} $figures {
-    puts $file [format "%s %.4f" $name $value]
+    puts $file [format "%s %s" $name [expr {[string is integer -strict $value] ? $value : [format %.4f $value]}]]
   }
   close $file
 }
@@ -117,4 +117,25 @@ proc abstract_antenna_figures {lef} {
     }
   }
   return $figures
+}
+
+# Instances, and supply pins on the right net (power pins on VDD, ground pins on VSS)
+proc supply_figures {} {
+  set instances 0
+  set right 0
+  set wrong 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr instances
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] eq [dict get {POWER VDD GROUND VSS} $type]} {
+        incr right
+      } else {
+        incr wrong
+      }
+    }
+  }
+  return [dict create instances $instances supply_pins $right supply_pins_open_or_swapped $wrong]
 }

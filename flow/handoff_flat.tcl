@@ -1,4 +1,5 @@
-# Port figures of the routed block, flat, under the model's constraints and the read-back's port delays
+# Figures of the routed block, flat: ports under the model's constraints and the read-back's port
+# delays, antenna areas and supply connections
 
 source [file join [file dirname [info script]] handoff_figures.tcl]
 
@@ -25,3 +26,4 @@ file delete $scratch
 
 write_figures $::env(FIGURES_FILE) [port_figures]
 write_figures $::env(ANTENNA_FILE) [block_antenna_figures]
+write_figures $::env(SUPPLY_FILE) [supply_figures]

@@ -24,7 +24,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--label", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
-    parser.add_argument("--unit", default="ps", choices=["ps", "um2"])
+    parser.add_argument("--unit", default="ps", choices=["ps", "um2", "count"])
     parser.add_argument("--failures-only", action="store_true")
     parser.add_argument("reference")
     parser.add_argument("candidate")
@@ -52,6 +52,8 @@ def main():
         failures += verdict == "FAIL"
         if verdict == "FAIL" or not args.failures_only:
             shown = f"{difference * scale:+7.1f}" if args.unit == "ps" else f"{difference:+9.4f}"
+            if args.unit == "count":
+                shown = f"{difference:+7.0f}"
             print(f"{args.label:28} {name:24} {reference[name]:9.4f} {candidate[name]:9.4f} {shown} {args.unit}  {verdict}")
     if failures:
         print(f"check-handoff: FAIL: {args.label}: {failures} figures differ by more than {args.tolerance * scale:g} {args.unit}")
