@@ -1,0 +1,206 @@
+Hand-off views and their read-back
+==================================
+
+Chip integration gets ``bureya_dpd`` as a hard block. ``make handoff`` writes its views for the
+installed kit (from ``build/pnr/6_final.odb``) and for the kit update's ECO (from
+``build/eco/7_eco.odb``, with the extraction rules whose met1 to met3 capacitance is raised 12%) into
+``build/handoff/installed/`` and ``build/handoff/eco/``. Each view is written by the layout tool in a
+session of its own, two sessions at a time with four threads each. Both kits take about a minute
+each from scratch, and a stage runs again only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written from
+   * - routed database
+     - ``bureya_dpd.odb``
+     - a copy of the kit's routed database
+   * - GDS
+     - ``bureya_dpd.gds``
+     - a copy of the kit's GDS
+   * - abstract
+     - ``bureya_dpd.lef``
+     - write_abstract_lef: pins, obstructions, the met5 straps' ends as VDD and VSS, antenna areas
+   * - netlists
+     - ``bureya_dpd.v``, ``bureya_dpd.pg.v``
+     - write_verilog, without fill and tap cells, and with supplies and every cell
+   * - parasitics
+     - ``bureya_dpd.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.spef``
+     - extraction with the kit's max, nom and min rules (ECO: the scaled copies)
+   * - timing models
+     - ``bureya_dpd.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib``
+     - write_timing_model, one corner a session, functional mode, that corner's parasitics
+   * - constraints
+     - ``bureya_dpd.func.sdc``, ``bureya_dpd.shift.sdc``
+     - the mode's SDC read on the routed database with propagated clocks, then write_sdc
+
+Constraints
+-----------
+
+The project's SDC takes the port budgets from the sign-off helper's ``at_mean_arrival``. On a routed
+database that resolves to the register clock pin nearest the clock's mean arrival, so the written SDC
+holds lines such as ``set_input_delay 3.6 -clock clk_core -max -reference_pin [get_pins {...}]`` and
+needs neither the helper nor ``source``. The generating session refuses an SDC with any command that is not
+a constraint, and the read-back checks the same before it reads one.
+
+The SRAM derates differ by corner, because a sign-off session scales the macros' typical view by the
+kit's cell ratios (``scripts/sram_scale.tcl``). We write the hand-off SDC with the ss_100C_1v60
+numbers, where that scaling binds setup (late delay 2.17455, setup check 3.551). The file's header
+lists the factors that sign-off uses at tt and ff (at ff the early delay factor is 0.4674 and the late
+one 1.10), so a reader who times another corner can replace those six lines.
+
+Timing models
+-------------
+
+Each model is written with the corner's Liberty and SPEF loaded alone, because with several corners
+the fast model takes the slow clock-to-output. The SDC is the mode's own at that corner less the
+``set_driving_cell`` lines on the three clock ports, since write_timing_model counts the clock port's
+driver into every arc. The SRAM arcs inside carry the same scaled estimate as sign-off, and each file
+says so in its first comment.
+
+The first read-back showed that write_timing_model leaves the OCV derate out of delay arcs and keeps
+it in setup and hold arcs. Without a derate at the top, the latest clock to dac_valid read 5.687 ns
+through the ss model against 5.972 ns flat, which is exactly the 5% late derate. With the block
+instance given the chip's ``-cell_delay`` derate of 0.95 and 1.05, as ``tests/cases/handoff/clocks.sdc``
+does, the two agree within 0.1 ps, and the input checks were right from the start (5.1026 against
+5.1020 ns).
+
+Read-back
+---------
+
+``make check-handoff`` reads each view once and fails on any figure outside its tolerance.
+
+1. A stand-in top (``tests/cases/handoff/handoff_top.v``) is read in OpenROAD with the kit's technology
+   and cell LEF, the abstract and the block's model of one corner. It checks that every abstract pin
+   is a pin of the model, floorplans a die with a 90 um ring, places ``u_block`` as a macro, runs
+   check_placement, and times the symbol inputs and the DAC outputs with
+   ``tests/cases/handoff/ports.sdc``. The flat block is timed with the same port lines at that corner
+   from the routed database, the hand-off SPEF and the model's constraints. Tolerance 5 ps.
+2. The abstract's gate and diffusion area on each of the 230 signal pins is compared with the sums
+   over the cell pins on that pin's net in the routed database. Tolerance 0.0005 um2.
+3. The netlist with supplies is linked in OpenROAD on the kit's LEF views, as an LVS deck would take
+   it. Its instance count and the number of supply pins on the right net (power on VDD, ground on VSS)
+   must equal those of the routed database, and none may be open or swapped.
+4. The netlist without supplies, the kit's Liberty and SRAM LEFs, the ss SPEF and the SDC of each mode
+   are read in the layout tool's timer. Worst setup and hold of every path group, and of the paths from
+   inputs and to outputs by clock, are compared with the same figures from ``constraints/func.sdc`` or
+   ``shift.sdc`` on the routed database, with the sign-off variables set and an extraction of its own.
+   Tolerance 3 ps.
+5. Every expected file must exist and be non-empty.
+
+Results
+-------
+
+Figures from the hand-off scripts of commit 74ed86a, on ``build/pnr/6_final.odb`` (sha256
+2ef9eedbf8ec...) and on ``build/eco/7_eco.odb`` (sha256 3b6519895288..., the ECO stage of commit
+3ea9154). All are in ns
+and rest on the SRAMs' scaled typical view, so they are estimates.
+
+.. list-table:: Model in the top against the flat block (flat / model)
+   :header-rows: 1
+
+   * - Kit, corner
+     - setup from sym_*
+     - hold from sym_*
+     - latest to dac_*
+     - earliest to dac_*
+   * - installed, ss
+     - 5.1020 / 5.1026
+     - -2.3158 / -2.3127
+     - 5.9715 / 5.9716
+     - 4.0489 / 4.0461
+   * - installed, tt
+     - 5.2904 / 5.2910
+     - -1.3808 / -1.3791
+     - 3.1980 / 3.1981
+     - 2.2056 / 2.2035
+   * - installed, ff
+     - 5.3466 / 5.3470
+     - -0.9888 / -0.9877
+     - 2.1114 / 2.1114
+     - 1.4822 / 1.4811
+   * - ECO, ss
+     - 5.0384 / 5.0391
+     - -2.3684 / -2.3651
+     - 6.1929 / 6.1930
+     - 4.1429 / 4.1401
+   * - ECO, tt
+     - 5.2497 / 5.2502
+     - -1.4140 / -1.4126
+     - 3.3125 / 3.3126
+     - 2.2565 / 2.2547
+   * - ECO, ff
+     - 5.3258 / 5.3262
+     - -1.0085 / -1.0074
+     - 2.1839 / 2.1859
+     - 1.5146 / 1.5134
+
+The hold figures are negative because the read-back's minimum input delay of 0 counts from the clock
+port, while the block's registers see clk_core up to 3.4 ns later at ss. The largest difference is
+3.3 ps (hold from sym_* on the ECO at ss).
+
+.. list-table:: Hand-off SDC, netlist and SPEF at ss, equal to the project's constraints on the database
+   :header-rows: 1
+
+   * - Figure
+     - installed
+     - ECO
+   * - func, setup clk_core
+     - +0.5272
+     - +0.3900
+   * - func, hold clk_core
+     - +0.4221
+     - +0.4516
+   * - func, setup inputs / outputs of clk_core
+     - +1.6731 / +1.0244
+     - +1.5078 / +0.8938
+   * - func, setup clk_apb / clk_err
+     - +8.0932 / +4.7400
+     - +8.0082 / +4.6975
+   * - shift, setup / hold clk_core
+     - +16.4331 / +0.4221
+     - +16.4234 / +0.4516
+
+All 21 functional and 19 shift figures agree to 0.1 ps for both kits, and all 460 antenna areas
+agree exactly. The netlist with supplies holds 374,354 instances with 1,426,046 supply pins on the
+installed kit (374,369 and 1,426,106 on the ECO), as the databases do, with none open or swapped.
+
+``make check-handoff-fails`` sees the read-back fail on a model without the dac_valid pin, on the ff
+model set against the ss flat figures (3.86 ns off), on an abstract whose clk_core pin claims 1 um2
+more gate area, on a netlist with supplies whose first cell has VPWR on VSS, on a functional SDC with
+a clk_core period of 9.5 ns (setup 0.409 ns off), on an SDC that sources the sign-off helper again,
+and on a hand-off without its tt model.
+
+Other timers
+------------
+
+OpenSTA 3.1.0 (``sta``) reads the same netlist, SPEF and SDC and agrees within 1.2 ps on every
+internal group. Output delays given against a ``-reference_pin`` come out differently. For setup it
+takes that pin's late arrival without reconvergence credit, where the layout tool takes the early
+arrival with the credit, and hold moves the same way. Its output paths are optimistic by that
+difference:
+
+::
+
+  sta func   hold.out.clk_core    0.6250    0.8879  +262.9 ps  FAIL
+  sta func   setup.out.clk_core   1.0244    1.2548  +230.4 ps  FAIL
+  sta func   setup.out.clk_err    5.6451    5.7268   +81.7 ps  FAIL
+  sta shift  setup.clk_apb       27.7743   27.8317   +57.4 ps  FAIL
+
+The read-back therefore times the SDC in the layout tool. An integrator who times the block's SDC in
+OpenSTA must allow for up to 0.26 ns on the output ports, or replace the reference pins by the clock's
+mean latency.
+
+Not checked
+-----------
+
+- The GDS is a copy and is not read back, and no LVS was run on it against the netlist with supplies.
+  Its pin shapes are on the pin datatype (16), and whether a top's router reaches them there was not
+  tried.
+- There is one model per corner, in functional mode. Shift is given by its SDC alone.
+- The SDC is compared at ss only. The tt and ff SPEFs are read in the model comparison, through the
+  routed database.
+- The models and the SDC leave the reset paths through register clears untimed, as the project's own
+  constraints do.
