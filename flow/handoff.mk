@@ -108,11 +108,11 @@ $(foreach kit,installed eco,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handof
 
 .PHONY: handoff handoff-installed handoff-eco handoff-files-installed handoff-files-eco
 
-# Two sessions at a time, four threads each
 handoff:
 	$(MAKE) handoff-installed
 	$(MAKE) handoff-eco
 
+# Two sessions at a time, four threads each
 handoff-installed handoff-eco: handoff-%:
 	@for input in $($*_DB) $($*_GDS) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_rules,$*,$(corner))); do \
 	  test -s $$input || { echo "handoff-$*: no file $$input"; exit 1; }; \

@@ -42,8 +42,8 @@ Constraints
 The project's SDC takes the port budgets from the sign-off helper's ``at_mean_arrival``. On a routed
 database that resolves to the register clock pin nearest the clock's mean arrival, so the written SDC
 holds lines such as ``set_input_delay 3.6 -clock clk_core -max -reference_pin [get_pins {...}]`` and
-needs neither the helper nor ``source``. The generating session refuses an SDC with any command that is not
-a constraint, and the read-back checks the same before it reads one.
+needs neither the helper nor ``source``. The generating session refuses an SDC with any command that
+is not a constraint, and the read-back checks the same before it reads one.
 
 The SRAM derates differ by corner, because a sign-off session scales the macros' typical view by the
 kit's cell ratios (``scripts/sram_scale.tcl``). We write the hand-off SDC with the ss_100C_1v60
