@@ -108,7 +108,10 @@ $(foreach kit,installed eco,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handof
 
 .PHONY: handoff handoff-installed handoff-eco handoff-files-installed handoff-files-eco
 
+# Both layouts first, which their content sums leave alone when they are current
 handoff:
+	$(MAKE) synth
+	$(MAKE) layout cts route finish gds eco-rules eco eco-gds
 	$(MAKE) handoff-installed
 	$(MAKE) handoff-eco
 

@@ -14,3 +14,18 @@ bureya_dpd,setup_slack_ns,0.648056
 bureya_dpd,synth_cells,76936
 bureya_dpd,timed_endpoints,56637
 bureya_dpd,wire_length_um,4.10507e+06
+bureya_dpd_eco,bench_cycles_per_symbol,8
+bureya_dpd_eco,bench_latency_cycles,26
+bureya_dpd_eco,cell_area_um2,939704
+bureya_dpd_eco,core_area_um2,4.36002e+06
+bureya_dpd_eco,die_area_um2,4.40858e+06
+bureya_dpd_eco,excepted_endpoints,526
+bureya_dpd_eco,exceptions,17
+bureya_dpd_eco,hold_slack_ns,0.093645
+bureya_dpd_eco,max_delays_ns,9
+bureya_dpd_eco,period_ns,9.0909
+bureya_dpd_eco,power_mw,130.381
+bureya_dpd_eco,setup_slack_ns,0.57027
+bureya_dpd_eco,synth_cells,76936
+bureya_dpd_eco,timed_endpoints,56637
+bureya_dpd_eco,wire_length_um,4.10538e+06
