@@ -35,7 +35,8 @@ finding; where it is not run yet, the row says so and signoff/pending lists it.
      - Far-side resets are synchronized on assert and release by the local clock. The side blocks
        first, then flushes. Address, data and holding registers carry no reset.
      - bench ``reset_sweep``: each reset swept across a FIFO transfer and an APB table write,
-       tables compared afterwards; sign-off crossings (not run yet)
+       tables compared afterwards; sign-off crossings, which pass with every listed scheme in the
+       fourth full sign-off and in the ECO's (8 of 8 items)
    * - 3
      - "Core in reset" came from the ``rst_core_n`` pin. With the pin released before clk_core
        starts, APB stopped answering PSLVERR although the core was held, so a read hung and
