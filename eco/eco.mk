@@ -10,7 +10,7 @@ ECO_CAP_SCALE = 1.12
 BANNED_LIST = eco/banned_cells.txt
 
 .PHONY: eco eco-rules eco-gds check-banned check-banned-start check-eco-route check-eco-clocks \
-  check-eco-scan check-eco-equiv ci-eco
+  check-eco-sram check-eco-scan check-eco-equiv ci-eco
 
 # Extraction rules of the update, made from the kit's own at build time. The rules count li1 as
 # metal 1, so met1 to met3 are metals 2 to 4.
@@ -70,6 +70,10 @@ check-eco-clocks: $(ECO_DIR)/7_eco.odb
 	  status=$$?; grep '^[a-z]' $(ECO_DIR)/check_clocks.ss.log; exit $$status
 	@$(CLOCK_ENV) CLOCK_DB=$< $(ECO_FAST_ENV) $(PNR) scripts/check_clocks.tcl > $(ECO_DIR)/check_clocks.ff.log 2>&1; \
 	  status=$$?; grep '^[a-z]' $(ECO_DIR)/check_clocks.ff.log; exit $$status
+
+# SRAM paths at scaled corners on the scaled extraction
+check-eco-sram: $(ECO_DIR)/7_eco.odb
+	$(MAKE) check-sram-timing SRAM_DB=$< SRAM_SPEF_STEM=$(ECO_DIR)/7_eco SRAM_TIMING_DIR=$(ECO_DIR)/sram
 
 # Scan shift through every chain, and equivalence with the RTL, of the ECO netlist
 check-eco-scan: $(ECO_DIR)/7_eco.def

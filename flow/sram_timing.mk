@@ -6,8 +6,9 @@ SRAM_TIMING_DIR ?= build/sram
 SRAM_SCALE ?= scripts/sram_scale.tcl
 SRAM_CHECK = $(PNR) scripts/check_sram_timing.tcl
 SRAM_CHECK_ENV = SDC_FILE=constraints/func.sdc PENDING=signoff/pending
-SRAM_SLOW_ENV = CORNER=ss_100C_1v60 CORNER_LIBS='$(LIB_FILES)' CORNER_SPEF=$(PNR_DIR)/$(SRAM_STAGE).ss_100C_1v60.spef
-SRAM_FAST_ENV = CORNER=ff_n40C_1v95 CORNER_LIBS='$(FAST_LIB_FILES)' CORNER_SPEF=$(PNR_DIR)/$(SRAM_STAGE).ff_n40C_1v95.spef
+SRAM_SPEF_STEM ?= $(PNR_DIR)/$(SRAM_STAGE)
+SRAM_SLOW_ENV = CORNER=ss_100C_1v60 CORNER_LIBS='$(LIB_FILES)' CORNER_SPEF=$(SRAM_SPEF_STEM).ss_100C_1v60.spef
+SRAM_FAST_ENV = CORNER=ff_n40C_1v95 CORNER_LIBS='$(FAST_LIB_FILES)' CORNER_SPEF=$(SRAM_SPEF_STEM).ff_n40C_1v95.spef
 SRAM_LINES = grep -E '^(setup|hold|check-sram-timing)'
 
 .PHONY: sram-scale check-sram-timing check-sram-timing-fails

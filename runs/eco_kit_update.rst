@@ -139,6 +139,8 @@ Own checks on the ECO layout
      - none
    * - kit-update check on the ECO database
      - pass, one listed estimate miss
+   * - SRAM paths at scaled corners on the scaled extraction (``make check-eco-sram``)
+     - pass: +1.869 ns setup at ss, +0.100 ns hold at ff (estimates)
 
 The clock tree is untouched (sign-off's frozen check finds no change in it), so the skew at ss
 reads 0.282 ns here against 0.250 ns in the routing stage only because the scaled rules load the
