@@ -134,11 +134,14 @@ check-rtl-freeze-fails:
 	grep '^check-rtl-freeze: FAIL: .*resample_ctrl: [1-9][0-9]* of [0-9]* points unproven' $(FREEZE_DIR)/faults/check.log
 
 # Continuous integration: the testbench, its coverage and mutants, and beside them the flow through
-# detailed routing with its own checks on each stage, then the equivalence of the routed layout.
-# Two jobs run at once, each with four threads. A failure stops only the steps that need its result.
+# detailed routing with its own checks on each stage, the equivalence of the routed layout, and the
+# kit-update ECO with its banned-cell count, routing gate and equivalence.
+# Three jobs run at once, each with four threads, since the mutants hold one for some 18 minutes and
+# the checks of the routed layout queue behind each other. A failure stops only the steps that need
+# its result.
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
-	$(MAKE) -k -j 2 --output-sync=target ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-route ci-clocks \
+	$(MAKE) -k -j 3 --output-sync=target ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-route ci-clocks \
 	  ci-sram ci-kit ci-scan ci-equiv ci-freeze ci-eco
 
 ci-rtl:
