@@ -190,6 +190,60 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      -
      -
+   * - Kit-update ECO on the signed-off layout (flow's own extraction with the scaled rules)
+     - 3ea9154
+     - GDS
+     - +0.390 (+0.527 with the installed kit's rules)
+     - 0
+     - +0.106
+     - none left after the incremental route
+     - 0 router
+     - 38 cells added, 19 removed, none moved
+   * - ECO sign-off, scaled extraction rules
+     - 393a882
+     - sign-off, PASS
+     - +0.570
+     - 0
+     - +0.094
+     -
+     - 0
+     - 4.41 mm2 die, 0.94 mm2 cells
+   * - Hand-off views of both kits and their read-back
+     - d621658
+     - views, read-back passes
+     - models within 3.3 ps of the flat block
+     -
+     -
+     -
+     -
+     -
+   * - CI on a clean clone, two jobs, beside the release run
+     - 6298893
+     - pass in 26.6 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CI on a clean clone, three jobs
+     - 206a4eb
+     - pass in 18.8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Release 1.0, ``make signoff`` from a clean clone, installed kit / ECO
+     - 6298893
+     - sign-off, PASS / PASS
+     - +0.648 / +0.570
+     - 0 / 0
+     - +0.092 / +0.094
+     -
+     - 0 / 0
+     - 4.41 mm2 die, 0.94 mm2 cells
 
 Records, by title:
 
@@ -206,3 +260,6 @@ Records, by title:
 - *Register ranges from 0 and the RTL comparison*
 - *Clock gating, the clk_core tree and the clock balance*
 - *Fourth full sign-off*
+- *Kit-update ECO*
+- *Hand-off views and their read-back*
+- *Release 1.0*
