@@ -42,7 +42,7 @@ define handoff_sum
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-# One laypnr session: $(call handoff_session,SCRIPT,LOG,SETTINGS)
+# One layout tool session: $(call handoff_session,SCRIPT,LOG,SETTINGS)
 handoff_session = $(3) THREADS=$(THREADS) DESIGN=$(DESIGN) $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # Copies, abstract and netlists of a kit
