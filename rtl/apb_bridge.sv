@@ -21,6 +21,7 @@ module apb_bridge (
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        core_stop,
+  input  logic        scan_en,
   input  logic        apb_up,
   output logic        acc_valid,
   output logic        acc_write,
@@ -53,14 +54,17 @@ module apb_bridge (
   core_state_t core_state;
 
   // APB side
+  logic answer;
+  logic clk_read;
+
   assign start = apb_psel && !apb_pready && !request;
+  assign answer = (request && (ack_seen || !core_up_apb)) || (start && !core_up_apb);
 
   always_ff @(posedge clk_apb or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       request     <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
     end else begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -68,29 +72,50 @@ module apb_bridge (
         request     <= 1'b0;
         apb_pready  <= 1'b1;
         apb_pslverr <= resp_err;
-        apb_prdata  <= resp_rdata;
       end else if (request && !core_up_apb) begin
         request     <= 1'b0;
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
-        apb_prdata  <= '0;
       end else if (start && !core_up_apb) begin
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
-        apb_prdata  <= '0;
       end else if (start && !ack_seen) begin
         request <= 1'b1;
       end
     end
   end
 
-  // holding registers
-  always_ff @(posedge clk_apb) begin
-    if (start && core_up_apb && !ack_seen) begin
-      hold_write <= apb_pwrite;
-      hold_addr  <= apb_paddr;
-      hold_wdata <= apb_pwdata;
+  clock_gate u_gate_read (
+    .clk       (clk_apb),
+    .enable    (answer),
+    .scan_en   (scan_en),
+    .gated_clk (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_prdata <= '0;
+    end else if (request && ack_seen) begin
+      apb_prdata <= resp_rdata;
+    end else begin
+      apb_prdata <= '0;
     end
+  end
+
+  // holding registers
+  logic clk_hold;
+
+  clock_gate u_gate_hold (
+    .clk       (clk_apb),
+    .enable    (start && core_up_apb && !ack_seen),
+    .scan_en   (scan_en),
+    .gated_clk (clk_hold)
+  );
+
+  always_ff @(posedge clk_hold) begin
+    hold_write <= apb_pwrite;
+    hold_addr  <= apb_paddr;
+    hold_wdata <= apb_pwdata;
   end
 
   sync_cell u_ack_sync (
@@ -145,16 +170,32 @@ module apb_bridge (
   end
 
   // core holding registers
-  always_ff @(posedge clk_core) begin
-    if (core_state == CORE_IDLE && request_seen && apb_up && !core_stop) begin
-      acc_write <= hold_write;
-      acc_addr  <= hold_addr;
-      acc_wdata <= hold_wdata;
-    end
-    if (core_state == CORE_BUSY && acc_done) begin
-      resp_err   <= acc_err;
-      resp_rdata <= acc_rdata;
-    end
+  logic clk_access;
+  logic clk_response;
+
+  clock_gate u_gate_access (
+    .clk       (clk_core),
+    .enable    (core_state == CORE_IDLE && request_seen && apb_up && !core_stop),
+    .scan_en   (scan_en),
+    .gated_clk (clk_access)
+  );
+
+  clock_gate u_gate_response (
+    .clk       (clk_core),
+    .enable    (core_state == CORE_BUSY && acc_done),
+    .scan_en   (scan_en),
+    .gated_clk (clk_response)
+  );
+
+  always_ff @(posedge clk_access) begin
+    acc_write <= hold_write;
+    acc_addr  <= hold_addr;
+    acc_wdata <= hold_wdata;
+  end
+
+  always_ff @(posedge clk_response) begin
+    resp_err   <= acc_err;
+    resp_rdata <= acc_rdata;
   end
 
 endmodule

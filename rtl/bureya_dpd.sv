@@ -139,6 +139,7 @@ module bureya_dpd #(
     .clk_core    (clk_core),
     .core_rst_n  (core_rst_n),
     .core_stop   (core_stop),
+    .scan_en     (scan_en),
     .apb_up      (apb_up),
     .acc_valid   (acc_valid),
     .acc_write   (acc_write),
@@ -154,6 +155,7 @@ module bureya_dpd #(
   ) u_csr_block (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .acc_valid   (acc_valid),
     .acc_write   (acc_write),
     .acc_addr    (acc_addr),
@@ -188,6 +190,7 @@ module bureya_dpd #(
   err_cdc_fifo u_err_fifo (
     .clk_err     (clk_err),
     .err_rst_n   (err_rst_n),
+    .scan_en     (scan_en),
     .core_up_err (core_up_err),
     .err_valid   (err_valid),
     .err_ready   (err_ready),
@@ -221,6 +224,7 @@ module bureya_dpd #(
     .clk         (clk_core),
     .rst_n       (core_rst_n),
     .core_stop   (core_stop),
+    .scan_en     (scan_en),
     .lane_en     (lane_en),
     .mu          (mu),
     .rec_valid   (rec_valid),

@@ -86,6 +86,7 @@ module carrier_lane #(
   lane_input u_input (
     .clk_core    (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .lane_en     (lane_en),
     .core_stop   (core_stop),
     .sym_req     (sym_req),
@@ -124,6 +125,7 @@ module carrier_lane #(
 
   rrc_filter u_filter (
     .clk_lane (clk_lane),
+    .scan_en  (scan_en),
     .clear    (clear),
     .coef     (coef),
     .start    (filt_start),
@@ -136,6 +138,7 @@ module carrier_lane #(
 
   farrow_interp u_farrow (
     .clk_lane (clk_lane),
+    .scan_en  (scan_en),
     .clear    (clear),
     .shift    (farrow_shift),
     .y_i      (y_i),

@@ -1,6 +1,8 @@
 // Control and status registers in clk_core, and the APB windows onto the lane tables.
-// An access from apb_bridge is decoded in the cycle of acc_valid. A register write is
-// performed at the next edge. A register read registers its word select at that edge and the
+// An access from apb_bridge is decoded in the cycle of acc_valid. A write to CTRL, STATUS or
+// FORMAT is performed at the next edge. Every other register word has a clock gate of its own,
+// opened by a write strobe that the decode registers at that edge, so its write is performed one
+// edge later, at the edge where a read takes its word. A register read registers its word select at that edge and the
 // word at the edge after, so that decode and mux get a cycle each, and either access is answered
 // in the cycle after that second edge. A table access is handed to lms_update and answered in
 // the cycle after lms_update returns it. Unmapped addresses are answered with an error, change
@@ -10,6 +12,7 @@ module csr_block #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // access from the bridge
   input  logic                        acc_valid,
@@ -130,10 +133,6 @@ module csr_block #(
       out_en          <= 1'b0;
       underrun_flag   <= '0;
       queue_full_flag <= 1'b0;
-      gain            <= 16'h1000;
-      mu              <= '0;
-      dropped_count   <= '0;
-      applied_count   <= '0;
     end else begin
       if (reg_write && global_hit && global_offset == REG_CTRL) begin
         lane_en <= acc_wdata[C-1:0];
@@ -146,68 +145,207 @@ module csr_block #(
         underrun_flag   <= underrun_flag | underrun;
         queue_full_flag <= queue_full_flag || queue_full;
       end
-      if (reg_write && global_hit && global_offset == REG_GAIN) begin
-        gain <= acc_wdata[15:0];
-      end
-      if (reg_write && global_hit && global_offset == REG_MU) begin
-        mu <= acc_wdata[15:0];
-      end
-      if (rec_dropped) begin
-        dropped_count <= dropped_count + 16'd1;
-      end
-      if (rec_applied) begin
-        applied_count <= applied_count + 16'd1;
-      end
+    end
+  end
+
+  // write strobes of the gated words
+  logic gain_write;
+  logic mu_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_write <= 1'b0;
+      mu_write   <= 1'b0;
+    end else begin
+      gain_write <= reg_write && global_hit && global_offset == REG_GAIN;
+      mu_write   <= reg_write && global_hit && global_offset == REG_MU;
+    end
+  end
+
+  logic clk_gain;
+  logic clk_mu;
+  logic clk_dropped;
+  logic clk_applied;
+
+  clock_gate u_gate_gain (
+    .clk       (clk),
+    .enable    (gain_write),
+    .scan_en   (scan_en),
+    .gated_clk (clk_gain)
+  );
+
+  clock_gate u_gate_mu (
+    .clk       (clk),
+    .enable    (mu_write),
+    .scan_en   (scan_en),
+    .gated_clk (clk_mu)
+  );
+
+  clock_gate u_gate_dropped (
+    .clk       (clk),
+    .enable    (rec_dropped),
+    .scan_en   (scan_en),
+    .gated_clk (clk_dropped)
+  );
+
+  clock_gate u_gate_applied (
+    .clk       (clk),
+    .enable    (rec_applied),
+    .scan_en   (scan_en),
+    .gated_clk (clk_applied)
+  );
+
+  always_ff @(posedge clk_gain or negedge rst_n) begin
+    if (!rst_n) begin
+      gain <= 16'h1000;
+    end else begin
+      gain <= acc_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk_mu or negedge rst_n) begin
+    if (!rst_n) begin
+      mu <= '0;
+    end else begin
+      mu <= acc_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk_dropped or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_count <= '0;
+    end else begin
+      dropped_count <= dropped_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_applied or negedge rst_n) begin
+    if (!rst_n) begin
+      applied_count <= '0;
+    end else begin
+      applied_count <= applied_count + 16'd1;
     end
   end
 
   // lane registers
   for (genvar l = 0; l < C; l++) begin : g_lane_reg
-    logic lane_write;
+    logic       lane_write;
+    logic       step_strobe;
+    logic       fcw_strobe;
+    logic       phase_strobe;
+    logic [5:0] coef_strobe;
+    logic       clk_step;
+    logic       clk_fcw;
+    logic       clk_phase;
+    logic       clk_underruns;
 
     assign lane_write = reg_write && lane_hit && lane_index == 3'(l);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        step_reg[l]       <= STEP_MAX;
-        fcw_reg[l]        <= '0;
-        phase_reg[l]      <= '0;
-        format_reg[l]     <= 3'd7;
-        underrun_count[l] <= '0;
-        for (int i = 0; i < 6; i++) begin
-          coef_reg[l][i] <= '0;
-        end
+        format_reg[l]  <= 3'd7;
+        step_strobe    <= 1'b0;
+        fcw_strobe     <= 1'b0;
+        phase_strobe   <= 1'b0;
+        coef_strobe    <= '0;
       end else begin
-        if (lane_write && lane_offset == LANE_STEP) begin
-          step_reg[l] <= step_write;
-        end
-        if (lane_write && lane_offset == LANE_FCW) begin
-          fcw_reg[l] <= acc_wdata;
-        end
         if (lane_write && lane_offset == LANE_FORMAT) begin
           format_reg[l] <= acc_wdata[2:0];
         end
-        if (lane_write && lane_offset == LANE_PHASE) begin
-          phase_reg[l] <= acc_wdata;
-        end
+        step_strobe  <= lane_write && lane_offset == LANE_STEP;
+        fcw_strobe   <= lane_write && lane_offset == LANE_FCW;
+        phase_strobe <= lane_write && lane_offset == LANE_PHASE;
         for (int i = 0; i < 6; i++) begin
-          if (lane_write && lane_offset == LANE_COEF0 + 4'(i)) begin
-            coef_reg[l][i] <= acc_wdata;
-          end
-        end
-        if (underrun[l]) begin
-          underrun_count[l] <= underrun_count[l] + 16'd1;
+          coef_strobe[i] <= lane_write && lane_offset == LANE_COEF0 + 4'(i);
         end
       end
+    end
+
+    clock_gate u_gate_step (
+      .clk       (clk),
+      .enable    (step_strobe),
+      .scan_en   (scan_en),
+      .gated_clk (clk_step)
+    );
+
+    clock_gate u_gate_fcw (
+      .clk       (clk),
+      .enable    (fcw_strobe),
+      .scan_en   (scan_en),
+      .gated_clk (clk_fcw)
+    );
+
+    clock_gate u_gate_phase (
+      .clk       (clk),
+      .enable    (phase_strobe),
+      .scan_en   (scan_en),
+      .gated_clk (clk_phase)
+    );
+
+    clock_gate u_gate_underruns (
+      .clk       (clk),
+      .enable    (underrun[l]),
+      .scan_en   (scan_en),
+      .gated_clk (clk_underruns)
+    );
+
+    always_ff @(posedge clk_step or negedge rst_n) begin
+      if (!rst_n) begin
+        step_reg[l] <= STEP_MAX;
+      end else begin
+        step_reg[l] <= step_write;
+      end
+    end
+
+    always_ff @(posedge clk_fcw or negedge rst_n) begin
+      if (!rst_n) begin
+        fcw_reg[l] <= '0;
+      end else begin
+        fcw_reg[l] <= acc_wdata;
+      end
+    end
+
+    always_ff @(posedge clk_phase or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_reg[l] <= '0;
+      end else begin
+        phase_reg[l] <= acc_wdata;
+      end
+    end
+
+    always_ff @(posedge clk_underruns or negedge rst_n) begin
+      if (!rst_n) begin
+        underrun_count[l] <= '0;
+      end else begin
+        underrun_count[l] <= underrun_count[l] + 16'd1;
+      end
+    end
+
+    for (genvar i = 0; i < 6; i++) begin : g_coef
+      logic clk_coef;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (coef_strobe[i]),
+        .scan_en   (scan_en),
+        .gated_clk (clk_coef)
+      );
+
+      always_ff @(posedge clk_coef or negedge rst_n) begin
+        if (!rst_n) begin
+          coef_reg[l][i] <= '0;
+        end else begin
+          coef_reg[l][i] <= acc_wdata;
+        end
+      end
+
+      assign coef[192*l + 32*i +: 32] = coef_reg[l][i];
     end
 
     assign step[32*l +: 32]       = step_reg[l];
     assign fcw[32*l +: 32]        = fcw_reg[l];
     assign phase[32*l +: 32]      = phase_reg[l];
     assign sym_bits_m1[3*l +: 3]  = format_reg[l];
-    for (genvar i = 0; i < 6; i++) begin : g_coef
-      assign coef[192*l + 32*i +: 32] = coef_reg[l][i];
-    end
   end
 
   // Lane word j is at offset j up to UNDERRUNS, then COEF0 onwards.
@@ -221,12 +359,21 @@ module csr_block #(
   // read select
   // The decoded selection is registered, so the word mux of the next cycle starts from one-hot
   // selects. A write selects nothing and reads 0.
-  always_ff @(posedge clk) begin
+  logic clk_select;
+
+  clock_gate u_gate_select (
+    .clk       (clk),
+    .enable    (acc_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_select)
+  );
+
+  always_ff @(posedge clk_select) begin
     for (int i = 0; i < 8; i++) begin
-      read_global[i] <= acc_valid && !acc_write && global_hit && global_offset == 3'(i);
+      read_global[i] <= !acc_write && global_hit && global_offset == 3'(i);
     end
     for (int l = 0; l < C; l++) begin
-      read_lane[l] <= acc_valid && !acc_write && lane_hit && lane_mapped && lane_index == 3'(l);
+      read_lane[l] <= !acc_write && lane_hit && lane_mapped && lane_index == 3'(l);
     end
     for (int j = 0; j < LANE_WORDS; j++) begin
       read_word[j] <= lane_offset == word_offset(j);
@@ -296,22 +443,43 @@ module csr_block #(
     end
   end
 
+  logic clk_answer;
+  logic clk_table;
+
+  clock_gate u_gate_answer (
+    .clk       (clk),
+    .enable    (reg_pending || (tab_req && tab_done)),
+    .scan_en   (scan_en),
+    .gated_clk (clk_answer)
+  );
+
+  clock_gate u_gate_table (
+    .clk       (clk),
+    .enable    (acc_valid && table_hit),
+    .scan_en   (scan_en),
+    .gated_clk (clk_table)
+  );
+
   always_ff @(posedge clk) begin
     if (acc_valid) begin
       acc_err <= !reg_hit && !table_hit;
     end
+  end
+
+  always_ff @(posedge clk_answer) begin
     if (reg_pending) begin
       acc_rdata <= read_value;
-    end else if (tab_req && tab_done) begin
+    end else begin
       acc_rdata <= tab_we ? '0 : tab_rdata;
     end
-    if (acc_valid && table_hit) begin
-      tab_we    <= acc_write;
-      tab_nco   <= nco_hit;
-      tab_lane  <= nco_hit ? nco_block[2:0] : pd_block[2:0];
-      tab_addr  <= nco_hit ? {1'b0, acc_addr[9:2]} : acc_addr[10:2];
-      tab_wdata <= acc_wdata;
-    end
+  end
+
+  always_ff @(posedge clk_table) begin
+    tab_we    <= acc_write;
+    tab_nco   <= nco_hit;
+    tab_lane  <= nco_hit ? nco_block[2:0] : pd_block[2:0];
+    tab_addr  <= nco_hit ? {1'b0, acc_addr[9:2]} : acc_addr[10:2];
+    tab_wdata <= acc_wdata;
   end
 
 endmodule

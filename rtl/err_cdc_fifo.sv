@@ -8,6 +8,7 @@ module err_cdc_fifo (
   // clk_err
   input  logic        clk_err,
   input  logic        err_rst_n,
+  input  logic        scan_en,
   input  logic        core_up_err,
   input  logic        err_valid,
   output logic        err_ready,
@@ -61,9 +62,18 @@ module err_cdc_fifo (
     end
   end
 
-  always_ff @(posedge clk_err) begin
-    if (push) begin
-      entry[wr_bin[2:0]] <= err_data;
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic clk_entry;
+
+    clock_gate u_gate (
+      .clk       (clk_err),
+      .enable    (push && wr_bin[2:0] == 3'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      entry[i] <= err_data;
     end
   end
 

@@ -53,11 +53,18 @@ module err_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_take) begin
-      write_addr <= write_count[7:0];
-      write_data <= fifo_data;
-    end
+  logic clk_write;
+
+  clock_gate u_gate_write (
+    .clk       (clk),
+    .enable    (fifo_take),
+    .scan_en   (scan_en),
+    .gated_clk (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
+    write_addr <= write_count[7:0];
+    write_data <= fifo_data;
   end
 
   // fetch on port 1
@@ -85,13 +92,29 @@ module err_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_start) begin
-      fetch_addr <= fetch_count[7:0];
-    end
-    if (fetch_ready) begin
-      rec_data <= fetch_data;
-    end
+  logic clk_fetch;
+  logic clk_record;
+
+  clock_gate u_gate_fetch (
+    .clk       (clk),
+    .enable    (fetch_start),
+    .scan_en   (scan_en),
+    .gated_clk (clk_fetch)
+  );
+
+  clock_gate u_gate_record (
+    .clk       (clk),
+    .enable    (fetch_ready),
+    .scan_en   (scan_en),
+    .gated_clk (clk_record)
+  );
+
+  always_ff @(posedge clk_fetch) begin
+    fetch_addr <= fetch_count[7:0];
+  end
+
+  always_ff @(posedge clk_record) begin
+    rec_data <= fetch_data;
   end
 
   sram_256x32 u_sram (

@@ -2,10 +2,13 @@
 // window of the last four filter samples gives the basis weights w3 to w0 over two stages, and mu
 // then passes through three Horner steps. Each step forms the product and adds the next weight in
 // carry-save form, with mu as Booth digits, and the stage after it resolves the carries. Weights
-// and mu travel beside the steps until their own step needs them.
+// and mu travel beside the steps until their own step needs them. The window, the weights and their
+// delays change only after a window shift, so each stage has a clock gate opened by the shift
+// delayed to that stage, or by the lane clear.
 
 module farrow_interp (
   input  logic        clk_lane,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        shift,
   input  logic [15:0] y_i,
@@ -33,17 +36,82 @@ module farrow_interp (
     sample[1] = y_q;
   end
 
+  // Shift delayed to each input stage
+  logic [6:1] shifted;
+
+  always_ff @(posedge clk_lane) begin
+    if (clear) begin
+      shifted <= '0;
+    end else begin
+      shifted <= {shifted[5:1], shift};
+    end
+  end
+
+  logic clk_window;
+  logic clk_partial;
+  logic clk_weights;
+  logic [4:1] clk_delay;
+
+  clock_gate u_gate_window (
+    .clk       (clk_lane),
+    .enable    (clear | shift),
+    .scan_en   (scan_en),
+    .gated_clk (clk_window)
+  );
+
+  clock_gate u_gate_partial (
+    .clk       (clk_lane),
+    .enable    (clear | shifted[1]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_partial)
+  );
+
+  clock_gate u_gate_weights (
+    .clk       (clk_lane),
+    .enable    (clear | shifted[2]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_weights)
+  );
+
+  clock_gate u_gate_delay1 (
+    .clk       (clk_lane),
+    .enable    (clear | shifted[3]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_delay[1])
+  );
+
+  clock_gate u_gate_delay2 (
+    .clk       (clk_lane),
+    .enable    (clear | shifted[4]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_delay[2])
+  );
+
+  clock_gate u_gate_delay3 (
+    .clk       (clk_lane),
+    .enable    (clear | shifted[5]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_delay[3])
+  );
+
+  clock_gate u_gate_delay4 (
+    .clk       (clk_lane),
+    .enable    (clear | shifted[6]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_delay[4])
+  );
+
   // Window
   // window[c][3] is the newest sample x3.
   logic signed [15:0] window [2][4];
 
-  always_ff @(posedge clk_lane) begin
+  always_ff @(posedge clk_window) begin
     for (int c = 0; c < 2; c++) begin
       if (clear) begin
         for (int i = 0; i < 4; i++) begin
           window[c][i] <= '0;
         end
-      end else if (shift) begin
+      end else begin
         for (int i = 0; i < 3; i++) begin
           window[c][i] <= window[c][i+1];
         end
@@ -62,7 +130,7 @@ module farrow_interp (
   logic signed [17:0] w1_odd [2];
   logic signed [15:0] center [2];
 
-  always_ff @(posedge clk_lane) begin
+  always_ff @(posedge clk_partial) begin
     for (int c = 0; c < 2; c++) begin
       if (clear) begin
         w3_outer[c] <= '0;
@@ -89,7 +157,7 @@ module farrow_interp (
   logic signed [W1_WIDTH-1:0] w1 [2];
   logic signed [W0_WIDTH-2:0] w0_half [2];
 
-  always_ff @(posedge clk_lane) begin
+  always_ff @(posedge clk_weights) begin
     for (int c = 0; c < 2; c++) begin
       if (clear) begin
         w3[c] <= '0;
@@ -123,22 +191,46 @@ module farrow_interp (
     end
   end
 
-  always_ff @(posedge clk_lane) begin
+  always_ff @(posedge clk_delay[1]) begin
     for (int c = 0; c < 2; c++) begin
       if (clear) begin
-        for (int i = 0; i < 2; i++) begin
-          w1_delay[c][i] <= '0;
-        end
-        for (int i = 0; i < 4; i++) begin
-          w0_delay[c][i] <= '0;
-        end
+        w1_delay[c][0] <= '0;
+        w0_delay[c][0] <= '0;
       end else begin
         w1_delay[c][0] <= w1[c];
-        w1_delay[c][1] <= w1_delay[c][0];
         w0_delay[c][0] <= w0_half[c];
-        for (int i = 1; i < 4; i++) begin
-          w0_delay[c][i] <= w0_delay[c][i-1];
-        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_delay[2]) begin
+    for (int c = 0; c < 2; c++) begin
+      if (clear) begin
+        w1_delay[c][1] <= '0;
+        w0_delay[c][1] <= '0;
+      end else begin
+        w1_delay[c][1] <= w1_delay[c][0];
+        w0_delay[c][1] <= w0_delay[c][0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_delay[3]) begin
+    for (int c = 0; c < 2; c++) begin
+      if (clear) begin
+        w0_delay[c][2] <= '0;
+      end else begin
+        w0_delay[c][2] <= w0_delay[c][1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_delay[4]) begin
+    for (int c = 0; c < 2; c++) begin
+      if (clear) begin
+        w0_delay[c][3] <= '0;
+      end else begin
+        w0_delay[c][3] <= w0_delay[c][2];
       end
     end
   end

@@ -3,6 +3,7 @@
 module lane_input (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lane_en,
   input  logic        core_stop,
   input  logic        sym_req,
@@ -31,10 +32,17 @@ module lane_input (
   assign index_mask = ~(9'h1fe << sym_bits_m1);
   assign address = rings_shifted | ({1'b0, sym_data[7:0]} & index_mask);
 
-  always_ff @(posedge clk_core) begin
-    if (sym_ready) begin
-      read_addr <= address;
-    end
+  logic clk_address;
+
+  clock_gate u_gate_address (
+    .clk       (clk_core),
+    .enable    (sym_ready),
+    .scan_en   (scan_en),
+    .gated_clk (clk_address)
+  );
+
+  always_ff @(posedge clk_address) begin
+    read_addr <= address;
   end
 
   // Read in flight
@@ -60,8 +68,31 @@ module lane_input (
   assign underrun = empty & lane_en;
 
   // Point register
-  always_ff @(posedge clk_core) begin
-    if (fetch_captured & lane_en) begin
+  // The register holds a point for one cycle and zero otherwise. Its gate opens on a capture and
+  // on the cycle after, and stays open through reset, so that it starts from zero.
+  logic capture;
+  logic point_live;
+  logic clk_point;
+
+  assign capture = fetch_captured & lane_en;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      point_live <= 1'b1;
+    end else begin
+      point_live <= capture;
+    end
+  end
+
+  clock_gate u_gate_point (
+    .clk       (clk_core),
+    .enable    (capture | point_live),
+    .scan_en   (scan_en),
+    .gated_clk (clk_point)
+  );
+
+  always_ff @(posedge clk_point) begin
+    if (capture) begin
       point_i <= read_data[15:0];
       point_q <= read_data[31:16];
     end else begin

@@ -5,13 +5,15 @@
 // C or more or its lane is disabled, and else reads the entry, computes
 // new = sat16(old - ((e * MU + 128) >> 8)) for I and Q while the read is in flight, and writes it
 // back six cycles after the read. The read data of the selected table pass one register before
-// they are used, because the tables stand up to 2 mm away across the die.
+// they are used, because the tables stand up to 2 mm away across the die. The working registers
+// have clock gates that open only in the cycles where they load.
 module lms_update #(
   parameter int NUM_CARRIERS = 3
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       core_stop,
+  input  logic                       scan_en,
   input  logic [NUM_CARRIERS-1:0]    lane_en,
   input  logic [15:0]                mu,
 
@@ -163,32 +165,76 @@ module lms_update #(
 
   // port 0 address and data
   // read_select holds one bit a table, the predistortion tables first, then the oscillator tables.
+  logic clk_port;
+  logic clk_wdata;
+  logic clk_record;
+
+  clock_gate u_gate_port (
+    .clk       (clk),
+    .enable    (apb_start | lms_start),
+    .scan_en   (scan_en),
+    .gated_clk (clk_port)
+  );
+
+  clock_gate u_gate_wdata (
+    .clk       (clk),
+    .enable    (apb_start | state == LMS_WRITE),
+    .scan_en   (scan_en),
+    .gated_clk (clk_wdata)
+  );
+
+  clock_gate u_gate_record (
+    .clk       (clk),
+    .enable    (lms_start),
+    .scan_en   (scan_en),
+    .gated_clk (clk_record)
+  );
+
   always_ff @(posedge clk) begin
     if (apb_start) begin
-      port_we     <= tab_we;
-      port_addr   <= tab_addr;
-      port_wdata  <= tab_wdata;
+      port_we <= tab_we;
+    end else if (lms_start) begin
+      port_we <= 1'b0;
+    end else if (state == LMS_WRITE) begin
+      port_we <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_port) begin
+    if (apb_start) begin
+      port_addr <= tab_addr;
       for (int l = 0; l < C; l++) begin
         read_select[l]   <= !tab_nco && tab_lane == 3'(l);
         read_select[C+l] <= tab_nco && tab_lane == 3'(l);
       end
-    end else if (lms_start) begin
-      port_we     <= 1'b0;
-      port_addr   <= rec_data[28:20];
+    end else begin
+      port_addr <= rec_data[28:20];
       for (int l = 0; l < C; l++) begin
         read_select[l]   <= rec_carrier == 3'(l);
         read_select[C+l] <= 1'b0;
       end
-      err_i       <= rec_data[9:0];
-      err_q       <= rec_data[19:10];
-      step_mu     <= mu;
-    end else if (state == LMS_WRITE) begin
-      port_we    <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_wdata) begin
+    if (apb_start) begin
+      port_wdata <= tab_wdata;
+    end else begin
       port_wdata <= {new_q, new_i};
     end
   end
 
+  always_ff @(posedge clk_record) begin
+    err_i   <= rec_data[9:0];
+    err_q   <= rec_data[19:10];
+    step_mu <= mu;
+  end
+
   // read data of the selected table, registered before use
+  logic clk_read;
+  logic clk_answer;
+  logic clk_old;
+
   always_comb begin
     select_rdata = '0;
     for (int l = 0; l < C; l++) begin
@@ -197,31 +243,71 @@ module lms_update #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_read (
+    .clk       (clk),
+    .enable    (state == APB_READ || state == LMS_READ),
+    .scan_en   (scan_en),
+    .gated_clk (clk_read)
+  );
+
+  clock_gate u_gate_answer (
+    .clk       (clk),
+    .enable    (state == APB_READ && wait_count == 3'd4),
+    .scan_en   (scan_en),
+    .gated_clk (clk_answer)
+  );
+
+  clock_gate u_gate_old (
+    .clk       (clk),
+    .enable    (state == LMS_READ && wait_count == 3'd4),
+    .scan_en   (scan_en),
+    .gated_clk (clk_old)
+  );
+
+  always_ff @(posedge clk_read) begin
     read_data <= select_rdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == APB_READ && wait_count == 3'd4) begin
-      tab_rdata <= read_data;
-    end
-    if (state == LMS_READ && wait_count == 3'd4) begin
-      old_i <= read_data[15:0];
-      old_q <= read_data[31:16];
-    end
+  always_ff @(posedge clk_answer) begin
+    tab_rdata <= read_data;
+  end
+
+  always_ff @(posedge clk_old) begin
+    old_i <= read_data[15:0];
+    old_q <= read_data[31:16];
   end
 
   // step size, two stages while the read is in flight
+  logic clk_product;
+  logic clk_scaled;
+
   assign mu_low  = {1'b0, step_mu[7:0]};
   assign mu_high = {1'b0, step_mu[15:8]};
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_product (
+    .clk       (clk),
+    .enable    (state == LMS_READ && wait_count == 3'd0),
+    .scan_en   (scan_en),
+    .gated_clk (clk_product)
+  );
+
+  clock_gate u_gate_scaled (
+    .clk       (clk),
+    .enable    (state == LMS_READ && wait_count == 3'd1),
+    .scan_en   (scan_en),
+    .gated_clk (clk_scaled)
+  );
+
+  always_ff @(posedge clk_product) begin
     prod_i_low  <= err_i * mu_low;
     prod_i_high <= err_i * mu_high;
     prod_q_low  <= err_q * mu_low;
     prod_q_high <= err_q * mu_high;
-    scaled_i    <= (27'(prod_i_high) <<< 8) + 27'(prod_i_low) + 27'sd128;
-    scaled_q    <= (27'(prod_q_high) <<< 8) + 27'(prod_q_low) + 27'sd128;
+  end
+
+  always_ff @(posedge clk_scaled) begin
+    scaled_i <= (27'(prod_i_high) <<< 8) + 27'(prod_i_low) + 27'sd128;
+    scaled_q <= (27'(prod_q_high) <<< 8) + 27'(prod_q_low) + 27'sd128;
   end
 
   assign delta_i = 19'(scaled_i >>> 8);

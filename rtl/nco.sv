@@ -65,7 +65,9 @@ module nco (
   // Quarter-wave table
   logic [31:0] table_word;
 
-  sram_256x32 u_sram (
+  sram_256x32 #(
+    .READ_GATE (1'b0)
+  ) u_sram (
     .clk0     (clk_core),
     .clk1     (clk_lane),
     .rst_n    (rst_n),

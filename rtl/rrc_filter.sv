@@ -4,9 +4,12 @@
 // through the taps in four groups on consecutive cycles while an accumulator adds each group, so a
 // sample is out 7 cycles after its start and the next start may come 4 cycles after this one.
 // Products and accumulator stay in carry-save form, and only the output stage resolves the carries.
+// The delay line and the output register have clock gates of their own, opened by an even start or
+// the last accumulation and by the lane clear.
 
 module rrc_filter (
   input  logic         clk_lane,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic [191:0] coef,
   input  logic         start,
@@ -104,13 +107,25 @@ module rrc_filter (
     end
   end
 
-  always_ff @(posedge clk_lane) begin
+  logic clk_line;
+
+  clock_gate u_gate_line (
+    .clk       (clk_lane),
+    .enable    (clear | (start & !odd)),
+    .scan_en   (scan_en),
+    .gated_clk (clk_line)
+  );
+
+  always_ff @(posedge clk_line) begin
     for (int c = 0; c < 2; c++) begin
-      for (int k = 0; k < TAPS; k++) begin
-        if (clear) begin
+      if (clear) begin
+        for (int k = 0; k < TAPS; k++) begin
           taps[c][k] <= '0;
-        end else begin
-          taps[c][k] <= line_next[c][k];
+        end
+      end else begin
+        taps[c][0] <= point[c];
+        for (int k = 1; k < TAPS; k++) begin
+          taps[c][k] <= taps[c][k-1];
         end
       end
     end
@@ -271,11 +286,20 @@ module rrc_filter (
     end
   end
 
-  always_ff @(posedge clk_lane) begin
+  logic clk_output;
+
+  clock_gate u_gate_output (
+    .clk       (clk_lane),
+    .enable    (clear | stage[5]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
     if (clear) begin
       y_i <= '0;
       y_q <= '0;
-    end else if (stage[5]) begin
+    end else begin
       y_i <= saturate(total[0][ACC_WIDTH-1:15]);
       y_q <= saturate(total[1][ACC_WIDTH-1:15]);
     end

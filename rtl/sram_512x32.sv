@@ -2,9 +2,13 @@
 // high. A port-0 request is registered beside the macro, latched by it at the next edge, and its
 // read data are registered one edge later. Port 1 takes the caller's registered request. When a
 // port-0 write of the same address is latched at the same edge, we return the written word,
-// because the macro's own read is undefined then.
+// because the macro's own read is undefined then. The request, forwarding and read capture registers
+// have clock gates that open only when they load, and READ_GATE leaves the port-1 capture on the
+// caller's clock where it reads every cycle.
 
-module sram_512x32 (
+module sram_512x32 #(
+  parameter bit READ_GATE = 1'b1
+) (
   input  logic        clk0,
   input  logic        clk1,
   input  logic        rst_n,
@@ -35,7 +39,16 @@ module sram_512x32 (
     end
   end
 
-  always_ff @(posedge clk0) begin
+  logic clk_request;
+
+  clock_gate u_gate_request (
+    .clk       (clk0),
+    .enable    (p0_req),
+    .scan_en   (scan_en),
+    .gated_clk (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
     we0 <= p0_we;
     addr0 <= p0_addr;
     wdata0 <= p0_wdata;
@@ -124,10 +137,17 @@ module sram_512x32 (
     end
   end
 
-  always_ff @(posedge clk0) begin
-    if (read0) begin
-      p0_rdata <= dout0;
-    end
+  logic clk_answer;
+
+  clock_gate u_gate_answer (
+    .clk       (clk0),
+    .enable    (read0),
+    .scan_en   (scan_en),
+    .gated_clk (clk_answer)
+  );
+
+  always_ff @(posedge clk_answer) begin
+    p0_rdata <= dout0;
   end
 
   // Port 1 forwarding
@@ -143,15 +163,42 @@ module sram_512x32 (
     end
   end
 
+  logic clk_forward;
+
+  clock_gate u_gate_forward (
+    .clk       (clk1),
+    .enable    (req0 & we0),
+    .scan_en   (scan_en),
+    .gated_clk (clk_forward)
+  );
+
   always_ff @(posedge clk1) begin
     forward <= req0 & we0 & (addr0 == p1_addr);
+  end
+
+  always_ff @(posedge clk_forward) begin
     forward_data <= wdata0;
   end
 
   // Port 1 read capture
-  always_ff @(posedge clk1) begin
-    if (read1) begin
+  if (READ_GATE) begin : g_read_gate
+    logic clk_read;
+
+    clock_gate u_gate_read (
+      .clk       (clk1),
+      .enable    (read1),
+      .scan_en   (scan_en),
+      .gated_clk (clk_read)
+    );
+
+    always_ff @(posedge clk_read) begin
       p1_rdata <= forward ? forward_data : dout1;
+    end
+  end else begin : g_read_free
+    always_ff @(posedge clk1) begin
+      if (read1) begin
+        p1_rdata <= forward ? forward_data : dout1;
+      end
     end
   end
 
