@@ -36,7 +36,7 @@ buffer_ports
 set_max_fanout 24 [current_design]
 repair_design
 
-# Inferred clock gates at their registers' centroid
+# Group clock gates at their registers' centroid
 # The placer pulls a gate toward its enable logic as much as toward its registers. The lane gates
 # stay where the placer put them, near the root: each lane spans most of the die's width, and with
 # the gate at the lane's centroid the tree behind it took 2.6 ns at ss and the clk_core skew grew to 0.39 ns.
@@ -75,7 +75,7 @@ detailed_placement
 estimate_parasitics -placement
 set report $::env(RESULTS_DIR)/3_place.rpt
 set file [open $report w]
-puts $file "== inferred clock gates moved to their registers' centroid"
+puts $file "== group clock gates moved to their registers' centroid"
 foreach gate [lsort -index 0 $gate_report] {
   puts $file [format "  %-48s %5d registers, moved %7.1f um" {*}$gate]
 }
