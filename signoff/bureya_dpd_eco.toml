@@ -29,9 +29,10 @@ start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The banned cells of the start, which the ECO removes
 except = [
-  "_078304_", "_078578_", "_079894_", "_094473_", "_095152_", "_095571_", "_098456_", "_100393_",
-  "_110583_", "_112000_", "_112010_", "_112024_", "_118697_", "_121950_", "_124328_", "_124370_",
-  "_124585_", "_124625_", "_133351_",
+  "_069111_", "_069136_", "_079965_", "_088507_", "_089096_", "_093617_", "_096706_", "_106411_",
+  "_106412_", "_106788_", "_107279_", "_108424_", "_111026_", "_111357_", "_116652_", "_116664_",
+  "_116679_", "_116687_", "_116691_", "_116729_", "_116819_", "_117387_", "_118713_", "_122107_",
+  "_122141_", "_123448_", "_123454_", "_124028_", "_124030_", "_124123_",
 ]
 reason = "a kit update taken by ECO after sign-off: chip integration keeps the block's abstract, the clock tree keeps its signed-off skew, and no other cell of the signed-off placement moves"
 
@@ -39,8 +40,8 @@ reason = "a kit update taken by ECO after sign-off: chip integration keeps the b
 # by at most three cells
 [[goal]]
 figure = "cells_removed"
-min = 19
-max = 19
+min = 30
+max = 30
 
 [[goal]]
 figure = "cells_moved"
@@ -48,4 +49,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 57
+max = 90
