@@ -111,27 +111,37 @@ check-xreset-fails:
 	  > $(SIM_DIR)/xreset/faults/check.log 2>&1
 	grep '^check-xreset: FAIL: functional: dac_valid unknown' $(SIM_DIR)/xreset/faults/check.log
 
-# Proof that every RTL module changed since the freeze equals its frozen version
-RTL_FREEZE = 15b86b6
+# Proof that every RTL module changed since release 1.0 equals its 1.0 version, with each clock gate
+# read as its registers' load enable. Modules whose registers changed are listed in RTL_CHANGES.
+RTL_REFERENCE = 6298893
+RTL_CHANGES = scripts/rtl_changes_1_1.txt
 FREEZE_DIR = build/freeze
 KIT_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(foreach macro,$(MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
-FREEZE_CHECK = python3 scripts/check_rtl_freeze.py --freeze $(RTL_FREEZE) --liberty $(KIT_LIBERTY)
+FREEZE_CHECK = python3 scripts/check_rtl_freeze.py --reference $(RTL_REFERENCE) --table $(RTL_CHANGES) \
+  --liberty $(KIT_LIBERTY) --jobs 4
 
 check-rtl-freeze:
 	$(FREEZE_CHECK) --rtl $(RTL) --work $(FREEZE_DIR)
 
-# The proof must fail on a copy of the RTL whose filter start is read one bit too far down the wrap
-# delay line, as if its index had not been shifted with the line's range.
-FREEZE_FAULT = $(FREEZE_DIR)/faults/resample_ctrl.sv
+# The proof must fail on a copy of the RTL with three faults: the filter start read one bit too far
+# down the wrap delay line, the filter's delay line gate opened on odd starts too, and the APB
+# holding registers' gate fed from clk_core.
+FREEZE_FAULTS = $(FREEZE_DIR)/faults
+FREEZE_FAULTED = resample_ctrl.sv rrc_filter.sv apb_bridge.sv
 
 check-rtl-freeze-fails:
-	mkdir -p $(dir $(FREEZE_FAULT))
-	sed 's/wrap_delay\[START_DELAY-1\]/wrap_delay[START_DELAY]/' rtl/resample_ctrl.sv > $(FREEZE_FAULT)
-	! cmp -s rtl/resample_ctrl.sv $(FREEZE_FAULT)
-	! $(FREEZE_CHECK) --rtl $(patsubst rtl/resample_ctrl.sv,$(FREEZE_FAULT),$(RTL)) --work $(dir $(FREEZE_FAULT)) \
-	  > $(FREEZE_DIR)/faults/check.log 2>&1
-	grep '^check-rtl-freeze: FAIL: .*resample_ctrl: [1-9][0-9]* of [0-9]* points unproven' $(FREEZE_DIR)/faults/check.log
+	mkdir -p $(FREEZE_FAULTS)
+	sed 's/wrap_delay\[START_DELAY-1\]/wrap_delay[START_DELAY]/' rtl/resample_ctrl.sv > $(FREEZE_FAULTS)/resample_ctrl.sv
+	sed 's/(clear | (start & !odd))/(clear | start)/' rtl/rrc_filter.sv > $(FREEZE_FAULTS)/rrc_filter.sv
+	sed '/u_gate_hold (/,/);/s/(clk_apb)/(clk_core)/' rtl/apb_bridge.sv > $(FREEZE_FAULTS)/apb_bridge.sv
+	for file in $(FREEZE_FAULTED); do ! cmp -s rtl/$$file $(FREEZE_FAULTS)/$$file || exit 1; done
+	! $(FREEZE_CHECK) --work $(FREEZE_FAULTS) \
+	  --rtl $(foreach file,$(RTL),$(if $(filter $(notdir $(file)),$(FREEZE_FAULTED)),$(FREEZE_FAULTS)/$(notdir $(file)),$(file))) \
+	  > $(FREEZE_FAULTS)/check.log 2>&1
+	grep '^check-rtl-freeze: FAIL: .*resample_ctrl: [1-9][0-9]* of [0-9]* points unproven' $(FREEZE_FAULTS)/check.log
+	grep '^check-rtl-freeze: FAIL: .*rrc_filter: [1-9][0-9]* of [0-9]* points unproven' $(FREEZE_FAULTS)/check.log
+	grep '^check-rtl-freeze: FAIL: .*apb_bridge: registers on another clock: hold_.* clk_apb -> clk_core' $(FREEZE_FAULTS)/check.log
 
 # Continuous integration: the testbench, its coverage and mutants, and beside them the flow through
 # detailed routing with its own checks on each stage, the equivalence of the routed layout, and the

@@ -139,3 +139,114 @@ loads once a filter sample, one cycle in four, which is well under one, so it ge
 where the plan's table leaves it on the lane gate.
 
 Groups that stay on the lane gate or the free clock are listed with the results.
+
+Equivalence with release 1.0
+----------------------------
+
+``make check-rtl-freeze`` compared each changed module with the freeze (15b86b6) on one clock, and
+it failed on the release 1.1 RTL, because every gated register now sits on a gate cell's output.
+The check now takes release 1.0 (6298893) as its reference and reads every clock gate as a load
+enable before the proof. A register on a gate's output becomes a register on the gate's input
+clock that loads when the gate's enable (GATE or SCE) was high before the edge and holds
+otherwise, which is what the latch in the sdlclkp does. Gates behind gates multiply their
+enables, and a FIFO word on a gated clock becomes a write port with the gate's enable. The rtl/
+files are read as they are, ``clock_gate`` with its kit cell included. A gated clock that reaches
+anything else (a macro clock pin, logic or a port) stops the check, because the reading would not
+hold there. ``scan_en`` is held low on both sides, since it opens every gate during shift where 1.0
+held its registers.
+
+Registers are paired by name and the proof steps them all together, so the script also compares
+the clock port of every register on both sides and fails on one that moved. This closes the gap
+that the freeze proof left open (see the record on register ranges). Every changed module is
+either proven or listed in ``scripts/rtl_changes_1_1.txt`` with what changed. The check prints the
+listed ones with the line "register stage added/changed, locked bench and gate edge check stand
+in". A changed module that is neither listed nor proven fails it, and so does a listed module that
+equals 1.0.
+
+Modules proven equal to 1.0 at their registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Points proven
+     - Gates read as enables
+     - Time (s)
+   * - ``rrc_filter``
+     - 6,362
+     - 2 (delay line, output)
+     - 137 to 162
+   * - ``err_cdc_fifo``
+     - 346
+     - 8 (one a FIFO word)
+     - 3 to 5
+   * - ``apb_bridge``
+     - 179
+     - 4 (read data, holding registers in both clocks)
+     - 2 to 4
+   * - ``err_queue``
+     - 159
+     - 3 (write, fetch, record)
+     - 2 to 3
+   * - ``nco``
+     - 550
+     - none
+     - 3 to 4
+
+``err_queue`` and ``nco`` are proven with their ``sram_256x32`` instance cut out. Its inputs
+become outputs of the module and its outputs become inputs, so the proof shows that both versions
+drive the wrapper alike, and the wrapper stands in the list. The only change in ``nco`` is the
+wrapper's ``READ_GATE`` parameter, which goes with the cut.
+
+Modules listed, with the locked testbench and the gate edge check standing in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - What changed at the registers
+   * - ``farrow_interp``
+     - shift delay register added, window, weights and their delays hold between shifts
+   * - ``lane_input``
+     - ``point_live`` added, point register holds zero between captures
+   * - ``csr_block``
+     - write strobes registered, gated words written one edge later
+   * - ``lms_update``
+     - read data, products and scaled error hold outside their load cycles
+   * - ``sram_256x32``, ``sram_512x32``
+     - port-0 request and write forward registers hold between requests
+   * - ``carrier_lane``
+     - holds ``farrow_interp``, ``lane_input`` and both table wrappers
+   * - ``bureya_dpd``
+     - holds every listed module
+
+As a cross-check we ran the proof on the listed leaf modules too, and each fails exactly where the
+table says: ``lane_input`` on ``point_i`` and ``point_q`` (32 of 82 points), ``lms_update`` on the
+read data, products and scaled error (162 of 437), ``csr_block`` on the gated configuration words
+and read select (918 of 1,208), ``farrow_interp`` on the window, the weights and their delays (586
+of 7,137). ``carrier_lane`` stops before the proof, because in 1.0 already its lane gate drives the
+table macros' read clocks, and the wrappers' proofs stop at the macro cells, which have no model.
+
+``make check-rtl-freeze`` passed in 2 min 45 s with four proofs at a time, ``rrc_filter`` taking
+most of it. ``make check-rtl-freeze-fails`` passed in 4 min 56 s. It runs the check on a copy of
+the RTL with three faults, and each fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - ``resample_ctrl``: filter start read from ``wrap_delay[START_DELAY]``
+     - 2 of 374 points unproven
+   * - ``rrc_filter``: delay line gate opened by ``start`` without ``!odd``
+     - 384 of 6,362 points unproven, the whole delay line (2 x 12 x 16 bits)
+   * - ``apb_bridge``: holding register gate fed from ``clk_core``
+     - registers on another clock (``hold_addr[0] clk_apb -> clk_core`` and the rest)
+
+By hand, ``err_cdc_fifo`` with every FIFO word's gate opened on any push also failed (256 of 346
+points unproven).
+
+What this leaves unchecked: the listed modules have no proof against 1.0, scan mode is not
+compared, and a proof rests on one step of induction over registers paired by name, so a change
+that needs an invariant over a new register (``point_live``) cannot pass and is listed instead.
+The results of the locked testbench and the gate edge check are not part of this record.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Proof that every RTL module changed since the freeze still equals its frozen version."""
+"""Proof that every RTL module changed since a reference release equals its reference version."""
 
 import argparse
 import json
@@ -7,9 +7,21 @@ import re
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 STATUS = r"Of those cells (\d+) are proven and (\d+) are unproven"
+GATE_CELL = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
+WITH_ENABLE = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$dffsr": "$dffsre"}
+LISTED_REASON = "register stage added/changed, locked bench and gate edge check stand in"
+
+# The test enable opens every gate during shift, where the reference registers held, so both sides
+# are compared in functional mode with it low. The scan check covers shift.
+SCAN_ENABLE = "scan_en"
+
+
+class CheckError(Exception):
+    pass
 
 
 def fail(message):
@@ -24,32 +36,57 @@ def git_show(revision, path):
     return result.stdout
 
 
-# Each side is read, flattened and its arrays turned into registers. equiv_make pairs signals by name
-# and bit position, so a register whose range moved to 0 still pairs with its frozen self. Both sides
-# step on one clock, so a register moved to another clock would not be seen here.
-def proof_script(module, frozen, current, liberty):
-    read = []
-    for files, side in ((frozen, "gold"), (current, "gate")):
-        read += [
+def read_table(path):
+    listed = {}
+    boxes = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split(None, 2)
+        if len(fields) != 3 or fields[0] not in ("listed", "box"):
+            fail(f"{path}:{number}: expected 'listed MODULE DETAIL' or 'box MODULE SUBMODULE'")
+        kind, module, rest = fields
+        if kind == "listed":
+            listed[module] = rest
+        else:
+            boxes.setdefault(module, []).append(rest)
+    return listed, boxes
+
+
+# Each side is read with its boxed submodules left as instances and written out flat, before the
+# clock gates are read as enables. Memories are mapped to registers only after that, because a
+# write port may sit on a gated clock.
+def prepare_script(module, reference, current, liberty, boxes, work):
+    lines = [f"read_liberty -lib {' '.join(map(str, liberty))}", "design -save cells"]
+    box_options = " ".join(f"--blackboxed-module {box}" for box in boxes)
+    for files, side in ((reference, "reference"), (current, "current")):
+        lines += [
             "design -load cells",
-            f"read_slang --top {module} {' '.join(map(str, files))}",
+            f"read_slang --top {module} {box_options} {' '.join(map(str, files))}",
             f"hierarchy -top {module}",
             "proc",
             "flatten",
             "memory -nomap",
-            "memory_map",
-            "async2sync",
             "opt_clean",
             f"rename {module} {side}",
-            f"design -stash {side}",
+            f"select {side}",
+            f"write_json -selected -noscopeinfo {work / side}.json",
         ]
+    return "\n".join([*lines, ""])
+
+
+# Registers are paired by name and bit position, so a register whose range moved to 0 still pairs
+# with its reference self. Every register steps on one clock here, which is why each register's
+# clock port is compared separately before the proof.
+def proof_script(liberty, netlist):
     return "\n".join([
         f"read_liberty -lib {' '.join(map(str, liberty))}",
-        "design -save cells",
-        *read,
-        "design -copy-from gold -as gold gold",
-        "design -copy-from gate -as gate gate",
-        "equiv_make gold gate equiv",
+        f"read_json {netlist}",
+        "memory_map",
+        "async2sync",
+        "opt_clean",
+        "equiv_make reference current equiv",
         "hierarchy -top equiv",
         "equiv_struct",
         "equiv_simple",
@@ -59,33 +96,308 @@ def proof_script(module, frozen, current, liberty):
     ])
 
 
+def binary(value, width=32):
+    return format(value, f"0{width}b")
+
+
+def parameter_bit(cell, name, index):
+    value = cell["parameters"][name]
+    return value[-1 - index] == "1"
+
+
+class Netlist:
+    """One flat module of the JSON netlist, with room for new cells and bits."""
+
+    def __init__(self, module, side):
+        self.module = module
+        self.side = side
+        self.cells = module["cells"]
+        bits = [bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int)]
+        bits += [bit for cell in self.cells.values() for port in cell["connections"].values()
+                 for bit in port if isinstance(bit, int)]
+        self.next_bit = max(bits, default=1) + 1
+        self.next_cell = 0
+
+    def add(self, kind, a, b=None):
+        width = len(a)
+        output = list(range(self.next_bit, self.next_bit + width))
+        self.next_bit += width
+        parameters = {"A_SIGNED": binary(0), "A_WIDTH": binary(width), "Y_WIDTH": binary(width)}
+        connections = {"A": a, "Y": output}
+        if b is not None:
+            parameters.update({"B_SIGNED": binary(0), "B_WIDTH": binary(width)})
+            connections["B"] = b
+        self.cells[f"$proof${self.next_cell}"] = {
+            "hide_name": 1, "type": kind, "parameters": parameters, "attributes": {},
+            "connections": connections}
+        self.next_cell += 1
+        return output
+
+    def all_of(self, bits):
+        result = bits[0]
+        for bit in bits[1:]:
+            result = self.add("$and", [result], [bit])[0]
+        return result
+
+    def tie_low(self, port):
+        if self.module["ports"].get(port, {}).get("direction") != "input":
+            return
+        bits = set(self.module["ports"].pop(port)["bits"])
+        for cell in self.cells.values():
+            for name, connection in cell["connections"].items():
+                cell["connections"][name] = ["0" if bit in bits else bit for bit in connection]
+        for name, net in list(self.module["netnames"].items()):
+            if bits & set(net["bits"]):
+                del self.module["netnames"][name]
+
+
+# A gated register is read as a register on the gate's own clock that loads when the gate's enable
+# (GATE or SCE) was high before the edge, and holds otherwise, as the latch in the cell makes it.
+# Gates behind gates multiply their enables. A gated clock that reaches anything but a register
+# clock, a memory write clock or another gate's clock input fails the check, and so does a
+# falling-edge register behind a gate, because that reading would not hold there.
+def gates_as_enables(netlist):
+    gates = {}
+    for name, cell in netlist.cells.items():
+        if GATE_CELL.match(cell["type"]):
+            pins = cell["connections"]
+            gates[pins["GCLK"][0]] = (name, pins["CLK"][0], pins["GATE"][0], pins["SCE"][0])
+
+    enables = {}
+
+    def root(clock):
+        chain = []
+        seen = set()
+        while clock in gates:
+            if clock in seen:
+                raise CheckError(f"{netlist.side}: clock gates in a loop")
+            seen.add(clock)
+            name, source, gate, test = gates[clock]
+            if name not in enables:
+                enables[name] = netlist.add("$or", [gate], [test])[0]
+            chain.append(enables[name])
+            clock = source
+        return clock, chain
+
+    registers = 0
+    for name, cell in list(netlist.cells.items()):
+        kind = cell["type"]
+        pins = cell["connections"]
+
+        # Memory write ports
+        if kind == "$mem_v2":
+            width = int(cell["parameters"]["WIDTH"], 2)
+            for port, clock in enumerate(pins["RD_CLK"]):
+                if root(clock)[1]:
+                    raise CheckError(f"{netlist.side}: read port {port} of {name} is on a gated clock")
+            for port, clock in enumerate(pins["WR_CLK"]):
+                clock, chain = root(clock)
+                if not chain:
+                    continue
+                if not parameter_bit(cell, "WR_CLK_ENABLE", port) or not parameter_bit(cell, "WR_CLK_POLARITY", port):
+                    raise CheckError(f"{netlist.side}: write port {port} of {name} is not on the rising gated edge")
+                enable = netlist.all_of(chain)
+                bits = slice(port * width, (port + 1) * width)
+                pins["WR_EN"][bits] = netlist.add("$and", pins["WR_EN"][bits], [enable] * width)
+                pins["WR_CLK"][port] = clock
+                registers += 1
+            continue
+
+        # Registers
+        if kind not in WITH_ENABLE and kind not in WITH_ENABLE.values():
+            continue
+        clock, chain = root(pins["CLK"][0])
+        if not chain:
+            continue
+        if not parameter_bit(cell, "CLK_POLARITY", 0):
+            raise CheckError(f"{netlist.side}: {name} is on the falling edge of a gated clock")
+        if kind in WITH_ENABLE:
+            cell["type"] = WITH_ENABLE[kind]
+        else:
+            own = pins["EN"][0]
+            if not parameter_bit(cell, "EN_POLARITY", 0):
+                own = netlist.add("$not", [own])[0]
+            chain = [own, *chain]
+        cell["parameters"]["EN_POLARITY"] = binary(1, 1)
+        pins["EN"] = [netlist.all_of(chain)]
+        pins["CLK"] = [clock]
+        registers += 1
+
+    # The wrapper's port names go with the gate, since a second name on a register's output keeps
+    # equiv_make from pairing that register's readers.
+    wrapper_pins = set()
+    for name, *_ in gates.values():
+        if "." in name:
+            parent = name.rsplit(".", 1)[0] + "."
+            wrapper_pins |= {(parent, tuple(bits)) for bits in netlist.cells[name]["connections"].values()}
+        del netlist.cells[name]
+    for name, net in list(netlist.module["netnames"].items()):
+        if any(name.startswith(parent) and tuple(net["bits"]) == bits for parent, bits in wrapper_pins):
+            del netlist.module["netnames"][name]
+    for name, cell in netlist.cells.items():
+        for pin, bits in cell["connections"].items():
+            if gates.keys() & set(bits):
+                raise CheckError(f"{netlist.side}: a gated clock reaches {name} ({cell['type']}) pin {pin}")
+    for name, port in netlist.module["ports"].items():
+        if gates.keys() & set(port["bits"]):
+            raise CheckError(f"{netlist.side}: a gated clock reaches port {name}")
+    return len(gates), registers
+
+
+def register_clocks(netlist):
+    """Clock port of every register bit by each public name of the bit, and of every memory."""
+    port_of = {}
+    for name, port in netlist.module["ports"].items():
+        for bit in port["bits"]:
+            port_of.setdefault(bit, name)
+    names = {}
+    for name, net in netlist.module["netnames"].items():
+        if net.get("hide_name"):
+            continue
+        for index, bit in enumerate(net["bits"]):
+            names.setdefault(bit, []).append((name, index))
+    clocks = {}
+    for cell in netlist.cells.values():
+        if cell["type"] == "$mem_v2":
+            write = sorted({port_of.get(bit, f"net {bit}") for bit in cell["connections"]["WR_CLK"]})
+            clocks[(cell["parameters"]["MEMID"], "write")] = " ".join(write)
+            continue
+        if cell["type"] not in WITH_ENABLE.values() and cell["type"] not in WITH_ENABLE:
+            continue
+        clock = cell["connections"]["CLK"][0]
+        for bit in cell["connections"]["Q"]:
+            for key in names.get(bit, []):
+                clocks[key] = port_of.get(clock, f"net {clock}")
+    return clocks
+
+
+# A boxed submodule is cut out: its outputs become inputs of the module and its inputs become
+# outputs, under the instance's name on both sides. The proof then shows that both sides drive the
+# box alike, while the box's behaviour at its ports is left to its own entry.
+def cut_boxes(netlist, boxes):
+    ports = netlist.module["ports"]
+    for name, cell in list(netlist.cells.items()):
+        if cell["type"] not in boxes:
+            continue
+        for pin, bits in cell["connections"].items():
+            direction = cell["port_directions"][pin]
+            if direction == "input":
+                bits = netlist.add("$pos", bits)
+            elif direction != "output":
+                raise CheckError(f"{netlist.side}: {name} pin {pin} is {direction}")
+            ports[f"{name}.{pin}"] = {"direction": "output" if direction == "input" else "input", "bits": bits}
+        del netlist.cells[name]
+
+
+def transform(work, target, boxes):
+    designs = [json.loads((work / f"{side}.json").read_text()) for side in ("reference", "current")]
+    netlists = [Netlist(design["modules"][side], side) for design, side in zip(designs, ("reference", "current"))]
+    for netlist in netlists:
+        cut_boxes(netlist, boxes)
+    ports = [{name: (port["direction"], len(port["bits"])) for name, port in netlist.module["ports"].items()
+              if name != SCAN_ENABLE} for netlist in netlists]
+    if ports[0] != ports[1]:
+        difference = sorted(set(ports[0].items()) ^ set(ports[1].items()))
+        raise CheckError(f"ports differ: {difference}")
+
+    counts = []
+    for netlist in netlists:
+        netlist.tie_low(SCAN_ENABLE)
+        counts.append(gates_as_enables(netlist))
+
+    reference_clocks, current_clocks = map(register_clocks, netlists)
+    moved = sorted(f"{name}[{index}] {reference_clocks[(name, index)]} -> {current_clocks[(name, index)]}"
+                   for name, index in reference_clocks.keys() & current_clocks.keys()
+                   if reference_clocks[(name, index)] != current_clocks[(name, index)])
+    if moved:
+        raise CheckError(f"registers on another clock: {', '.join(moved[:4])}")
+
+    modules = {netlist.side: netlist.module for netlist in netlists}
+    target.write_text(json.dumps({"creator": designs[1].get("creator", ""), "modules": modules}))
+    return counts
+
+
+def run_yosys(script, log, timeout):
+    try:
+        return subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(script)], capture_output=True,
+                              timeout=timeout, check=False).returncode
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"no answer within {timeout} s ({log})")
+    except OSError as error:
+        raise CheckError(f"yosys can't start: {error}")
+
+
+def prove(module, reference, current, args, boxes):
+    work = args.work / module
+    work.mkdir(parents=True, exist_ok=True)
+    for old in work.glob("*.json"):
+        old.unlink()
+
+    prepare = work / "prepare.ys"
+    prepare.write_text(prepare_script(module, reference, current, args.liberty, boxes, work))
+    code = run_yosys(prepare, work / "prepare.log", args.timeout)
+    if code != 0 or not (work / "current.json").is_file():
+        raise CheckError(f"reading failed, exit {code} ({work / 'prepare.log'})")
+
+    gated = work / "gated.json"
+    counts = transform(work, gated, boxes)
+
+    proof = work / "proof.ys"
+    log = work / "proof.log"
+    proof.write_text(proof_script(args.liberty, gated))
+    code = run_yosys(proof, log, args.timeout)
+    status = re.findall(STATUS, log.read_text(errors="replace")) if log.is_file() else []
+    if not status:
+        raise CheckError(f"the proof did not finish, exit {code} ({log})")
+    proven, unproven = map(int, status[-1])
+    if code != 0 or proven == 0 or unproven != 0:
+        raise CheckError(f"{unproven} of {proven + unproven} points unproven ({log})")
+    (reference_gates, _), (current_gates, current_registers) = counts
+    boxed = f", {' and '.join(boxes)} boxed" if boxes else ""
+    return (f"proven, {proven} points, {current_gates} gates on {current_registers} registers"
+            f" read as enables ({reference_gates} in the reference){boxed}")
+
+
+def timed(module, *arguments):
+    start = time.monotonic()
+    try:
+        return True, prove(module, *arguments), time.monotonic() - start
+    except CheckError as error:
+        return False, str(error), time.monotonic() - start
+    except Exception as error:
+        return False, f"the check broke: {error!r}", time.monotonic() - start
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--freeze", required=True, help="commit of the frozen RTL")
+    parser.add_argument("--reference", required=True, help="commit of the reference RTL")
+    parser.add_argument("--table", type=Path, required=True, help="listed and boxed modules")
     parser.add_argument("--rtl", type=Path, nargs="+", required=True)
     parser.add_argument("--liberty", type=Path, nargs="+", required=True)
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
-    for source in [*args.rtl, *args.liberty]:
+    for source in [*args.rtl, *args.liberty, args.table]:
         if not source.is_file():
             fail(f"no source {source}")
     args.work.mkdir(parents=True, exist_ok=True)
+    listed, boxes = read_table(args.table)
 
-    # Frozen sources, matched by file name
-    frozen_files = json.loads(git_show(args.freeze, "design.json"))["files"]
-    if sorted(Path(name).name for name in frozen_files) != sorted(source.name for source in args.rtl):
-        fail(f"the file list differs from the one at {args.freeze}")
-    frozen_dir = args.work / "frozen"
-    frozen_dir.mkdir(exist_ok=True)
-    frozen = []
+    # Reference sources, matched by file name
+    reference_files = json.loads(git_show(args.reference, "design.json"))["files"]
+    if sorted(Path(name).name for name in reference_files) != sorted(source.name for source in args.rtl):
+        fail(f"the file list differs from the one at {args.reference}")
+    reference_dir = args.work / "reference"
+    reference_dir.mkdir(exist_ok=True)
+    reference = []
     changed = []
     for source in args.rtl:
-        text = git_show(args.freeze, f"rtl/{source.name}")
-        copy = frozen_dir / source.name
+        text = git_show(args.reference, f"rtl/{source.name}")
+        copy = reference_dir / source.name
         copy.write_text(text)
-        frozen.append(copy)
+        reference.append(copy)
         current = source.read_text()
         if text != current:
             module = re.search(r"^\s*module\s+(\w+)", current, re.M)
@@ -93,34 +405,36 @@ def main():
                 fail(f"no module in {source}")
             changed.append(module.group(1))
 
-    failures = []
-    for module in changed:
-        script = args.work / f"{module}.ys"
-        log = args.work / f"{module}.log"
-        script.write_text(proof_script(module, frozen, args.rtl, args.liberty))
-        start = time.monotonic()
-        try:
-            result = subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(script)], capture_output=True,
-                                    timeout=args.timeout, check=False)
-        except subprocess.TimeoutExpired:
-            failures.append(f"{module}: no answer within {args.timeout} s ({log})")
-            continue
-        except OSError as error:
-            fail(f"yosys can't start: {error}")
-        seconds = time.monotonic() - start
+    stale = sorted((listed.keys() | boxes.keys()) - set(changed))
+    if stale:
+        fail(f"{args.table} names modules that equal {args.reference}: {', '.join(stale)}")
+    both = sorted(listed.keys() & boxes.keys())
+    if both:
+        fail(f"{args.table} both lists and boxes {', '.join(both)}")
 
-        status = re.findall(STATUS, log.read_text(errors="replace")) if log.is_file() else []
-        if not status:
-            failures.append(f"{module}: the proof did not finish, exit {result.returncode} ({log})")
-            continue
-        proven, unproven = map(int, status[-1])
-        print(f"{module}: {proven} points proved, {unproven} unproven, {seconds:.0f} s")
-        if result.returncode != 0 or proven == 0 or unproven != 0:
-            failures.append(f"{module}: {unproven} of {proven + unproven} points unproven ({log})")
+    for module in changed:
+        if module in listed:
+            print(f"{module}: listed, {LISTED_REASON} ({listed[module]})")
+
+    # Proofs, up to four at a time
+    to_prove = [module for module in changed if module not in listed]
+    failures = []
+    start = time.monotonic()
+    with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
+        jobs = {module: pool.submit(timed, module, reference, args.rtl, args, boxes.get(module, []))
+                for module in to_prove}
+        for module, job in jobs.items():
+            passed, message, seconds = job.result()
+            if passed:
+                print(f"{module}: {message}, {seconds:.0f} s", flush=True)
+            else:
+                print(f"{module}: not proven: {message}, {seconds:.0f} s", flush=True)
+                failures.append(f"{module}: {message}")
 
     if failures:
         fail("; ".join(failures))
-    print(f"check-rtl-freeze: PASS: {len(changed)} changed modules equal to {args.freeze}: {', '.join(changed)}")
+    print(f"check-rtl-freeze: PASS: {len(to_prove)} changed modules proven equal to {args.reference}"
+          f" in {time.monotonic() - start:.0f} s, {len(changed) - len(to_prove)} listed")
 
 
 if __name__ == "__main__":
