@@ -153,10 +153,16 @@ read-back*). The internal clock tree is in the models as latency: clk_core reach
 3.5 to 3.9 ns after its pin at ss and 1.3 to 1.4 ns at ff, so a top that balances its own flops to
 the block must allow for that.
 
-The hand-off SDC of each mode stands alone. Its port budgets are counted from the register clock
-pin nearest each clock's mean arrival, as in sign-off, and its SRAM derates are those of ss. The file
-header lists the factors for tt and ff. When this SDC is timed in OpenSTA, output delays against a
-reference pin read up to 0.26 ns optimistic there, so we time it in the layout tool's timer.
+The hand-off SDC of each mode stands alone and reads the same in every timer. Its port budgets count
+from the mean clock arrival at the block's registers, as in sign-off, and that arrival at ss is
+already part of each input and output delay, which counts from the clock's edge at the port. On the
+installed kit, for example, a symbol input has 3.6 ns of budget and 3.76 ns of clk_core arrival, so
+its maximum input delay reads 7.36 ns. The file header names the register that each arrival was taken
+from. The port delays and the SRAM derates are those of ss, and the header lists the SRAM factors for
+tt and ff. At another corner the clock arrivals differ (clk_core reaches its registers 1.3 to 1.4 ns
+after its pin at ff), so the port delays must be resolved again for it. ``make check-handoff`` times
+this SDC in the layout tool's timer and in OpenSTA, and both read every path group and port figure
+within 3 ps of the flat block.
 
 SRAM timing
 -----------

@@ -4,11 +4,12 @@ ifndef RCX_DIR
 include flow/stages.mk
 endif
 
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func shift
 
-# The hand-off SDC holds the numbers of sign-off's setup corner, where the SRAM scaling binds.
+# The hand-off SDC holds the clock arrivals and SRAM derates of sign-off's setup corner, where the SRAM
+# scaling binds.
 HANDOFF_SDC_CORNER = ss_100C_1v60
 
 # Routed database, GDS and extraction rules of each kit
@@ -89,10 +90,11 @@ $(HANDOFF_DIR)/$(1)/work/$(2).$(3).sum: flow/handoff_sdc.tcl flow/handoff_sdc_ch
   /opt/signoff/sdc.tcl $(HANDOFF_LIBS_$(3)) $(HANDOFF_DIR)/$(1)/$(DESIGN).$(3).spef FORCE
 	$$(call handoff_sum,$(THREADS),$($(1)_DB))
 
-$(HANDOFF_DIR)/$(1)/work/$(2).$(3).sdc: $(HANDOFF_DIR)/$(1)/work/$(2).$(3).sum
+$(HANDOFF_DIR)/$(1)/work/$(2).$(3).sdc $(HANDOFF_DIR)/$(1)/work/$(2).$(3).pin.sdc &: $(HANDOFF_DIR)/$(1)/work/$(2).$(3).sum
 	$$(call handoff_session,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/sdc.$(2).$(3).log,HANDOFF_DB=$($(1)_DB) \
 	  MODE=$(2) MODE_SDC=constraints/$(2).sdc CORNER=$(3) CORNER_LIBS='$(HANDOFF_LIBS_$(3))' \
-	  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(DESIGN).$(3).spef SDC_FILE=$$@)
+	  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(DESIGN).$(3).spef SDC_FILE=$(HANDOFF_DIR)/$(1)/work/$(2).$(3).sdc \
+	  PIN_SDC_FILE=$(HANDOFF_DIR)/$(1)/work/$(2).$(3).pin.sdc)
 endef
 
 define handoff_mode
@@ -130,8 +132,9 @@ handoff-files-eco: $(call handoff_files,eco)
 #    flat block at that corner under the model's constraints.
 #    The abstract's antenna areas against the routed nets, and the netlist with supplies (OpenROAD, on
 #    the kit's LEF) against the routed database's instances and supply connections.
-# 2. The netlist, the SDC of each mode and the SPEF of the SDC's corner in the timer, against the
-#    project's constraints on the routed database with its own extraction.
+# 2. The netlist, the SDC of each mode and the SPEF of the SDC's corner in the layout tool's timer and
+#    in OpenSTA (OpenROAD), each against the project's constraints on the routed database with its own
+#    extraction, read by the layout tool.
 HANDOFF_CASES = tests/cases/handoff
 MODEL_TOLERANCE = 0.005
 SDC_TOLERANCE = 0.003
@@ -142,12 +145,12 @@ handoff_top = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' BLOCK_LEF=$(1)/$(DES
   TOP_SDC=$(HANDOFF_CASES)/clocks.sdc PORT_SDC=$(HANDOFF_CASES)/ports.sdc FIGURES_FILE=$(4) \
   ANTENNA_FILE=$(basename $(4)).antenna.txt $(OPENROAD) flow/handoff_top.tcl > $(5) 2>&1
 
-# $(call handoff_readback,KIT DIR,SDC,FIGURES,LOG)
+# $(call handoff_readback,KIT DIR,SDC,FIGURES,LOG,TIMER)
 handoff_readback = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
   SRAM_LEFS='$(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/lef/$(sram).lef)' \
   CORNER_LIBS='$(HANDOFF_LIBS_$(HANDOFF_SDC_CORNER))' NETLIST_FILE=$(1)/$(DESIGN).v DESIGN=$(DESIGN) \
   SPEF_FILE=$(1)/$(DESIGN).$(HANDOFF_SDC_CORNER).spef SDC_FILE=$(2) FIGURES_FILE=$(3) THREADS=$(THREADS) \
-  $(PNR) flow/handoff_readback.tcl > $(4) 2>&1
+  $(5) flow/handoff_readback.tcl > $(4) 2>&1
 
 # $(call handoff_supplies,NETLIST,FIGURES,LOG)
 handoff_supplies = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
@@ -195,11 +198,16 @@ check-handoff-$(1): check-handoff-$(1)-files
 	    RULES=$(call handoff_rules,$(1),$(HANDOFF_SDC_CORNER)) MODE=$$$$mode MODE_SDC=constraints/$$$$mode.sdc \
 	    FIGURES_FILE=$$$$check/reference.$$$$mode.txt THREADS=$(THREADS) $(PNR) flow/handoff_reference.tcl \
 	    > $$$$check/reference.$$$$mode.log 2>&1 || status=1; \
-	  $(call handoff_readback,$$$$dir,$$$$dir/$(DESIGN).$$$$mode.sdc,$$$$check/readback.$$$$mode.txt,$$$$check/readback.$$$$mode.log) \
+	  $(call handoff_readback,$$$$dir,$$$$dir/$(DESIGN).$$$$mode.sdc,$$$$check/readback.$$$$mode.txt,$$$$check/readback.$$$$mode.log,$(PNR)) \
 	    || status=1; \
 	  grep '^check-handoff' $$$$check/readback.$$$$mode.log; \
-	  python3 scripts/handoff_compare.py --label "$$$$mode at $(HANDOFF_SDC_CORNER)" --tolerance $(SDC_TOLERANCE) \
+	  python3 scripts/handoff_compare.py --label "$$$$mode, layout tool" --tolerance $(SDC_TOLERANCE) \
 	    $$$$check/reference.$$$$mode.txt $$$$check/readback.$$$$mode.txt || status=1; \
+	  $(call handoff_readback,$$$$dir,$$$$dir/$(DESIGN).$$$$mode.sdc,$$$$check/opensta.$$$$mode.txt,$$$$check/opensta.$$$$mode.log,$(OPENROAD)) \
+	    || status=1; \
+	  grep '^check-handoff' $$$$check/opensta.$$$$mode.log; \
+	  python3 scripts/handoff_compare.py --label "$$$$mode, OpenSTA" --tolerance $(SDC_TOLERANCE) \
+	    $$$$check/reference.$$$$mode.txt $$$$check/opensta.$$$$mode.txt || status=1; \
 	done; \
 	if [ $$$$status = 0 ]; then echo "check-handoff: PASS: $(1)"; else echo "check-handoff: FAIL: $(1)"; fi; \
 	exit $$$$status
@@ -217,7 +225,9 @@ check-handoff:
 # against the slow corner's flat figures, on an abstract whose clk_core pin claims 1 um2 more gate
 # area, on a functional SDC whose clk_core period is 9.5 ns, on one that sources the sign-off helper
 # again, on a netlist with supplies whose first cell has VPWR on VSS, and on a hand-off that lacks the
-# typical model.
+# typical model. OpenSTA must fail on the functional SDC with its port budgets against the register
+# clock pins again, which the layout tool still reads within tolerance, and on one whose DAC output
+# delays have lost the clock arrival.
 HANDOFF_FAULTS = $(HANDOFF_DIR)/installed/tests
 HANDOFF_FAULT_TOP = $(call handoff_top,$(HANDOFF_DIR)/installed,$(firstword $(LIB_FILES)),$(1),$(HANDOFF_FAULTS)/$(2).txt,$(HANDOFF_FAULTS)/$(2).log)
 
@@ -225,6 +235,8 @@ check-handoff-fails: check-handoff-installed-files
 	@for file in flat.ss_100C_1v60.txt flat.ss_100C_1v60.antenna.txt flat.ss_100C_1v60.supplies.txt reference.func.txt; do \
 	  test -s $(HANDOFF_DIR)/installed/check/$$file || { echo "check-handoff-fails: no $$file, run make check-handoff-installed first"; exit 1; }; \
 	done
+	@test -s $(HANDOFF_DIR)/installed/work/func.$(HANDOFF_SDC_CORNER).pin.sdc \
+	  || { echo "check-handoff-fails: no func.$(HANDOFF_SDC_CORNER).pin.sdc, run make handoff-installed first"; exit 1; }
 	@mkdir -p $(HANDOFF_FAULTS)
 	awk '/^    pin\("dac_valid"\) \{/ { skip = 1 } !skip { print } skip && /^    \}$$/ { skip = 0 }' \
 	  $(HANDOFF_DIR)/installed/$(DESIGN).ss_100C_1v60.lib > $(HANDOFF_FAULTS)/no_pin.lib
@@ -246,13 +258,27 @@ check-handoff-fails: check-handoff-installed-files
 	sed 's/^create_clock -name clk_core -period 9\.090900 /create_clock -name clk_core -period 9.500000 /' \
 	  $(HANDOFF_DIR)/installed/$(DESIGN).func.sdc > $(HANDOFF_FAULTS)/period.sdc
 	! cmp -s $(HANDOFF_DIR)/installed/$(DESIGN).func.sdc $(HANDOFF_FAULTS)/period.sdc
-	$(call handoff_readback,$(HANDOFF_DIR)/installed,$(HANDOFF_FAULTS)/period.sdc,$(HANDOFF_FAULTS)/period.txt,$(HANDOFF_FAULTS)/period.log)
+	$(call handoff_readback,$(HANDOFF_DIR)/installed,$(HANDOFF_FAULTS)/period.sdc,$(HANDOFF_FAULTS)/period.txt,$(HANDOFF_FAULTS)/period.log,$(PNR))
 	! python3 scripts/handoff_compare.py --label "func, 9.5 ns" --tolerance $(SDC_TOLERANCE) \
 	  $(HANDOFF_DIR)/installed/check/reference.func.txt $(HANDOFF_FAULTS)/period.txt > $(HANDOFF_FAULTS)/period.cmp
 	grep '^func, 9.5 ns  *setup\.clk_core .*FAIL$$' $(HANDOFF_FAULTS)/period.cmp
 	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/installed/$(DESIGN).func.sdc; } > $(HANDOFF_FAULTS)/helper.sdc
-	! $(call handoff_readback,$(HANDOFF_DIR)/installed,$(HANDOFF_FAULTS)/helper.sdc,$(HANDOFF_FAULTS)/helper.txt,$(HANDOFF_FAULTS)/helper.log)
+	! $(call handoff_readback,$(HANDOFF_DIR)/installed,$(HANDOFF_FAULTS)/helper.sdc,$(HANDOFF_FAULTS)/helper.txt,$(HANDOFF_FAULTS)/helper.log,$(PNR))
 	grep '^check-handoff: FAIL: .*helper.sdc holds commands that are no constraints: {1 source}' $(HANDOFF_FAULTS)/helper.log
+	$(call handoff_readback,$(HANDOFF_DIR)/installed,$(HANDOFF_DIR)/installed/work/func.$(HANDOFF_SDC_CORNER).pin.sdc,$(HANDOFF_FAULTS)/pin.txt,$(HANDOFF_FAULTS)/pin.log,$(PNR))
+	python3 scripts/handoff_compare.py --label "func, pins, layout tool" --tolerance $(SDC_TOLERANCE) \
+	  $(HANDOFF_DIR)/installed/check/reference.func.txt $(HANDOFF_FAULTS)/pin.txt > $(HANDOFF_FAULTS)/pin.cmp
+	$(call handoff_readback,$(HANDOFF_DIR)/installed,$(HANDOFF_DIR)/installed/work/func.$(HANDOFF_SDC_CORNER).pin.sdc,$(HANDOFF_FAULTS)/pin.opensta.txt,$(HANDOFF_FAULTS)/pin.opensta.log,$(OPENROAD))
+	! python3 scripts/handoff_compare.py --label "func, pins, OpenSTA" --tolerance $(SDC_TOLERANCE) \
+	  $(HANDOFF_DIR)/installed/check/reference.func.txt $(HANDOFF_FAULTS)/pin.opensta.txt > $(HANDOFF_FAULTS)/pin.opensta.cmp
+	grep '^func, pins, OpenSTA  *setup\.out\.clk_core .*FAIL$$' $(HANDOFF_FAULTS)/pin.opensta.cmp
+	awk '/^set_output_delay .* -max -add_delay \[get_ports \{dac_/ { $$2 = "4.500000" } { print }' \
+	  $(HANDOFF_DIR)/installed/$(DESIGN).func.sdc > $(HANDOFF_FAULTS)/latency.sdc
+	! cmp -s $(HANDOFF_DIR)/installed/$(DESIGN).func.sdc $(HANDOFF_FAULTS)/latency.sdc
+	$(call handoff_readback,$(HANDOFF_DIR)/installed,$(HANDOFF_FAULTS)/latency.sdc,$(HANDOFF_FAULTS)/latency.txt,$(HANDOFF_FAULTS)/latency.log,$(OPENROAD))
+	! python3 scripts/handoff_compare.py --label "func, DAC at 4.5, OpenSTA" --tolerance $(SDC_TOLERANCE) \
+	  $(HANDOFF_DIR)/installed/check/reference.func.txt $(HANDOFF_FAULTS)/latency.txt > $(HANDOFF_FAULTS)/latency.cmp
+	grep '^func, DAC at 4.5, OpenSTA  *setup\.out\.clk_core .*FAIL$$' $(HANDOFF_FAULTS)/latency.cmp
 	awk '!done && /\.VPWR\(VDD\)/ { sub(/\.VPWR\(VDD\)/, ".VPWR(VSS)"); done = 1 } { print }' \
 	  $(HANDOFF_DIR)/installed/$(DESIGN).pg.v > $(HANDOFF_FAULTS)/swapped.pg.v
 	$(call handoff_supplies,$(HANDOFF_FAULTS)/swapped.pg.v,$(HANDOFF_FAULTS)/swapped.txt,$(HANDOFF_FAULTS)/swapped.log)

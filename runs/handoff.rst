@@ -34,16 +34,32 @@ each from scratch, and a stage runs again only when the content of its inputs ch
      - write_timing_model, one corner a session, functional mode, that corner's parasitics
    * - constraints
      - ``bureya_dpd.func.sdc``, ``bureya_dpd.shift.sdc``
-     - the mode's SDC read on the routed database with propagated clocks, then write_sdc
+     - the mode's SDC read on the routed database with propagated clocks, then write_sdc, with each
+       clock's arrival at ss moved into the port delays
 
 Constraints
 -----------
 
 The project's SDC takes the port budgets from the sign-off helper's ``at_mean_arrival``. On a routed
-database that resolves to the register clock pin nearest the clock's mean arrival, so the written SDC
-holds lines such as ``set_input_delay 3.6 -clock clk_core -max -reference_pin [get_pins {...}]`` and
-needs neither the helper nor ``source``. The generating session refuses an SDC with any command that
-is not a constraint, and the read-back checks the same before it reads one.
+database that resolves to the register clock pin nearest the clock's mean arrival, and write_sdc keeps
+each budget against that pin (``set_input_delay 3.6 -clock clk_core -max -reference_pin [get_pins
+{...}]``). Timers read such a line differently (see *Port budgets in every timer* below), so the
+hand-off SDC holds no reference pin. The generating session times every port once against the pin and
+once with the same delay from the clock's ideal edge, and moves the delay by the change in the port's
+worst slack. A maximum input delay thus gains the pin's late arrival and a minimum one its early
+arrival. An output delay loses the early arrival on its maximum and the late one on its minimum, each
+moved toward the other by the credit for the clock path that the port's registers share with the pin.
+On the installed kit the symbol inputs read ``set_input_delay 7.360042 -clock [get_clocks {clk_core}]
+-max -add_delay [get_ports {sym_data[0]}]``, and the maximum output delay of ``dac_valid`` is 0.970074
+ns (4.5 ns less the early arrival of 3.4019 ns and 0.1280 ns of shared clock path). Ports that no timed
+path passes (``apb_paddr[1:0]``, ``apb_penable``) take the pin's own arrival on the same side.
+
+The header names the pin of each clock with its early and late arrival and the range that went into
+the port delays. Those are the ss arrivals, so the port delays hold at ss only, as the SRAM derates
+below do. The generating session refuses an SDC with any command that is not a constraint or with a
+reference pin left in it, and the read-back checks the first before it reads one. The session also
+writes the same constraints with the reference pins kept (``work/func.ss_100C_1v60.pin.sdc``), which
+``make check-handoff-fails`` reads as a bad input.
 
 The SRAM derates differ by corner, because a sign-off session scales the macros' typical view by the
 kit's cell ratios (``scripts/sram_scale.tcl``). We write the hand-off SDC with the ss_100C_1v60
@@ -84,10 +100,10 @@ Read-back
    it. Its instance count and the number of supply pins on the right net (power on VDD, ground on VSS)
    must equal those of the routed database, and none may be open or swapped.
 4. The netlist without supplies, the kit's Liberty and SRAM LEFs, the ss SPEF and the SDC of each mode
-   are read in the layout tool's timer. Worst setup and hold of every path group, and of the paths from
-   inputs and to outputs by clock, are compared with the same figures from ``constraints/func.sdc`` or
-   ``shift.sdc`` on the routed database, with the sign-off variables set and an extraction of its own.
-   Tolerance 3 ps.
+   are read in the layout tool's timer and again in OpenSTA (OpenROAD). Worst setup and hold of every
+   path group, and of the paths from inputs and to outputs by clock, are compared with the same
+   figures from ``constraints/func.sdc`` or ``shift.sdc`` on the routed database in the layout tool,
+   with the sign-off variables set and an extraction of its own. Tolerance 3 ps for each timer.
 5. Every expected file must exist and be non-empty.
 
 Results
@@ -163,35 +179,160 @@ port, while the block's registers see clk_core up to 3.4 ns later at ss. The lar
      - +16.4331 / +0.4221
      - +16.4234 / +0.4516
 
-All 21 functional and 19 shift figures agree to 0.1 ps for both kits, and all 460 antenna areas
-agree exactly. The netlist with supplies holds 374,354 instances with 1,426,046 supply pins on the
-installed kit (374,369 and 1,426,106 on the ECO), as the databases do, with none open or swapped.
+In the layout tool all 21 functional and 19 shift figures agree to 0.1 ps for both kits, and in
+OpenSTA to 1.5 ps (*Port budgets in every timer*). All 460 antenna areas agree exactly. The netlist
+with supplies holds 374,354 instances with 1,426,046 supply pins on the installed kit (374,369 and
+1,426,106 on the ECO), as the databases do, with none open or swapped.
 
 ``make check-handoff-fails`` sees the read-back fail on a model without the dac_valid pin, on the ff
 model set against the ss flat figures (3.86 ns off), on an abstract whose clk_core pin claims 1 um2
 more gate area, on a netlist with supplies whose first cell has VPWR on VSS, on a functional SDC with
 a clk_core period of 9.5 ns (setup 0.409 ns off), on an SDC that sources the sign-off helper again,
-and on a hand-off without its tt model.
+and on a hand-off without its tt model. OpenSTA must also fail on the two bad inputs of the next
+section.
 
-Other timers
-------------
+Port budgets in every timer
+---------------------------
 
-OpenSTA 3.1.0 (``sta``) reads the same netlist, SPEF and SDC and agrees within 1.2 ps on every
-internal group. Output delays given against a ``-reference_pin`` come out differently. For setup it
-takes that pin's late arrival without reconvergence credit, where the layout tool takes the early
-arrival with the credit, and hold moves the same way. Its output paths are optimistic by that
-difference:
+Release 1.0 wrote the port budgets against reference pins. OpenSTA, as ``sta`` 3.1.0 and inside
+OpenROAD 26Q2, read that netlist, SPEF and SDC within 1.2 ps of the layout tool on every internal
+group, but read the output ports optimistic. For an output's setup check it takes the reference pin's
+late arrival as the capture clock and credits no common path. The layout tool takes the early arrival
+and credits the clock path that the launching register shares with the pin. For hold OpenSTA takes
+the early arrival, and the layout tool the late one less the credit. On ``dac_valid`` of the
+installed kit (ns):
 
 ::
 
-  sta func   hold.out.clk_core    0.6250    0.8879  +262.9 ps  FAIL
-  sta func   setup.out.clk_core   1.0244    1.2548  +230.4 ps  FAIL
-  sta func   setup.out.clk_err    5.6451    5.7268   +81.7 ps  FAIL
-  sta shift  setup.clk_apb       27.7743   27.8317   +57.4 ps  FAIL
+  layout tool   capture 12.4928 (3.4019 after the edge)   credit 0.1280   slack 1.4833
+  OpenSTA       capture 12.8510 (3.7600 after the edge)   credit 0.0000   slack 1.7142
 
-The read-back therefore times the SDC in the layout tool. An integrator who times the block's SDC in
-OpenSTA must allow for up to 0.26 ns on the output ports, or replace the reference pins by the clock's
-mean latency.
+The input ports were read alike, because both timers launch a maximum input delay at the pin's late
+arrival and a minimum one at its early arrival.
+
+The hand-off SDC now carries these arrivals in its numbers (*Constraints* above), and the read-back
+times it in both timers against the flat block. The arrivals that went into the port delays at ss
+(ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit, clock
+     - pin early / late
+     - inputs, max / min
+     - outputs, max
+     - outputs, min
+   * - installed, clk_core
+     - 3.4019 / 3.7600
+     - 3.7600 / 3.4019
+     - 3.4961 to 3.6206
+     - 3.5029 to 3.6659
+   * - installed, clk_apb
+     - 1.1510 / 1.2721
+     - 1.2721 / 1.1510
+     - 1.2145 to 1.2721
+     - 1.1511 to 1.2086
+   * - installed, clk_err
+     - 1.3748 / 1.5195
+     - 1.5195 / 1.3748
+     - 1.4382
+     - 1.4562
+   * - ECO, clk_core
+     - 3.4981 / 3.8663
+     - 3.8663 / 3.4981
+     - 3.5961 to 3.6315
+     - 3.6578 to 3.7683
+   * - ECO, clk_apb
+     - 1.1693 / 1.2924
+     - 1.2924 / 1.1693
+     - 1.2340 to 1.2923
+     - 1.1693 to 1.2277
+   * - ECO, clk_err
+     - 1.3994 / 1.5467
+     - 1.5467 / 1.3994
+     - 1.4642
+     - 1.4819
+
+.. list-table:: Largest difference from the flat block, over 21 functional or 19 shift figures (ps)
+   :header-rows: 1
+
+   * - Kit, mode
+     - 1.0 SDC, layout tool
+     - 1.0 SDC, OpenSTA
+     - hand-off SDC, layout tool
+     - hand-off SDC, OpenSTA
+   * - installed, func
+     - 0.0
+     - +262.9
+     - 0.0
+     - 1.2
+   * - installed, shift
+     - 0.1
+     - +265.2
+     - 0.1
+     - 1.4
+   * - ECO, func
+     - 0.0
+     - +269.9
+     - 0.0
+     - 1.2
+   * - ECO, shift
+     - 0.0
+     - +271.3
+     - 0.0
+     - 1.5
+
+Each cell below gives the flat block, OpenSTA on the 1.0 SDC, and OpenSTA and the layout tool on the
+hand-off SDC.
+
+.. list-table:: Output port slacks in func at ss (ns)
+   :header-rows: 1
+
+   * - Figure
+     - installed
+     - ECO
+   * - setup.out.clk_core
+     - +1.0244 / +1.2548 / +1.0246 / +1.0244
+     - +0.8938 / +1.1281 / +0.8937 / +0.8938
+   * - hold.out.clk_core
+     - +0.6250 / +0.8879 / +0.6241 / +0.6250
+     - +0.6505 / +0.9204 / +0.6498 / +0.6505
+   * - setup.out.clk_err
+     - +5.6451 / +5.7268 / +5.6455 / +5.6451
+     - +5.5799 / +5.6628 / +5.5803 / +5.5799
+   * - hold.out.clk_err
+     - +1.6214 / +1.7025 / +1.6211 / +1.6214
+     - +1.6550 / +1.7373 / +1.6547 / +1.6550
+   * - setup.out.clk_apb
+     - +8.9833 / +9.0085 / +8.9838 / +8.9833
+     - +8.9251 / +8.9474 / +8.9255 / +8.9251
+   * - hold.out.clk_apb
+     - +1.4724 / +1.4974 / +1.4720 / +1.4724
+     - +1.4820 / +1.5073 / +1.4817 / +1.4820
+
+In OpenSTA the input figures were within 1.4 ps of the flat block before and are within 1.5 ps now.
+``sta`` on its own reads the new installed SDC alike: ``dac_valid`` setup +1.4840 and hold +0.6976 ns,
+against +1.4833 and +0.6980 ns in the layout tool. From ``make check-handoff``:
+
+::
+
+  func, OpenSTA                hold.out.clk_core           0.6250    0.6241    -0.9 ps  PASS
+  func, OpenSTA                setup.out.clk_core          1.0244    1.0246    +0.2 ps  PASS
+  func, OpenSTA                21 figures within 3 ps
+
+A moved delay holds each port's worst slack exactly. Other paths through the same port move with it,
+so one whose register shares less of the tree with the pin reads optimistic by the difference in
+credit, though never below the port's worst, and one that shares more reads pessimistic.
+
+``make check-handoff-fails`` reads two bad inputs in OpenSTA. The installed kit's functional SDC with
+the reference pins kept passes in the layout tool (21 figures within 3 ps) and fails in OpenSTA on six
+output figures, and one whose DAC output delays are set back to 4.5 ns without the arrival fails on
+two:
+
+::
+
+  func, pins, OpenSTA          setup.out.clk_core          1.0244    1.2548  +230.4 ps  FAIL
+  func, DAC at 4.5, OpenSTA    setup.out.clk_core          1.0244   -2.0460 -3070.4 ps  FAIL
 
 Not checked
 -----------
@@ -202,5 +343,9 @@ Not checked
 - There is one model per corner, in functional mode. Shift is given by its SDC alone.
 - The SDC is compared at ss only. The tt and ff SPEFs are read in the model comparison, through the
   routed database.
+- The port delays hold the ss clock arrivals, so a reader who times another corner must resolve them
+  again. The functional SDC at tt and ff, from which the models are written, is resolved the same way
+  in each kit's ``work/`` folder, but it is not delivered and its port delays are not read back.
+- Only OpenSTA and the layout tool's timer have read the hand-off SDC.
 - The models and the SDC leave the reset paths through register clears untimed, as the project's own
   constraints do.
