@@ -78,7 +78,7 @@ check-scan: scan-netlist
 # The check must fail on a netlist with the scan inputs of two flops of chain 2 exchanged, which
 # shortens that chain, on a chain list that moves the last flop of chain 6 to the end of chain 7 and
 # lists two neighbours of chain 4 in each other's place, on one that leaves that flop out, and on a
-# netlist whose first inferred clock gate has its scan enable tied low.
+# netlist whose APB holding-register clock gate has its scan enable tied low.
 SCAN_FAULTS = $(SIM_DIR)/scan/faults
 
 check-scan-fails: scan-netlist

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Bad inputs for the scan shift check: a netlist with the scan inputs of two flops of one chain
 exchanged, chain lists that move the last flop of another chain to the next or leave it out, two
-neighbours of a third chain listed in each other's place, and a netlist whose first inferred clock
-gate has its scan enable tied low."""
+neighbours of a third chain listed in each other's place, and a netlist whose APB holding-register
+clock gate has its scan enable tied low."""
 
 import argparse
 import re
@@ -50,9 +50,9 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "layout.v").write_text("".join(lines))
 
-    # Scan enable of the first inferred clock gate tied low
+    # Scan enable of the APB holding-register gate tied low, whose registers are all on chain 6
     gated = args.netlist.read_text().splitlines(keepends=True)
-    gate_header = re.compile(r"^\s*sky130_fd_sc_hd__sdlclkp_\w+\s+\\?(clockgate\S*)\s*\(")
+    gate_header = re.compile(r"^\s*sky130_fd_sc_hd__sdlclkp_\w+\s+\\?(u_apb_bridge\.u_gate_hold\.u_cell)\s*\(")
     gate = None
     for index, line in enumerate(gated):
         match = gate_header.match(line)
@@ -62,7 +62,7 @@ def main():
             gated[index] = re.sub(r"\.SCE\([^()]*\)", ".SCE(1'b0)", line)
             break
     else:
-        sys.exit(f"no inferred clock gate with a scan enable in {args.netlist}")
+        sys.exit(f"no APB holding-register clock gate with a scan enable in {args.netlist}")
     (args.out / "layout_gate.v").write_text("".join(gated))
 
     # Chain lists: the last flop of one chain moved to the end of the next, and left out
