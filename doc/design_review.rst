@@ -137,3 +137,44 @@ finding; where it is not run yet, the row says so and signoff/pending lists it.
        edges later, after ``err_ready`` is low.
      - bench ``resets`` (records at full rate around a core reset) and the port monitors of every
        run
+   * - G1
+     - Clock gating throughout, first plan: at STEP 0x4000_0000 a filter sample starts every fourth
+       cycle and its operands and accumulators load in all four cycles, so 304 bits a lane load
+       every cycle, and 57 gates on them would pass every edge and only add latch and clock pin
+       power. The load table also gave the delay line as 2 x 24 x 16 bits, where the filter holds 12
+       taps a component (384 bits a lane).
+     - medium
+     - Only groups whose load rate at the workload is well under one get a gate of their own. The
+       filter operands, products and accumulators keep the lane gate. The delay line is 384 bits a
+       lane.
+     - the gating run record (runs/, *Clock gating throughout*): clock edges per group at the
+       workload against the load table, and the estimate made before the RTL change against the
+       sign-off power after
+   * - G2
+     - A gate on the sum tree opened by "any lane enabled" shuts at the edge that disables the last
+       lane. ``sum_i`` and ``sum_q`` have no reset and hold the last sum, so ``dac_data`` would show
+       it for ever, where the interface requires zero from the fourth edge after the last lane is
+       disabled.
+     - medium
+     - The sum tree, gain stage and output register stay on the free clock.
+     - the bench's last-lane check: after the last lane is disabled with OUT_EN set, ``dac_data``
+       reads zero from the fourth edge
+   * - G3
+     - A mutant that holds a gate enable high, where the group's next value then equals its held
+       value, changes no port, so the 1.0 testbench cannot catch it. A gate stuck open in the design
+       would pass every check.
+     - medium
+     - A new bench file counts each gate's clock edges at the workload and checks them against its
+       group's load condition. The 1.0 bench files stay unchanged.
+     - the bench's gate edge check, seen to fail on a gate enable tied high
+       (``make check-gating-fails``), and the mutant score of the release run
+   * - G4
+     - The first plan put every gate at its registers' centroid. Release 1.0 tried that for the lane
+       gates and withdrew it (insertion 4.36 to 4.75 ns, skew 0.390 ns), because a lane spans
+       x = 203 to 2,158 um. A second gate level also adds a gate delay to a divergent part that
+       already misses its target.
+     - low
+     - Lane gates stay near the root and only group gates move to their centroid. The second level
+       is added to the clock budget.
+     - clock check at ss and ff: skew, SRAM clock balance, insertion and divergent part before and
+       after (floorplan document, *Clock trees*)

@@ -145,18 +145,21 @@ Clocks
      - Gating
    * - ``clk_core``
      - 9.091
-     - 12,837
-     - one sdlclkp per lane for the datapath and the read ports
+     - 12,887
+     - one sdlclkp per lane for the datapath and the read ports, and 107 group gates, 36 of them
+       behind the lane gates
    * - ``clk_apb``
      - 20
      - 88
-     - 3 inferred sdlclkp on the holding registers (47 bits)
+     - 2 sdlclkp, on the holding and read data registers (81 bits)
    * - ``clk_err``
      - 16
      - 277
-     - 16 inferred sdlclkp on the FIFO words (256 bits)
+     - 8 sdlclkp, one a FIFO word (256 bits)
 
-Every clock gate is an sdlclkp whose scan enable is ``scan_en``. The tree of clk_core balances the
+Every clock gate is an sdlclkp whose scan enable is ``scan_en``. A group gate stands at the centroid
+of its registers. The lane gates stay near the clock root, because a lane spans most of the die's
+width and a lane gate at its registers' centroid made the tree longer and the skew worse. The tree of clk_core balances the
 SRAM clock pins with their capture registers, because the read data arrive after the falling edge
 and a late macro clock eats directly into the half period left for the access.
 

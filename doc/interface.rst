@@ -132,7 +132,9 @@ Registers
 ---------
 
 All registers are 32 bits wide, in clk_core, and reset by ``rst_core_n`` only. A write takes effect
-at the clk_core edge at which the core performs it.
+at the clk_core edge at which the core performs it. The core performs a write to CTRL, STATUS or
+FORMAT at the first edge after it takes the access, and a write to any other register one edge
+later, which is also the edge at which a read takes its word. The APB answer is the same for both.
 
 .. list-table::
    :header-rows: 1

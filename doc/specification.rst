@@ -379,10 +379,18 @@ The design has full scan with mux-D flops in 8 chains: chains 0 to 5 in clk_core
 clk_apb and chain 7 in clk_err. Chains never mix clocks, so no lockup latch is needed, and no chain
 ends on the first stage of a synchronizer. The scan ports stand in the RTL, with ``scan_out`` tied
 low; the layout swaps the flops and stitches the chains by location. Every clock gate is a
-sky130_fd_sc_hd__sdlclkp with its scan enable on ``scan_en``, so all flops shift while ``scan_en``
-is high. The lane gates are the RTL's ``clock_gate`` wrappers. Synthesis adds a gate for every group
-of 8 to 16 register bits that share a timed load enable, and the layout moves its scan enable from
-the tie-low that synthesis gives it to ``scan_en``.
+sky130_fd_sc_hd__sdlclkp, instantiated in the RTL through the ``clock_gate`` wrapper, with its scan
+enable on ``scan_en``, so all flops shift while ``scan_en`` is high and capture follows the
+functional enables.
+
+Every register group of 8 bits or more whose load rate at the workload is well under one has a gate
+of its own, opened by the group's load condition, and a gated register has no hold multiplexer. In a
+lane these gates sit behind the lane gate and also open on the lane clear, so the clear still
+reaches every lane register. Groups that load in nearly every cycle of a running lane (the filter's
+operands and accumulators, the resample control, the oscillator, the mixer and the interpolator's
+Horner steps) have only the lane gate. The sum tree, gain stage and output register have no gate,
+because they carry no reset and ``dac_data`` must read zero from the fourth edge after the last lane
+is disabled. Synchronizers, the reset controller and groups of under 8 bits have no gate either.
 
 Floorplan
 ---------
