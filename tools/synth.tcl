@@ -42,9 +42,9 @@ set_register_policy keep
 set_design_rules -same_polarity
 
 # Clock gating
-# Register groups of 8 bits or more that share a load enable get an sdlclkp, whose scan enable the
-# layout ties to scan_en. Below 8 bits the latch toggles about as much clock load as it saves.
-# Enables that read a register just behind a clock crossing keep their multiplexer.
+# Every planned gate stands in the RTL. Inference stays on for any other group of 8 bits or more
+# that shares a load enable, and in release 1.1 it finds none that it can gate: the groups left with
+# an enable load in nearly every cycle of a running lane (SEQ-011 counts them as late enables).
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 8
 
 read_rtl -top $top {*}$rtl_files
