@@ -14,8 +14,8 @@ import sys
 
 from gating_estimate import GROUPS, read_activity
 
-CELL = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\w+)\s*\(")
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]\.]+)\s*\)")
+CELL = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|[\w$]+)\s*\(")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]\.$]+)\s*\)")
 
 
 def read_netlist(path):
