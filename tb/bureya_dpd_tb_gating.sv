@@ -507,7 +507,8 @@ module bureya_dpd_gating_check #(
     expect_gate("u_err_queue.u_sram.u_gate_forward", "queue write forwarding", done, records);
     expect_gate("u_err_queue.u_sram.g_read_gate.u_gate_read", "queue read capture", done, records);
 
-    expect_gate("u_lms_update.u_gate_port", "LMS port 0", table_accesses + 2 * applied_all_low, table_accesses + 2 * applied_all_high);
+    expect_gate("u_lms_update.u_gate_port", "LMS port 0 address", table_accesses + applied_all_low, table_accesses + applied_all_high);
+    expect_gate("u_lms_update.u_gate_wdata", "LMS port 0 data", table_accesses + applied_all_low, table_accesses + applied_all_high);
     expect_gate("u_lms_update.u_gate_record", "LMS record", applied_all_low, applied_all_high);
     expect_gate("u_lms_update.u_gate_read", "LMS read", 5 * table_reads + 5 * applied_all_low, 5 * table_reads + 5 * applied_all_high);
     expect_gate("u_lms_update.u_gate_answer", "LMS answer", table_reads, table_reads);
