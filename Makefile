@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/kit_update.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+include tests/gating.mk
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -21,7 +22,7 @@ RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.jso
 CI_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF = signoff run $(CONFIG) -j 4
 
-.PHONY: synth equiv bench early ci ci-rtl ci-model ci-xreset ci-scan ci-layout ci-early ci-floorplan ci-routed ci-route \
+.PHONY: synth equiv bench early ci ci-rtl ci-model ci-xreset ci-gating ci-scan ci-layout ci-early ci-floorplan ci-routed ci-route \
   ci-clocks ci-sram ci-kit ci-freeze ci-equiv signoff \
   scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails check-rtl-freeze check-rtl-freeze-fails
 
@@ -143,9 +144,10 @@ check-rtl-freeze-fails:
 	grep '^check-rtl-freeze: FAIL: .*rrc_filter: [1-9][0-9]* of [0-9]* points unproven' $(FREEZE_FAULTS)/check.log
 	grep '^check-rtl-freeze: FAIL: .*apb_bridge: registers on another clock: hold_.* clk_apb -> clk_core' $(FREEZE_FAULTS)/check.log
 
-# Continuous integration: the testbench, its coverage and mutants, and beside them the flow through
-# detailed routing with its own checks on each stage, the equivalence of the routed layout, and the
-# kit-update ECO with its banned-cell count, routing gate and equivalence.
+# Continuous integration: the testbench, its coverage and mutants, the clock gate edge count and the
+# last-lane output check, and beside them the flow through detailed routing with its own checks on
+# each stage, the equivalence of the routed layout, and the kit-update ECO with its banned-cell
+# count, routing gate and equivalence.
 # Three jobs run at once, each with four threads, since the mutants hold one for some 18 minutes and
 # the checks of the routed layout queue behind each other. A failure stops only the steps that need
 # its result.
@@ -163,6 +165,11 @@ ci-model:
 ci-xreset:
 	$(MAKE) check-xreset
 	$(MAKE) check-xreset-fails
+
+ci-gating:
+	$(MAKE) check-gating
+	$(MAKE) check-gating-last-lane
+	$(MAKE) check-gating-fails
 
 ci-layout:
 	$(MAKE) synth

@@ -71,6 +71,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps flops for scan flops and stitches the chains, which drive scan_out that the RTL ties low"
 
+# Last lane disabled with OUT_EN kept set, which no run of the locked bench does: dac_data must read
+# zero from the fourth edge after, so the sum tree, gain stage and output register keep a free clock
+[[extra_bench]]
+top = "bureya_dpd_tb_last_lane"
+files = ["tb/bureya_dpd_tb_pkg.sv", "tb/bureya_dpd_tb_gating.sv", "tb/bureya_dpd_tb_last_lane.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=last_lane"]
+
 # Crossings between clocks
 [[crossing]]
 scheme = "synchroniser"
