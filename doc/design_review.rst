@@ -157,17 +157,21 @@ finding; where it is not run yet, the row says so and signoff/pending lists it.
        disabled.
      - medium
      - The sum tree, gain stage and output register stay on the free clock.
-     - the bench's last-lane check: after the last lane is disabled with OUT_EN set, ``dac_data``
-       reads zero from the fourth edge
+     - the last-lane bench (an extra bench of the sign-off configuration, run by coverage and
+       mutants and by ``make check-gating-last-lane``): after the last lane is disabled with OUT_EN
+       set, ``dac_data`` reads zero from the fourth edge; ``make check-gating`` also watches every
+       run of the locked bench for it
    * - G3
      - A mutant that holds a gate enable high, where the group's next value then equals its held
        value, changes no port, so the 1.0 testbench cannot catch it. A gate stuck open in the design
        would pass every check.
      - medium
      - A new bench file counts each gate's clock edges at the workload and checks them against its
-       group's load condition. The 1.0 bench files stay unchanged.
-     - the bench's gate edge check, seen to fail on a gate enable tied high
-       (``make check-gating-fails``), and the mutant score of the release run
+       group's load condition. The 1.0 bench files stay unchanged. The sign-off bench may not bind
+       into the design, so the count runs on the locked bench as the project's own check.
+     - ``make check-gating`` (121 of 121 gates within their load counts), seen to fail on a gate
+       enable tied high (``make check-gating-fails``); the sign-off mutants do not run it, and their
+       score is in the release record
    * - G4
      - The first plan put every gate at its registers' centroid. Release 1.0 tried that for the lane
        gates and withdrew it (insertion 4.36 to 4.75 ns, skew 0.390 ns), because a lane spans
