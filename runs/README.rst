@@ -244,6 +244,24 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      - 0 / 0
      - 4.41 mm2 die, 0.94 mm2 cells
+   * - Mutants of the release RTL alone, two runs on four cores, and with patience 16
+     - 811500a
+     - mutants only: 26 / 27 and 26 / 26 of 30 (mutant 22's proof cut at its 31 s CPU limit)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Mutants of the 1.1 RTL
+     - e262d0c
+     - mutants only, FAIL: 22 of 30, no proof ran (memories with several gated write clocks)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records, by title:
 
@@ -263,3 +281,4 @@ Records, by title:
 - *Kit-update ECO*
 - *Hand-off views and their read-back*
 - *Release 1.0*
+- *Mutant 22 and the proof time limit*
