@@ -24,7 +24,7 @@ module err_cdc_fifo (
   input  logic        rd_take
 );
 
-  logic [31:0] entry [8];
+  logic [7:0][31:0] entry;
   logic [3:0]  wr_bin;
   logic [3:0]  wr_bin_next;
   logic [3:0]  wr_gray;
@@ -62,6 +62,8 @@ module err_cdc_fifo (
     end
   end
 
+  // Each entry is a register of its own behind its own gate, so that no tool reads the entries as
+  // one memory with eight write clocks.
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic clk_entry;
 
@@ -72,9 +74,13 @@ module err_cdc_fifo (
       .gated_clk (clk_entry)
     );
 
+    logic [31:0] word;
+
     always_ff @(posedge clk_entry) begin
-      entry[i] <= err_data;
+      word <= err_data;
     end
+
+    assign entry[i] = word;
   end
 
   sync_cell #(

@@ -175,8 +175,13 @@ module farrow_interp (
 
   // Delayed mu and weights
   logic [15:0]                mu_delay [5];
-  logic signed [W1_WIDTH-1:0] w1_delay [2][2];
-  logic signed [W0_WIDTH-2:0] w0_delay [2][4];
+  // One array a delay stage, since each stage has its own gated clock
+  logic signed [W1_WIDTH-1:0] w1_delay1 [2];
+  logic signed [W1_WIDTH-1:0] w1_delay2 [2];
+  logic signed [W0_WIDTH-2:0] w0_delay1 [2];
+  logic signed [W0_WIDTH-2:0] w0_delay2 [2];
+  logic signed [W0_WIDTH-2:0] w0_delay3 [2];
+  logic signed [W0_WIDTH-2:0] w0_delay4 [2];
 
   always_ff @(posedge clk_lane) begin
     if (clear) begin
@@ -194,11 +199,11 @@ module farrow_interp (
   always_ff @(posedge clk_delay[1]) begin
     for (int c = 0; c < 2; c++) begin
       if (clear) begin
-        w1_delay[c][0] <= '0;
-        w0_delay[c][0] <= '0;
+        w1_delay1[c] <= '0;
+        w0_delay1[c] <= '0;
       end else begin
-        w1_delay[c][0] <= w1[c];
-        w0_delay[c][0] <= w0_half[c];
+        w1_delay1[c] <= w1[c];
+        w0_delay1[c] <= w0_half[c];
       end
     end
   end
@@ -206,11 +211,11 @@ module farrow_interp (
   always_ff @(posedge clk_delay[2]) begin
     for (int c = 0; c < 2; c++) begin
       if (clear) begin
-        w1_delay[c][1] <= '0;
-        w0_delay[c][1] <= '0;
+        w1_delay2[c] <= '0;
+        w0_delay2[c] <= '0;
       end else begin
-        w1_delay[c][1] <= w1_delay[c][0];
-        w0_delay[c][1] <= w0_delay[c][0];
+        w1_delay2[c] <= w1_delay1[c];
+        w0_delay2[c] <= w0_delay1[c];
       end
     end
   end
@@ -218,9 +223,9 @@ module farrow_interp (
   always_ff @(posedge clk_delay[3]) begin
     for (int c = 0; c < 2; c++) begin
       if (clear) begin
-        w0_delay[c][2] <= '0;
+        w0_delay3[c] <= '0;
       end else begin
-        w0_delay[c][2] <= w0_delay[c][1];
+        w0_delay3[c] <= w0_delay2[c];
       end
     end
   end
@@ -228,9 +233,9 @@ module farrow_interp (
   always_ff @(posedge clk_delay[4]) begin
     for (int c = 0; c < 2; c++) begin
       if (clear) begin
-        w0_delay[c][3] <= '0;
+        w0_delay4[c] <= '0;
       end else begin
-        w0_delay[c][3] <= w0_delay[c][2];
+        w0_delay4[c] <= w0_delay3[c];
       end
     end
   end
@@ -343,7 +348,7 @@ module farrow_interp (
       .rows     (second_rows)
     );
 
-    assign second_all = {SECOND_CONSTANT, (C_WIDTH+16)'(w1_delay[c][1]) << 16, second_rows};
+    assign second_all = {SECOND_CONSTANT, (C_WIDTH+16)'(w1_delay2[c]) << 16, second_rows};
 
     carry_save_tree #(
       .ROWS  (DIGITS + 3),
@@ -369,7 +374,7 @@ module farrow_interp (
       .rows     (third_rows)
     );
 
-    assign third_all = {THIRD_CONSTANT, (D_WIDTH+16)'(w0_delay[c][3]) << 17, third_rows};
+    assign third_all = {THIRD_CONSTANT, (D_WIDTH+16)'(w0_delay4[c]) << 17, third_rows};
 
     carry_save_tree #(
       .ROWS  (DIGITS + 3),

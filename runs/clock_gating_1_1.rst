@@ -176,10 +176,6 @@ Modules proven equal to 1.0 at their registers:
      - 6,362
      - 2 (delay line, output)
      - 137 to 162
-   * - ``err_cdc_fifo``
-     - 346
-     - 8 (one a FIFO word)
-     - 3 to 5
    * - ``apb_bridge``
      - 179
      - 4 (read data, holding registers in both clocks)
@@ -215,6 +211,8 @@ Modules listed, with the locked testbench and the gate edge check standing in:
      - read data, products and scaled error hold outside their load cycles
    * - ``sram_256x32``, ``sram_512x32``
      - port-0 request and write forward registers hold between requests
+   * - ``err_cdc_fifo``
+     - each FIFO word a register of its own instead of one array, so the names no longer pair
    * - ``carrier_lane``
      - holds ``farrow_interp``, ``lane_input`` and both table wrappers
    * - ``bureya_dpd``
@@ -243,8 +241,13 @@ the RTL with three faults, and each fails:
    * - ``apb_bridge``: holding register gate fed from ``clk_core``
      - registers on another clock (``hold_addr[0] clk_apb -> clk_core`` and the rest)
 
-By hand, ``err_cdc_fifo`` with every FIFO word's gate opened on any push also failed (256 of 346
-points unproven).
+``err_cdc_fifo`` was first proven equal to 1.0 (346 points) with its words in one array, each on
+its own gated clock. Sign-off's RTL comparison then could not read that array, which a reader
+takes as one memory with eight write clocks, so each word became a register of its own
+(``g_entry[i].word``). Its names no longer pair with 1.0's, the proof leaves the 32 read-data
+points unproven, and the module is listed. With the array, every word's gate opened on any push
+had also failed by hand (256 of 346 points unproven). The interpolator's weight delays became one
+array a delay stage for the same reason, which its listing already covers.
 
 What this leaves unchecked: the listed modules have no proof against 1.0, scan mode is not
 compared, and a proof rests on one step of induction over registers paired by name, so a change
