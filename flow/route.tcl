@@ -51,12 +51,12 @@ estimate_parasitics -global_routing
 report_corner_timing $report "global routes"
 
 # Repair on the global routes, whose wires read about 0.6 ns worse on clk_core than the placement
-# estimate. Hold keeps the margin of the clock tree stage. Slew and load keep 15% in hand, because
+# estimate. Hold keeps the margin of the clock tree stage. Slew and load keep 20% in hand, because
 # the kit update's 12% more met1 to met3 capacitance took three long nets past the slew limit. The
 # SRAM address pins' own 0.04 ns limit is left to the address chains.
 source [file join [file dirname [info script]] dont_use.tcl]
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15 -spare_tight_limits
+repair_design -slew_margin 20 -cap_margin 20 -spare_tight_limits
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.15
 set_placement_padding -masters $npc_edge_cells -left 1 -right 1
@@ -75,7 +75,7 @@ check_placement
 # The antenna repair puts repeaters and load gates on long nets, whose drivers then broke the slew
 # limit by up to 1.4 ns, so slew and load are repaired once more before the wires are drawn.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15 -spare_tight_limits
+repair_design -slew_margin 20 -cap_margin 20 -spare_tight_limits
 set_placement_padding -masters $npc_edge_cells -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_route_congestion.rpt
