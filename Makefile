@@ -153,7 +153,7 @@ check-rtl-freeze-fails:
 # its result.
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
-	$(MAKE) -k -j 3 --output-sync=target ci-rtl ci-model ci-xreset ci-early ci-floorplan ci-route ci-clocks \
+	$(MAKE) -k -j 3 --output-sync=target ci-rtl ci-model ci-xreset ci-gating ci-early ci-floorplan ci-route ci-clocks \
 	  ci-sram ci-kit ci-scan ci-equiv ci-freeze ci-eco
 
 ci-rtl:
