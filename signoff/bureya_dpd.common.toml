@@ -98,7 +98,7 @@ reason = "core response held stable while the synchronized acknowledge is up"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_err_fifo.entry"]
+from = ["u_err_fifo.g_entry[*].word"]
 reason = "FIFO words read only once the synchronized write pointer shows them"
 
 # Resets in functional mode
