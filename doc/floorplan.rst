@@ -221,7 +221,7 @@ its capture registers, gets a clock buffer ahead of those sinks, and the touched
 again. The tree builder's own estimate reads far less skew than the routed tree, whose branches
 round the macros come out slower, so the balance works on extracted figures.
 
-On the layout of the fourth full sign-off (commit c93e8a2) the check reads these figures.
+On the release 1.1 layout (commit ac85702) the check reads these figures.
 
 .. list-table::
    :header-rows: 1
@@ -231,25 +231,27 @@ On the layout of the fourth full sign-off (commit c93e8a2) the check reads these
      - Skew at ss / ff (ns)
      - Divergent part at ss (ns)
    * - ``clk_core``
-     - 3.49 to 3.74
-     - 0.250 / 0.097
-     - 2.80
+     - 3.40 to 3.65
+     - 0.249 / 0.108
+     - 2.75
    * - ``clk_apb``
-     - 1.21 to 1.22
-     - 0.011 / 0.035
-     - 0.58
+     - 1.25 to 1.26
+     - 0.013 / 0.037
+     - 0.70
    * - ``clk_err``
-     - 1.42 to 1.48
-     - 0.057 / 0.026
+     - 1.56 to 1.58
+     - 0.018 / 0.035
      - 0.84
 
-Every SRAM clock pin lies within 0.15 ns of its capture registers. The clk_core tree misses the
-divergent-part target. Each lane's clock passes its sdlclkp and a tree of about twelve levels behind
-it, since a lane's registers spread over most of the die's width (lane 0 from x = 203 to 2,158 um),
-and the free branches are balanced to that depth. A trunk from the pin to the lane gates, moved to
-their registers' centroid, grew the shared part by 1.1 ns and the insertion by 1.2 ns, and was taken
-back (runs/, *Clock gating, the clk_core tree and the clock balance*). The OCV that the extra 0.94 ns
-costs is about 0.05 ns, which the sign-off setup slack carries, and the miss is listed as pending.
+Every SRAM clock pin lies within 0.15 ns of its capture registers (0.101 ns at worst). The clk_core
+tree misses the divergent-part target. Each lane's clock passes its lane gate, for most lane
+registers a group gate behind it, and a tree of about twelve levels, since a lane's registers spread
+over most of the die's width (lane 0 from x = 203 to 2,158 um), and the free branches are balanced
+to that depth. The second gate level adds one sdlclkp delay to the divergent part of the budget. A
+trunk from the pin to the lane gates, moved to their registers' centroid, grew the shared part by
+1.1 ns and the insertion by 1.2 ns in release 1.0, and was taken back (runs/, *Clock gating, the
+clk_core tree and the clock balance*). The OCV that the extra 0.89 ns costs is about 0.04 ns, which
+the sign-off setup slack carries, and the miss is listed as pending.
 
 Scan
 ----

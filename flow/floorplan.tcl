@@ -250,112 +250,100 @@ proc widths_of {macros} {
   return $sum
 }
 
-# The die is 4:3 and the tap area is found by trial, so the outline is sized again until it holds.
+# The outline was fixed at the RTL freeze, 4:3 at 58% of the frozen netlist, and the die-area goal
+# holds it. The netlist of release 1.1 lost its hold multiplexers, so the same outline now comes out
+# under 58%.
+set die_width [to_dbu 2424.48]
+set die_height [to_dbu 1818.36]
 set tap_area 0.0
-for {set trial 0} {$trial < 5} {incr trial} {
-  set core_needed [expr {($cell_area + $macro_area + $tap_area) / $target_util}]
-  set margin_um [expr {$core_margin / double($dbu)}]
-  set linear [expr {1.5 * $margin_um + 2.0 * $margin_um}]
-  set die_width_um [expr {($linear + sqrt($linear * $linear - 3.0 * (4.0 * $margin_um * $margin_um - $core_needed))) / 1.5}]
-  set die_width [snap_up [to_dbu $die_width_um] 40]
-  set die_height [expr {$die_width * 3 / 4}]
-  set core_x0 [snap_up $core_margin $site_width]
-  set core_y0 [snap_up $core_margin $row_height]
-  set core_x1 [expr {$core_x0 + [snap_down [expr {$die_width - $core_margin - $core_x0}] $site_width]}]
-  set core_y1 [expr {$core_y0 + [snap_down [expr {$die_height - $core_margin - $core_y0}] $row_height]}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  initialize_floorplan -site unithd \
-    -die_area [list 0 0 [to_um $die_width] [to_um $die_height]] \
-    -core_area [list [to_um $core_x0] [to_um $core_y0] [to_um $core_x1] [to_um $core_y1]]
+set core_x0 [snap_up $core_margin $site_width]
+set core_y0 [snap_up $core_margin $row_height]
+set core_x1 [expr {$core_x0 + [snap_down [expr {$die_width - $core_margin - $core_x0}] $site_width]}]
+set core_y1 [expr {$core_y0 + [snap_down [expr {$die_height - $core_margin - $core_y0}] $row_height]}]
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 [to_um $die_width] [to_um $die_height]] \
+  -core_area [list [to_um $core_x0] [to_um $core_y0] [to_um $core_x1] [to_um $core_y1]]
 
-  # End channels as wide as the narrower row allows, the same in both rows
-  set core_width [expr {$core_x1 - $core_x0}]
-  set end_channel $end_channel_most
-  dict for {row groups} $rows {
-    lassign $groups west_keys east_keys
-    set gaps [expr {[llength $west_keys] + [llength $east_keys] - 2}]
-    set row_slack [expr {$core_width - [widths_of [row_macros $row]] - $gaps * $macro_gap}]
-    set end_channel [expr {min($end_channel, ($row_slack - [dict get $central_gap_least $row]) / 2 - 2 * $site_width)}]
-  }
-  if {$end_channel < $end_channel_least} {
-    error "core [to_um $core_width] um wide leaves end channels of [to_um $end_channel] um, under [to_um $end_channel_least]"
-  }
+# End channels as wide as the narrower row allows, the same in both rows
+set core_width [expr {$core_x1 - $core_x0}]
+set end_channel $end_channel_most
+dict for {row groups} $rows {
+  lassign $groups west_keys east_keys
+  set gaps [expr {[llength $west_keys] + [llength $east_keys] - 2}]
+  set row_slack [expr {$core_width - [widths_of [row_macros $row]] - $gaps * $macro_gap}]
+  set end_channel [expr {min($end_channel, ($row_slack - [dict get $central_gap_least $row]) / 2 - 2 * $site_width)}]
+}
+if {$end_channel < $end_channel_least} {
+  error "core [to_um $core_width] um wide leaves end channels of [to_um $end_channel] um, under [to_um $end_channel_least]"
+}
 
-  # Two macro rows, tables from the west end and NCO tables from the east end
-  set macro_x [dict create]
-  set north_top [expr {[snap_down [expr {$core_y1 - $edge_channel - $gcell_offset}] $gcell] + $gcell_offset}]
-  dict for {row groups} $rows {
-    lassign $groups west_keys east_keys
-    set x [snap_up [expr {$core_x0 + $end_channel}] $site_width]
-    foreach key $west_keys {
-      set macro [macro_named $key]
-      dict set macro_x $macro $x
-      set x [snap_up [expr {$x + [[$macro getMaster] getWidth] + $macro_gap}] $site_width]
-    }
-    set x_end [expr {$core_x1 - $end_channel}]
-    foreach key [lreverse $east_keys] {
-      set macro [macro_named $key]
-      set x [snap_down [expr {$x_end - [[$macro getMaster] getWidth]}] $site_width]
-      dict set macro_x $macro $x
-      set x_end [expr {$x - $macro_gap}]
-    }
-    foreach macro [row_macros $row] {
-      set height [[$macro getMaster] getHeight]
-      if {$row eq "south"} {
-        set y [macro_bottom $height [expr {$core_y0 + $edge_channel + $height}] $core_y1]
-      } else {
-        set y [expr {$north_top - $height}]
-      }
-      place_block $macro [dict get $orients $macro] [dict get $macro_x $macro] $y
-    }
+# Two macro rows, tables from the west end and NCO tables from the east end
+set macro_x [dict create]
+set north_top [expr {[snap_down [expr {$core_y1 - $edge_channel - $gcell_offset}] $gcell] + $gcell_offset}]
+dict for {row groups} $rows {
+  lassign $groups west_keys east_keys
+  set x [snap_up [expr {$core_x0 + $end_channel}] $site_width]
+  foreach key $west_keys {
+    set macro [macro_named $key]
+    dict set macro_x $macro $x
+    set x [snap_up [expr {$x + [[$macro getMaster] getWidth] + $macro_gap}] $site_width]
   }
-
-  # Record queue in the middle band, centred in the west half
-  set band_y0 [tcl::mathfunc::max {*}[lmap macro [row_macros south] {[$macro getBBox] yMax}]]
-  set band_y1 [tcl::mathfunc::min {*}[lmap macro [row_macros north] {[$macro getBBox] yMin}]]
-  set queue_x [snap_down [expr {$core_x0 + $core_width / 4 - $small_width / 2}] $site_width]
-  # Its addr1 pins face north. Of the routing-grid tops within two cells below the centred one, we
-  # take the one whose halo leaves the least gap to the first whole row above it, since the address
-  # drivers stack there four rows deep and the last wire sets the pin's slew.
-  set queue_top_least [expr {($band_y0 + $band_y1 + $small_height) / 2 - $gcell / 2}]
-  set centred_y [macro_bottom $small_height $queue_top_least $band_y1]
-  set queue_y $centred_y
-  set queue_gap ""
-  for {set step 0} {$step <= 2} {incr step} {
-    set y [expr {$centred_y - $step * $gcell}]
-    set top [expr {$y + $small_height}]
-    set first_row [expr {$core_y0 + [snap_up [expr {$top + [to_dbu $halo] - $core_y0}] $row_height]}]
-    if {$queue_gap eq "" || $first_row - $top < $queue_gap} {
-      set queue_gap [expr {$first_row - $top}]
-      set queue_y $y
-    }
+  set x_end [expr {$core_x1 - $end_channel}]
+  foreach key [lreverse $east_keys] {
+    set macro [macro_named $key]
+    set x [snap_down [expr {$x_end - [[$macro getMaster] getWidth]}] $site_width]
+    dict set macro_x $macro $x
+    set x_end [expr {$x - $macro_gap}]
   }
-  place_block $queue $queue_orient $queue_x $queue_y
-
-  tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
-    -halo_width_x $halo -halo_width_y $halo
-
-  set tap_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} {
-      set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  foreach macro [row_macros $row] {
+    set height [[$macro getMaster] getHeight]
+    if {$row eq "south"} {
+      set y [macro_bottom $height [expr {$core_y0 + $edge_channel + $height}] $core_y1]
+    } else {
+      set y [expr {$north_top - $height}]
     }
-  }
-  set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) / ($dbu * $dbu)}]
-  set utilization [expr {($cell_area + $macro_area + $tap_area) / $core_area}]
-  puts [format "outline trial %d: die %.2f x %.2f um, utilization %.4f" $trial \
-    [to_um $die_width] [to_um $die_height] $utilization]
-  if {abs($utilization - $target_util) < 0.002} {
-    break
+    place_block $macro [dict get $orients $macro] [dict get $macro_x $macro] $y
   }
 }
-if {abs($utilization - $target_util) >= 0.002} {
-  error "outline did not settle at [expr {100 * $target_util}]% utilization"
+
+# Record queue in the middle band, centred in the west half
+set band_y0 [tcl::mathfunc::max {*}[lmap macro [row_macros south] {[$macro getBBox] yMax}]]
+set band_y1 [tcl::mathfunc::min {*}[lmap macro [row_macros north] {[$macro getBBox] yMin}]]
+set queue_x [snap_down [expr {$core_x0 + $core_width / 4 - $small_width / 2}] $site_width]
+# Its addr1 pins face north. Of the routing-grid tops within two cells below the centred one, we
+# take the one whose halo leaves the least gap to the first whole row above it, since the address
+# drivers stack there four rows deep and the last wire sets the pin's slew.
+set queue_top_least [expr {($band_y0 + $band_y1 + $small_height) / 2 - $gcell / 2}]
+set centred_y [macro_bottom $small_height $queue_top_least $band_y1]
+set queue_y $centred_y
+set queue_gap ""
+for {set step 0} {$step <= 2} {incr step} {
+  set y [expr {$centred_y - $step * $gcell}]
+  set top [expr {$y + $small_height}]
+  set first_row [expr {$core_y0 + [snap_up [expr {$top + [to_dbu $halo] - $core_y0}] $row_height]}]
+  if {$queue_gap eq "" || $first_row - $top < $queue_gap} {
+    set queue_gap [expr {$first_row - $top}]
+    set queue_y $y
+  }
+}
+place_block $queue $queue_orient $queue_x $queue_y
+
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+  -halo_width_x $halo -halo_width_y $halo
+
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
+set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) / ($dbu * $dbu)}]
+set utilization [expr {($cell_area + $macro_area + $tap_area) / $core_area}]
+puts [format "outline: die %.2f x %.2f um, utilization %.4f" \
+  [to_um $die_width] [to_um $die_height] $utilization]
+if {$utilization > $target_util + 0.002} {
+  error "utilization [format %.4f $utilization] is over the outline's [expr {100 * $target_util}]%"
 }
 
 # Channel and gap widths

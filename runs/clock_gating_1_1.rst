@@ -253,3 +253,47 @@ What this leaves unchecked: the listed modules have no proof against 1.0, scan m
 compared, and a proof rests on one step of induction over registers paired by name, so a change
 that needs an invariant over a new register (``point_live``) cannot pass and is listed instead.
 The results of the locked testbench and the gate edge check are not part of this record.
+
+Clock tree
+----------
+
+The lane gates stay near the clock root, where the placer puts them, and the layout moves every
+group gate to its registers' centroid after the first global placement, so 36 gates in the lanes sit
+two levels deep. The tree builder then balances the free branches to the deepest sinks. The clock
+check read the routed layout of commit ac85702 at ss and ff (CI run on a clean clone, without
+derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core, routed
+     - 1.0 (fourth full sign-off)
+     - 1.1 (ac85702)
+   * - clock gates
+     - 22
+     - 120
+   * - insertion at ss (ns)
+     - 3.49 to 3.74
+     - 3.40 to 3.65
+   * - skew at ss / ff (ns), limit 0.30
+     - 0.250 / 0.097
+     - 0.249 / 0.108
+   * - shared trunk ends at (ns)
+     - 0.94
+     - 0.90
+   * - divergent part at ss (ns), target 1.86
+     - 2.80
+     - 2.75
+   * - SRAM clock pins against their capture registers (ns), limit 0.15
+     - 0.109
+     - 0.101 at ss, 0.035 at ff
+
+The second gate level did not lengthen the tree on the final layout. An earlier 1.1 layout, whose
+only difference was the FIFO words held in one array, came out with insertion 4.18 to 4.43 ns and a
+divergent part of 3.37 ns at the same skew, so the tree builder's result moves by some 0.7 ns
+between netlists that hardly differ. The divergent part still misses the budget's 1.86 ns and stays
+pending with its new figure. clk_apb and clk_err read 0.013 and 0.018 ns of skew at ss.
+
+The clock budget in the floorplan document (*Clock trees*) now counts the second gate level. A
+group gate adds one sdlclkp delay to the clock paths of its registers, and the tree builder
+balances the other sinks to it.

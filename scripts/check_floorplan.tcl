@@ -2,6 +2,7 @@
 
 set target_util 0.58
 set util_tolerance 0.005
+set frozen_die {2424.48 1818.36}
 set least_macro_gap 60.0
 set least_edge_channel 60.0
 set least_end_channel 30.0
@@ -73,12 +74,18 @@ foreach inst [$start_block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set util [expr {$used / (double($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-check [expr {abs($util - $target_util) <= $util_tolerance}] \
-  [format "utilization at the start of placement %.2f%% (target %.0f%% +- %.1f)" [expr {100 * $util}] [expr {100 * $target_util}] [expr {100 * $util_tolerance}]]
+check [expr {$util <= $target_util + $util_tolerance && $util >= $target_util - 4 * $util_tolerance}] \
+  [format "utilization at the start of placement %.2f%% (at most %.0f%% + %.1f, at least %.0f%% - %.1f)" \
+    [expr {100 * $util}] [expr {100 * $target_util}] [expr {100 * $util_tolerance}] \
+    [expr {100 * $target_util}] [expr {400 * $util_tolerance}]]
 
+# The outline was fixed at the RTL freeze at 58% of the frozen netlist.
 set die [$block getDieArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 check [expr {abs($ratio - 4.0 / 3.0) < 0.001}] [format "die %.2f x %.2f um is 4:3 (%.4f)" [um [$die dx]] [um [$die dy]] $ratio]
+lassign $frozen_die frozen_width frozen_height
+check [expr {abs([um [$die dx]] - $frozen_width) < 0.001 && abs([um [$die dy]] - $frozen_height) < 0.001}] \
+  [format "die %.2f x %.2f um is the frozen outline" [um [$die dx]] [um [$die dy]]]
 
 # Macros by name
 set tables [dict create]

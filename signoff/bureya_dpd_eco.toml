@@ -31,8 +31,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "_069111_", "_069136_", "_076672_", "_079965_", "_088507_", "_089096_", "_093617_", "_096706_",
   "_106411_", "_106412_", "_106788_", "_107279_", "_108424_", "_111026_", "_111357_", "_116652_",
-  "_116664_", "_116679_", "_116687_", "_116691_", "_116729_", "_116819_", "_117387_", "_118713_",
-  "_122107_", "_122141_", "_123448_", "_123454_", "_124028_", "_124030_", "_124123_",
+  "_116679_", "_116687_", "_116691_", "_116729_", "_116819_", "_117387_", "_118713_", "_122107_",
+  "_122141_", "_123448_", "_123454_", "_124028_", "_124030_", "_124123_",
 ]
 reason = "a kit update taken by ECO after sign-off: chip integration keeps the block's abstract, the clock tree keeps its signed-off skew, and no other cell of the signed-off placement moves"
 
@@ -40,8 +40,8 @@ reason = "a kit update taken by ECO after sign-off: chip integration keeps the b
 # by at most three cells
 [[goal]]
 figure = "cells_removed"
-min = 31
-max = 31
+min = 30
+max = 30
 
 [[goal]]
 figure = "cells_moved"
@@ -49,4 +49,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 93
+max = 90
