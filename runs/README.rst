@@ -253,6 +253,42 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      -
      -
+   * - First 1.1 layout, partial sign-off (slack, electrical, power, clocks, ir)
+     - 1ccb3ae
+     - sign-off groups, PASS; 105.8 mW
+     - +0.638
+     - 0
+     - +0.070
+     -
+     - 0
+     - 4.41 mm2 die
+   * - Release run attempt, installed kit (stopped before the ECO)
+     - ac85702
+     - sign-off, FAIL: crossings (FIFO words renamed), goals (die shrank to 2411.96 x 1808.97 um), record; DRC, LVS, gatesim, mutants 28 of 30, rtl pass
+     - +0.748
+     - 0
+     - +0.103
+     -
+     - 0
+     - 4.36 mm2 die
+   * - CI on a clean clone at ac85702 / c4d5c9b
+     - ac85702, c4d5c9b
+     - ``make ci``: FAIL on the SRAM fault's pending list (no gate count in the job list) / PASS in 33 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 1.1 layout on the frozen outline, ``signoff --record`` (slack, power, routing and more), installed kit / ECO
+     - a325e15
+     - sign-off groups, PASS / PASS; 109.0 / 109.9 mW
+     - +0.540 / +0.479
+     - 0 / 0
+     - +0.055 / +0.059
+     - 0
+     - 0 / 0
+     - 4.41 mm2 die, 0.92 mm2 cells
    * - Mutants of the 1.1 RTL
      - e262d0c
      - mutants only, FAIL: 22 of 30, no proof ran (memories with several gated write clocks)
@@ -282,3 +318,4 @@ Records, by title:
 - *Hand-off views and their read-back*
 - *Release 1.0*
 - *Mutant 22 and the proof time limit*
+- *Clock gating throughout (release 1.1)*

@@ -140,6 +140,172 @@ where the plan's table leaves it on the lane gate.
 
 Groups that stay on the lane gate or the free clock are listed with the results.
 
+Results
+-------
+
+The RTL got 117 new ``clock_gate`` instances (commit 1ccb3ae, with the changes of 31b9775), so the
+netlist holds 120 gates and no gate that synthesis inferred. Synthesis reported no enable left that
+it could gate: the groups that keep an enable load in nearly every cycle of a running lane. The
+figures below come from sign-off's power check on the 1.1 layout (commit a325e15, ``signoff
+--record`` with the slack, power and routing groups, both configurations) and from
+``scripts/gating_report.py`` on its activity. They are estimates, because the SRAMs have
+typical-only Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the workload
+     - 1.0 (release run, 6298893)
+     - Estimate before the RTL change
+     - 1.1 (a325e15)
+   * - power, installed kit (mW)
+     - 129.3
+     - 102 to 115
+     - 109.0
+   * - power, kit update ECO (mW)
+     - 130.4
+     -
+     - 109.9
+   * - clock network, installed kit (mW)
+     - 22.8
+     -
+     - 17.1
+   * - registers, installed kit (mW)
+     - 28.5
+     -
+     - 14.4
+   * - clock gates
+     - 22
+     - 114
+     - 120
+   * - register bits behind a gate
+     - 79.9%
+     -
+     - 96.5% (12,785 of 13,252)
+   * - register clock edges a core cycle
+     - 5,201
+     - about 2,300
+     - 2,310
+
+The installed kit's power fell by 20.2 mW, inside the estimate's range of 14.6 to 27.3 mW and near
+its middle. The registers lost half their power, 14.1 mW, close to the 14.9 mW that the estimate
+gave for the register clock pins alone. The clock network lost 5.7 mW of the up to 12.7 mW that a
+share proportional to the sink edges would give, because the trunk up to each gate still toggles
+every cycle. An earlier 1.1 layout, whose only difference was the FIFO words held in one array and
+a smaller outline, read 105.8 mW with 13.7 mW in the clock network, so the tree that the builder
+makes moves the clock network's power by some 3 mW.
+
+Gated edges a core cycle per group, against the plan (the estimate's "planned" column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - 1.0
+     - Planned
+     - 1.1
+   * - filter delay line
+     - 1,152
+     - 287.9
+     - 35.2
+     - 37.7
+   * - filter output
+     - 96
+     - 24.0
+     - 5.9
+     - 6.0
+   * - Farrow window, weights and weight delays
+     - 2,142
+     - 535.3
+     - 130.7
+     - 134.4
+   * - lane point register and table address
+     - 123
+     - 123.0
+     - 6.7
+     - 5.6
+   * - table read capture, ports 1 and 0
+     - 288
+     - 216.0
+     - 3.5
+     - 2.9
+   * - configuration words
+     - 896
+     - 896.0
+     - 0.1
+     - 0.2
+   * - event counters, table window, read select and answer
+     - 180
+     - 180.0
+     - 4.8
+     - 3.6
+   * - APB holding registers
+     - 160
+     - 111.7
+     - 5.4
+     - 6.4
+   * - error FIFO words
+     - 256
+     - 4.4
+     - 0.5
+     - 0.5
+   * - record queue and LMS working registers
+     - 360
+     - 360.0
+     - 17.2
+     - 10.0
+   * - SRAM port-0 request and write forward
+     - 514
+     - 370.0
+     - 5.6
+     - 4.3
+
+The bench check ``make check-gating`` counts each gate's own edges at the workload of the locked
+testbench and finds all 121 gates of the RTL within their group's load count (the one more is the
+record queue's port-0 read capture, which synthesis removes because nothing reads it). A gate
+enable tied high in a copy of the RTL (``make check-gating-fails``) gives the delay line 2,648 edges
+against 329 expected, and the check fails.
+
+Registers without a gate of their own, 6,588 bits behind only the lane gate and 467 on the free
+clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - Reason
+   * - filter operands, Booth digits, products and accumulators
+     - 1,974
+     - load in four cycles of each filter sample, two samples a symbol, so every cycle of a running lane
+   * - interpolator mu delay, Horner steps, mu digits and output
+     - 1,905
+     - mu changes every cycle
+   * - resample control (lead phase, mu delay, wrap delays)
+     - 717
+     - the lead phase adds STEP every cycle
+   * - oscillator (phase, angle delay, table read capture, output)
+     - 846
+     - the phase adds FCW every cycle, and the table is read every cycle
+   * - mixer
+     - 1,059
+     - every cycle
+   * - filter and interpolator sequencing, under 8 bits a group
+     - 87
+     - every cycle, or too small to pay for a gate
+   * - sum tree, gain stage and output register
+     - 250
+     - carry no reset, and ``dac_data`` must read zero from the fourth edge after the last lane is
+       disabled (review row G2)
+   * - record queue counters (write, visible, fetch, level)
+     - 36
+     - written as sums every cycle; their load conditions (a record taken or fetched) would serve
+       as enables, and we missed them (open)
+   * - reset controller, synchronizers, write strobes, FORMAT and other groups under 8 bits
+     - 181
+     - the plan keeps them on the free clock
+
 Equivalence with release 1.0
 ----------------------------
 

@@ -38,7 +38,7 @@ GROUPS = [
     ("table window request", r"u_csr_block\.tab_(we|nco|lane|addr|wdata)", "accesses", 1),
     ("register read select and answer", r"u_csr_block\.(read_global|read_lane|read_word|acc_rdata)", "accesses", 1),
     ("APB holding registers", r"u_apb_bridge\.(hold_|acc_|resp_|apb_prdata)", "accesses", 1),
-    ("error FIFO words", r"u_err_fifo\.entry", "records", 0.125),
+    ("error FIFO words", r"u_err_fifo\.(entry|g_entry)", "records", 0.125),
     ("queue write, fetch and record", r"u_err_queue\.(write_addr|write_data|fetch_addr|rec_data)", "records", 1),
     ("LMS port and record", r"u_lms_update\.(port_|read_select|err_[iq]|step_mu)", "records", 3),
     ("LMS read data and answer", r"u_lms_update\.(read_data|tab_rdata|old_[iq])", "records", 6),
