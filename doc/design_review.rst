@@ -170,8 +170,8 @@ finding; where it is not run yet, the row says so and signoff/pending lists it.
        group's load condition. The 1.0 bench files stay unchanged. The sign-off bench may not bind
        into the design, so the count runs on the locked bench as the project's own check.
      - ``make check-gating`` (121 of 121 gates within their load counts), seen to fail on a gate
-       enable tied high (``make check-gating-fails``); the sign-off mutants do not run it, and their
-       score is in the release record
+       enable tied high (``make check-gating-fails``); the sign-off mutants do not run it, and scored
+       28 and 27 of 30 on the 1.1 RTL in CI at ac85702 and c4d5c9b
    * - G4
      - The first plan put every gate at its registers' centroid. Release 1.0 tried that for the lane
        gates and withdrew it (insertion 4.36 to 4.75 ns, skew 0.390 ns), because a lane spans

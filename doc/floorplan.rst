@@ -221,36 +221,39 @@ its capture registers, gets a clock buffer ahead of those sinks, and the touched
 again. The tree builder's own estimate reads far less skew than the routed tree, whose branches
 round the macros come out slower, so the balance works on extracted figures.
 
-On the release 1.1 layout (commit ac85702) the check reads these figures.
+On the 1.1 layout (commit a325e15, CI run on a clean clone) the check reads these figures at ss.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Insertion at ss (ns)
-     - Skew at ss / ff (ns)
+     - Skew at ss (ns)
      - Divergent part at ss (ns)
    * - ``clk_core``
-     - 3.40 to 3.65
-     - 0.249 / 0.108
-     - 2.75
+     - 3.98 to 4.23
+     - 0.249
+     - 3.38
    * - ``clk_apb``
-     - 1.25 to 1.26
-     - 0.013 / 0.037
-     - 0.70
+     - 1.24 to 1.25
+     - 0.012
+     - 0.64
    * - ``clk_err``
-     - 1.56 to 1.58
-     - 0.018 / 0.035
-     - 0.84
+     - 1.58 to 1.62
+     - 0.035
+     - 0.92
 
-Every SRAM clock pin lies within 0.15 ns of its capture registers (0.101 ns at worst). The clk_core
+Every SRAM clock pin but one lies within 0.15 ns of its capture registers. The lane 2 oscillator
+table's port-0 clock arrives 0.173 ns after its captures, which the clock balance, built to delay
+early sinks only, does not mend. It is listed as pending, and the SRAM timing check passes on that
+macro with +2.52 ns setup (estimate). The clk_core
 tree misses the divergent-part target. Each lane's clock passes its lane gate, for most lane
 registers a group gate behind it, and a tree of about twelve levels, since a lane's registers spread
 over most of the die's width (lane 0 from x = 203 to 2,158 um), and the free branches are balanced
 to that depth. The second gate level adds one sdlclkp delay to the divergent part of the budget. A
 trunk from the pin to the lane gates, moved to their registers' centroid, grew the shared part by
 1.1 ns and the insertion by 1.2 ns in release 1.0, and was taken back (runs/, *Clock gating, the
-clk_core tree and the clock balance*). The OCV that the extra 0.89 ns costs is about 0.04 ns, which
+clk_core tree and the clock balance*). The OCV that the extra 1.52 ns costs is about 0.08 ns, which
 the sign-off setup slack carries, and the miss is listed as pending.
 
 Scan

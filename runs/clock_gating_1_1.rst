@@ -426,39 +426,49 @@ Clock tree
 The lane gates stay near the clock root, where the placer puts them, and the layout moves every
 group gate to its registers' centroid after the first global placement, so 36 gates in the lanes sit
 two levels deep. The tree builder then balances the free branches to the deepest sinks. The clock
-check read the routed layout of commit ac85702 at ss and ff (CI run on a clean clone, without
-derates):
+check read the routed layouts at ss (CI runs on clean clones, without derates):
 
 .. list-table::
    :header-rows: 1
 
-   * - clk_core, routed
+   * - clk_core, routed, at ss
      - 1.0 (fourth full sign-off)
-     - 1.1 (ac85702)
+     - 1.1, ac85702
+     - 1.1, a325e15 (frozen outline)
    * - clock gates
      - 22
      - 120
-   * - insertion at ss (ns)
+     - 120
+   * - insertion (ns)
      - 3.49 to 3.74
      - 3.40 to 3.65
-   * - skew at ss / ff (ns), limit 0.30
-     - 0.250 / 0.097
-     - 0.249 / 0.108
+     - 3.98 to 4.23
+   * - skew (ns), limit 0.30
+     - 0.250
+     - 0.249
+     - 0.249
    * - shared trunk ends at (ns)
      - 0.94
      - 0.90
-   * - divergent part at ss (ns), target 1.86
+     - 0.85
+   * - divergent part (ns), target 1.86
      - 2.80
      - 2.75
-   * - SRAM clock pins against their capture registers (ns), limit 0.15
+     - 3.38
+   * - worst SRAM clock pin against its captures (ns), limit 0.15
      - 0.109
-     - 0.101 at ss, 0.035 at ff
+     - 0.101
+     - 0.173 (lane 2 oscillator table, port 0), pending
 
-The second gate level did not lengthen the tree on the final layout. An earlier 1.1 layout, whose
-only difference was the FIFO words held in one array, came out with insertion 4.18 to 4.43 ns and a
-divergent part of 3.37 ns at the same skew, so the tree builder's result moves by some 0.7 ns
-between netlists that hardly differ. The divergent part still misses the budget's 1.86 ns and stays
-pending with its new figure. clk_apb and clk_err read 0.013 and 0.018 ns of skew at ss.
+The layout of ac85702 was built on an outline that the floorplan had sized from 1.1's smaller
+netlist, and the one of a325e15 on 1.0's frozen outline. The same RTL gave trees whose insertion
+differs by 0.6 ns, and a third layout between them read 4.18 to 4.43 ns, so the tree builder's
+result moves more between layouts than the second gate level adds. The divergent part misses the
+budget's 1.86 ns and stays pending with its new figure. On the final layout one SRAM clock pin
+arrives late against its capture registers. The clock balance delays early sinks only, so it
+cannot mend a late macro pin, and the SRAM timing check passes on that macro with +2.52 ns setup
+(estimate), so we list the miss as pending. The ff corner was not read on that layout, because the
+check stops at its first corner's miss.
 
 The clock budget in the floorplan document (*Clock trees*) now counts the second gate level. A
 group gate adds one sdlclkp delay to the clock paths of its registers, and the tree builder
