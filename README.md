@@ -7,36 +7,55 @@ frequency slot. The lanes are summed, scaled and saturated into one 32-bit I/Q s
 DAC interface, while an LMS engine updates the predistortion tables from the monitor demodulator's
 error records. The block, `bureya_dpd`, is closed flat on sky130hd with seven SRAMs, and re-closed by
 an ECO for the kit update that raises met1 to met3 capacitance by 12% and bans four cell kinds.
+Every register group that loads well under once a cycle stands behind a clock gate of its own.
 
 ![Routed layout](doc/layout_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 6298893. `make signoff` on a clean clone of it built every stage from
-the committed files and gave **SIGNOFF PASS** for both configurations: the installed kit
-(`signoff/bureya_dpd.toml`) and the kit update's ECO (`signoff/bureya_dpd_eco.toml`), see runs/,
-*Release 1.0*. CI (`make ci` through `.ci/run`) passed on a clean clone of the same commit. The
-commits after it change documents and the CI schedule (three jobs at once, which passed in 18.8
-minutes at 206a4eb) and add the SRAM timing check on the ECO layout. They touch no stage of the
-flow.
+Release 1.1 is the power recovery after the first release: clock gating throughout. Its candidate
+is commit 04a31c9. It is **not signed off yet**: `make signoff` on a clean clone of 04a31c9 was
+started and had not finished when this was written, so release 1.0 (commit 6298893, tag v1.0)
+stays the signed-off release and stays buildable from its commit. On the 1.1 layout every sign-off
+group that has run so far passed, in the runs that the table below names.
 
-What 1.0 holds:
+| At the workload (estimates) | 1.0 (6298893) | 1.1 (a325e15 layout) |
+|---|---|---|
+| power, installed kit | 129.3 mW | 109.0 mW |
+| power, kit update (ECO) | 130.4 mW | 109.9 mW |
+| clock network power, installed kit | 22.8 mW | 17.1 mW |
+| register power, installed kit | 28.5 mW | 14.4 mW |
+| clock gates | 22 | 120 |
+| register bits behind a gate | 79.9% | 96.5% |
+| register clock edges a core cycle | 5,201 | 2,310 |
 
-- the RTL, frozen at 15b86b6 and changed once since, at 040f5cc, where every register range starts
-  at 0 (`make check-rtl-freeze` proves the changed modules equal to the frozen ones);
-- the layout on the installed kit, from synthesis to GDS, with scan, inferred clock gates and a
-  balanced clock tree;
-- the kit-update ECO on that layout (`make eco eco-gds`), which replaces the 19 banned cells that
-  synthesis chose and leaves outline, pins, clock tree and every other cell's place as they are;
-- the hand-off views of both kits (`make handoff`) and their read-back (`make check-handoff`);
-- the project's own checks, each seen to fail once on a bad input.
+Before the RTL changed we estimated a saving of 14.6 to 27.3 mW, and sign-off's power check measured
+20.2 mW on the installed kit (runs/, *Clock gating throughout*).
 
-What stays open is listed under *Open items*.
+What changed from 1.0:
+
+- RTL: 117 new `clock_gate` instances, each opened by its group's load condition or the lane clear,
+  with no hold multiplexer behind them. Configuration words open on a registered write strobe and
+  take the write one edge later. The filter's operands and accumulators, the oscillator, the mixer,
+  the resample control and the Horner steps keep only the lane gate, since they load in nearly
+  every cycle of a running lane. The sum tree, gain stage and output register stay on the free
+  clock. `make check-rtl-freeze` now proves four changed modules equal to release 1.0 and lists the
+  nine whose registers changed.
+- Tests: the locked testbench of 1.0 passes unchanged. `make check-gating` counts every gate's clock
+  edges at the workload against its group's load condition (121 of 121), and an extra sign-off bench
+  disables the last lane with OUT_EN set and wants `dac_data` zero from the fourth edge.
+- Layout: the outline, pins and floorplan of 1.0, group gates at their registers' centroid, and
+  routing with 20% slew and load margin, so the installed layout passes every kit-update check,
+  including the global-route estimate that 1.0 listed as pending.
+- The kit-update ECO ran again on the 1.1 layout and replaced its 30 banned cells.
+- The hand-off SDC resolves each clock's arrival into the port delays, so OpenSTA and the layout
+  tool read the same budgets, and `make check-handoff` times it in both.
 
 ## Targets and results
 
-Figures are from the release run on commit 6298893 unless a row names another run. Timing,
-power and IR figures that rest on the SRAMs' typical-only Liberty are estimates.
+The table below holds the figures of the signed-off release 1.0, from its release run on commit
+6298893. The 1.1 figures measured so far are in the table above and in runs/, *Clock gating
+throughout*.
 
 | Target | Specification | Installed kit | Kit update (ECO) | From |
 |---|---|---|---|---|
@@ -78,19 +97,22 @@ and `build/handoff/eco/`. *Bureya-DPD integration notes* (doc/) describes them f
 | Verilog netlist, without and with supplies | `.v`, `.pg.v` | timed with the SPEF and SDC; linked on the kit's LEF, supplies counted |
 | SPEF at ss, tt, ff | `.ss_100C_1v60.spef` and so on | timed with the netlist and SDC |
 | Liberty models at ss, tt, ff | `.ss_100C_1v60.lib` and so on | timed in the stand-in top against the flat block |
-| SDC of each mode | `.func.sdc`, `.shift.sdc` | timed with the netlist and SPEF against the project's constraints |
+| SDC of each mode | `.func.sdc`, `.shift.sdc` | timed with the netlist and SPEF in the layout tool and in OpenSTA against the project's constraints |
 
 ## Open items
 
 | Item | State |
 |---|---|
-| Clock gating throughout | synthesis gates 303 bits beside the three lane gates; 1,105 configuration bits, whose enables decode a register loaded across the APB crossing, and 1,395 bits with a synchronous clear beside their enable stay on multiplexers, and the gated bits keep their multiplexers too (runs/, *Clock gating, the clk_core tree and the clock balance*) |
-| Clock tree of clk_core, divergent part | 2.80 ns at ss (2.88 ns with the update) against 1.86 ns, pending; a trunk to the lane gates was tried and was worse; costs about 0.05 ns, inside the setup slack |
-| Kit update, estimate on the global routes | one setup miss of 0.236 ns at +12% on a cross-die read path, on both layouts, pending; extraction passes and so does sign-off |
-| SRAM address-pin slew with the kit update | 0.0396 ns against 0.04 ns, 0.4 ps of margin (estimate) |
+| Release 1.1 sign-off | `make signoff` on a clean clone of 04a31c9 was running when this was written; until it gives SIGNOFF PASS for both configurations, 1.1 is not signed off. On the 1.1 layout (a325e15) the slack, power, routing, placement, bench, constraint, crossing and frozen groups passed in `--record` runs; DRC, LVS, gatesim, mutants (28 of 30) and the RTL comparison passed on an earlier 1.1 layout (ac85702), whose outline had shrunk, not yet on this one |
+| Clock gating, groups left | 36 bits of record queue counters are written as sums every cycle and could open on a record taken or fetched (noticed after the layout); the other groups without a gate of their own load in nearly every cycle of a running lane, or are the free-clock groups the plan keeps (runs/, *Clock gating throughout*) |
+| Hold and setup slack against 1.0 | setup +0.540 ns (1.0: +0.648), worst on the `sym_data` input budget into the lane's table address register, which now has its own gate; hold +0.055 ns (1.0: +0.092), on the record queue SRAM's write data, whose request registers now sit behind a gate while the clock balance delays the macro clock (estimates) |
+| Clock tree of clk_core, divergent part | 3.38 ns at ss against 1.86 ns, pending; 1.0 read 2.80 ns, and the tree builder's result moves by 0.6 ns between layouts |
+| SRAM clock balance | the lane 2 oscillator table's port-0 clock arrives 0.173 ns after its captures against 0.15, pending; SRAM timing passes on that macro |
+| SRAM address-pin slew with the kit update | 0.0394 ns against 0.04 ns, 0.6 ps of margin (1.0: 0.4 ps), estimate |
 | SRAM timing | scaled from the kit's logic cells, not from a characterization of the macros (estimate) |
-| Hand-off views | the GDS is not read back by a chip router, models are functional mode only, and the SDC is compared at ss only; OpenSTA reads the SDC's reference-pin output delays up to 0.26 ns optimistic (runs/, *Hand-off views and their read-back*) |
-| Mutants | survivors 1, 4 (5 in the release run's numbering) and 20 cannot be seen at the ports (runs/, *CI on the mutant score*); the score's margin is one mutant, because the proof that mutant 22 is equivalent may not finish on a loaded machine, as in the release run (26 of 30) |
+| Hand-off views | the GDS is not read back by a chip router, models are functional mode only, and the SDC is compared at ss only; its port delays now carry the ss clock arrivals, so timing at tt or ff needs them resolved again (runs/, *Hand-off views and their read-back*) |
+| Mutants | the score was 28 and 27 of 30 in two CI runs of the 1.1 RTL; equivalent mutants near the sign-off command's fixed 31 s proof limit may survive, and `patience` does not lengthen that limit, though the sign-off help says it scales every time-out (runs/, *Mutant 22 and the proof time limit*) |
+| Gate edge count | runs as an own check on the locked testbench (`make check-gating`), since the sign-off bench may not bind into the design, so the sign-off mutants do not run it |
 | Test-mode core reset with clk_core stopped | the synchronized FIFO write pointer is not flushed, so stale records follow unless the pointers were at zero; outside the functional reset rule (specification, *Clocks and resets*) |
 | Reset-to-output paths through register clears | timed in no mode, since the timer does not trace clears |
 | Test-mode reset bypass | not timed, because shift holds every reset pin |
@@ -118,8 +140,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks on the RTL and the
-proof of RTL changes against the freeze, and beside them synthesis, the layout stages through
+It runs the sign-off command's lock, design, bench, coverage and mutants checks on the RTL, the
+proof of RTL changes against release 1.0, the clock gate edge count and the last-lane check on the
+locked testbench, and beside them synthesis, the layout stages through
 detailed routing, the sign-off command's early check on the placed layout, the floorplan check, the
 routing gate, the clock check at ss and ff, the SRAM timing check at scaled corners, the kit-update
 check, the scan shift through every chain of the routed netlist, the equivalence of the routed
@@ -131,6 +154,6 @@ configurations, one after the other (about 2.5 hours and 30 GB). `make handoff` 
 `make check-handoff` build and read back the hand-off views.
 
 The project needs the sign-off command `signoff`, the four tools named in the tools document (tools/), OpenROAD
-for pictures and the hand-off read-back, Yosys for the proof of RTL changes (with the git history back to the freeze), Verilator,
+for pictures and the hand-off read-back, Yosys for the proof of RTL changes (with the git history back to release 1.0), Verilator,
 KLayout, Python 3 and the sky130A PDK with its sky130_fd_sc_hd cells and
 sky130_sram_macros under `$PDK_ROOT`. Only SIGNOFF PASS from `signoff` counts as signed off.
