@@ -103,7 +103,7 @@ and `build/handoff/eco/`. *Bureya-DPD integration notes* (doc/) describes them f
 
 | Item | State |
 |---|---|
-| Release 1.1 sign-off | `make signoff` on a clean clone of 04a31c9 was running when this was written; until it gives SIGNOFF PASS for both configurations, 1.1 is not signed off. On the 1.1 layout (a325e15) the slack, power, routing, placement, bench, constraint, crossing and frozen groups passed in `--record` runs; DRC, LVS, gatesim, mutants (28 of 30) and the RTL comparison passed on an earlier 1.1 layout (ac85702), whose outline had shrunk, not yet on this one |
+| Release 1.1 sign-off | `make signoff` on a clean clone of 04a31c9 was running when this was written; until it gives SIGNOFF PASS for both configurations, 1.1 is not signed off. In that run the installed kit had passed 26 checks (every one but DRC, goals and the figures record, which had not run yet; mutants 27 of 30, LVS, gatesim, RTL comparison, crossings, IR among them), and the ECO's sign-off had not started. The ECO layout passed the frozen check and the slack, power and routing groups in a `--record` run on the layout of a325e15, and DRC passed on an earlier 1.1 layout (ac85702) only |
 | Clock gating, groups left | 36 bits of record queue counters are written as sums every cycle and could open on a record taken or fetched (noticed after the layout); the other groups without a gate of their own load in nearly every cycle of a running lane, or are the free-clock groups the plan keeps (runs/, *Clock gating throughout*) |
 | Hold and setup slack against 1.0 | setup +0.540 ns (1.0: +0.648), worst on the `sym_data` input budget into the lane's table address register, which now has its own gate; hold +0.055 ns (1.0: +0.092), on the record queue SRAM's write data, whose request registers now sit behind a gate while the clock balance delays the macro clock (estimates) |
 | Clock tree of clk_core, divergent part | 3.38 ns at ss against 1.86 ns, pending; 1.0 read 2.80 ns, and the tree builder's result moves by 0.6 ns between layouts |
