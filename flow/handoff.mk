@@ -254,7 +254,7 @@ check-handoff-fails: check-handoff-installed-files
 	$(call handoff_top,$(HANDOFF_FAULTS)/antenna,$(firstword $(LIB_FILES)),$(HANDOFF_DIR)/installed/$(DESIGN).ss_100C_1v60.lib,$(HANDOFF_FAULTS)/antenna.txt,$(HANDOFF_FAULTS)/antenna.log)
 	! python3 scripts/handoff_compare.py --label "abstract antenna areas" --tolerance 0.0005 --unit um2 --failures-only \
 	  $(HANDOFF_DIR)/installed/check/flat.ss_100C_1v60.antenna.txt $(HANDOFF_FAULTS)/antenna.antenna.txt > $(HANDOFF_FAULTS)/antenna.cmp
-	grep '^abstract antenna areas  *gate\.clk_core  *3\.9600  *4\.9600 .*FAIL$$' $(HANDOFF_FAULTS)/antenna.cmp
+	grep '^abstract antenna areas  *gate\.clk_core  *[0-9.]*  *[0-9.]*  *+1\.0000 um2  FAIL$$' $(HANDOFF_FAULTS)/antenna.cmp
 	sed 's/^create_clock -name clk_core -period 9\.090900 /create_clock -name clk_core -period 9.500000 /' \
 	  $(HANDOFF_DIR)/installed/$(DESIGN).func.sdc > $(HANDOFF_FAULTS)/period.sdc
 	! cmp -s $(HANDOFF_DIR)/installed/$(DESIGN).func.sdc $(HANDOFF_FAULTS)/period.sdc
