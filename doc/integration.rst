@@ -148,8 +148,9 @@ otherwise count the clock port's driver into every arc.
 
 The models' delay arcs carry no OCV derate, while their setup and hold arcs do. The chip should give
 the block instance the same cell derate as the block's own sign-off (0.95 early, 1.05 late), which
-brings the model within 3.3 ps of the flat block at every corner (runs/, *Hand-off views and their
-read-back*). The internal clock tree is in the models as latency: clk_core reaches the registers
+brings the model within 5.7 ps of the flat block at every corner on release 1.1 (3.3 ps on 1.0).
+The largest difference is the earliest DAC output arrival at ss, which the model reads early, on the
+safe side for hold at the receiving registers (runs/, *Release 1.1*). The internal clock tree is in the models as latency: clk_core reaches the registers
 3.5 to 3.9 ns after its pin at ss and 1.3 to 1.4 ns at ff, so a top that balances its own flops to
 the block must allow for that.
 
@@ -161,8 +162,9 @@ its maximum input delay reads 7.36 ns. The file header names the register that e
 from. The port delays and the SRAM derates are those of ss, and the header lists the SRAM factors for
 tt and ff. At another corner the clock arrivals differ (clk_core reaches its registers 1.3 to 1.4 ns
 after its pin at ff), so the port delays must be resolved again for it. ``make check-handoff`` times
-this SDC in the layout tool's timer and in OpenSTA, and both read every path group and port figure
-within 3 ps of the flat block.
+this SDC in the layout tool's timer and in OpenSTA. On release 1.1 the layout tool reads every path
+group and port figure within 0.1 ps of the flat block, and OpenSTA within 2.4 ps except the removal
+slack, which it reads 3.1 ps (installed kit) and 3.2 ps (ECO) tighter.
 
 SRAM timing
 -----------

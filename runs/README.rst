@@ -298,6 +298,33 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      -
      -
+   * - Release 1.1, ``make signoff`` from a clean clone, installed kit / ECO
+     - 2e8c531
+     - sign-off, PASS / PASS; 109.0 / 109.9 mW; ``make check-handoff`` FAIL on three figures (5.7 ps model, 3.1 / 3.2 ps OpenSTA)
+     - +0.540 / +0.479
+     - 0 / 0
+     - +0.055 / +0.059
+     - 0
+     - 0 / 0
+     - 4.41 mm2 die, 0.92 mm2 cells
+   * - CI on a clean clone
+     - 2e8c531
+     - ``make ci``: PASS in about 20 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Trial: record queue counters gated, layout and own checks (not in the released RTL)
+     - on 2e8c531
+     - layout and ECO; own checks FAIL: clock balance (four SRAM pins with three rounds, one with five), kit-update address slew 0.04006 ns and two estimate nets
+     - +0.254 (installed layout, kit-update extraction)
+     - 0
+     -
+     - 0
+     - 0
+     - 4.41 mm2 die
 
 Records, by title:
 
@@ -319,3 +346,4 @@ Records, by title:
 - *Release 1.0*
 - *Mutant 22 and the proof time limit*
 - *Clock gating throughout (release 1.1)*
+- *Release 1.1*

@@ -148,7 +148,8 @@ netlist holds 120 gates and no gate that synthesis inferred. Synthesis reported 
 it could gate: the groups that keep an enable load in nearly every cycle of a running lane. The
 figures below come from sign-off's power check on the 1.1 layout (commit a325e15, ``signoff
 --record`` with the slack, power and routing groups, both configurations) and from
-``scripts/gating_report.py`` on its activity. They are estimates, because the SRAMs have
+``scripts/gating_report.py`` on its activity. The release run on 2e8c531 built the same layout and
+gave the same figures (runs/, *Release 1.1*). They are estimates, because the SRAMs have
 typical-only Liberty.
 
 .. list-table::
@@ -301,10 +302,80 @@ clock:
    * - record queue counters (write, visible, fetch, level)
      - 36
      - written as sums every cycle; their load conditions (a record taken or fetched) would serve
-       as enables, and we missed them (open)
+       as enables. We missed them in the RTL change and gated them in a trial after the release
+       candidate (below), whose layout did not close; open, worth about 0.08 mW
    * - reset controller, synchronizers, write strobes, FORMAT and other groups under 8 bits
      - 181
      - the plan keeps them on the free clock
+
+Record queue counters, a trial
+------------------------------
+
+The four 9-bit counters of the record queue (``write_count``, ``visible_count``, ``level``,
+``fetch_count``) load only when a record is written, fetched or taken, 0.02 to 0.04 times a core
+cycle at the workload. At the 2.15 uW a register bit cost in 1.0, their 36 bits would save about
+0.08 mW. We gated them in a trial on the release candidate's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Gate and enable
+     - Why that enable
+   * - ``write_count``
+     - the write gate, ``fifo_take``
+     - loads with the write address
+   * - ``visible_count``
+     - own gate, ``write_req``
+     - it only changes in the cycle after a write
+   * - ``level``
+     - own gate, ``fifo_valid || rec_take``
+     - ``fifo_take`` reads ``full``, which is ``level[8]``, and no enable may depend on a register
+       behind its own gate
+   * - ``fetch_count``
+     - own gate, ``fetch_req``, so it steps one edge after ``fetch_start``
+     - ``fetch_start`` reads the count; ``fetch_req`` and ``fetch_wait`` hold ``fetch_start`` low
+       for the next two cycles, so the fetch address and the next start see the same count as before
+
+On the RTL, ``make check-gating`` found 124 of 124 gates within their load counts (the level's
+gate 366 edges against 200 to 400), sign-off's bench check passed (coverage and mutants not
+run), and ``make check-rtl-freeze`` passed with ``err_queue`` listed, since its fetch count now
+steps one edge later. The layout of that netlist, with the flow of a325e15, did not close on our
+own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (own)
+     - Trial layout
+     - a325e15
+   * - clk_core insertion at ss
+     - 4.57 to 4.82 ns
+     - 3.98 to 4.23 ns
+   * - clk_core divergent part at ss (pending row)
+     - 3.69 ns
+     - 3.38 ns
+   * - SRAM clock balance, three rounds
+     - four pins 0.155 to 0.194 ns early (the third round still added 116 buffers)
+     - one pin 0.173 ns late
+   * - SRAM clock balance, five rounds
+     - one pin (queue, port 0) 0.172 ns late
+     -
+   * - SRAM address slew with the kit update (extracted)
+     - 0.04006 ns on the lane 1 oscillator table's ``addr1[7]``, whose 21.3 um route is the longest
+       address net
+     - 0.0394 ns
+   * - kit-update estimate on the global routes
+     - two nets over slew or load
+     - none
+   * - kit-update ECO
+     - two start cells that it grew had to move; a step that puts such a cell back at its start size
+       and place made it 0 moved, 33 banned cells replaced
+     - 0 moved, 30 replaced
+
+The counters move the clock tree builder's result by 0.6 ns of insertion, as other near-identical
+1.1 netlists did. Closing that layout needs a stronger address chain on the far oscillator pins
+and another full sign-off, so release 1.1 goes out from the candidate without these four gates.
 
 Equivalence with release 1.0
 ----------------------------

@@ -1,0 +1,167 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 2e8c531, the clock-gated RTL on the layout of a325e15. We cloned it into an
+empty folder and ran ``make signoff`` there, which synthesizes, lays out, runs the kit-update ECO and
+signs off both configurations one after the other, each with ``-j 8``. The whole run took 130
+minutes: 9 for the build, 57 for the installed kit's sign-off and 64 for the ECO's. Both ended
+**SIGNOFF PASS**.
+
+The clean build reproduced the layouts of the candidate 04a31c9 exactly: ``6_final.def`` and
+``7_eco.def`` have the same SHA-256 as in the clean clone of 04a31c9, whose layout is the one that
+``runs/signoff.csv`` was recorded from. The commits between 04a31c9 and 2e8c531 change documents,
+the pending list and the pending count of the SRAM timing fault, and no stage of the flow. The lock
+check is not applicable in the clone, because the locked files are not beside it; in the project
+folder ``signoff lock`` gives LOCK PASS. The record check compared the figures with
+``runs/signoff.csv`` and passed for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Installed kit (``bureya_dpd``)
+     - Kit update (``bureya_dpd_eco``)
+     - 1.0 (6298893), installed / ECO
+   * - verdict
+     - SIGNOFF PASS, 29 checks pass
+     - SIGNOFF PASS, 30 checks pass
+     - PASS, 29 / 30
+   * - not applicable
+     - lock, frozen, rebuilt, levels, faults
+     - lock, rebuilt, levels, faults
+     -
+   * - worst setup slack, every mode and corner
+     - +0.540 ns (SRAMs scaled at ss, estimate)
+     - +0.479 ns (scaled rules, SRAMs scaled at ss, estimate)
+     - +0.648 / +0.570 ns
+   * - worst hold slack
+     - +0.055 ns
+     - +0.059 ns
+     - +0.092 / +0.094 ns
+   * - power at the workload (estimate)
+     - 109.0 mW (clock network 17.1, registers 14.4)
+     - 109.9 mW (clock network 17.5, registers 14.5)
+     - 129.3 / 130.4 mW
+   * - static IR drop (estimate)
+     - 0.26% VDD, 0.26% VSS
+     - 0.26% VDD, 0.26% VSS
+     - 0.29% / 0.29%
+   * - SRAM address pin slew at ss
+     - 0.0387 ns
+     - 0.0391 ns (scaled rules)
+     - 0.0385 / 0.0396 ns
+   * - coverage, lines / branches
+     - 100% / 99.6%
+     - 100% / 99.6%
+     - 100% / 100%
+   * - mutants, all / control
+     - 28 of 30 (5 proved equivalent), 18 of 20
+     - 28 of 30 (6 proved equivalent), 18 of 20
+     - 26 / 27 of 30, 16 of 20
+   * - frozen (ports, pins, pin order, outline, clock tree, placement)
+     - not applicable
+     - 7 of 7: 63 cells added, 30 removed, 1 resized, none moved
+     - 38 added, 19 removed
+   * - DRC, LVS, antennas, gatesim, RTL comparison
+     - clean, 24 of 24, 7 of 7
+     - clean, 24 of 24, 7 of 7
+     - clean, 24 of 24, 7 of 7
+   * - time
+     - 57 minutes
+     - 64 minutes
+     - 66 / 69 minutes
+
+The branch coverage is 99.6% against 100% in 1.0, above the 90% bar. The mutant score is two above
+its bar in both configurations; in the installed kit's control draw one of the 18 is a mutant that
+hung the bench, which sign-off counts as caught.
+
+Lines from the run::
+
+  SIGNOFF PASS bureya_dpd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS bureya_dpd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The ECO's own report counts the one cell that it resized as moved too, since its origin changed
+while it was made legal; sign-off's frozen check reads it as resized, with no placement change.
+
+Own checks on the same layout
+-----------------------------
+
+``.ci/run`` on a clean clone of 2e8c531 with an empty HOME passed in about 20 minutes, beside the
+installed kit's sign-off. Every own check passed there and failed on its bad input. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.1 (2e8c531)
+     - 1.0
+   * - clk_core skew, ss / ff
+     - 0.249 / 0.137 ns
+     - 0.250 / 0.097 ns
+   * - clk_core divergent part at ss (pending)
+     - 3.38 ns
+     - 2.80 ns
+   * - SRAM clock against its captures
+     - 0.173 ns late on the lane 2 oscillator table's port 0 (pending), the others within 0.15
+     - 0.109 ns
+   * - SRAM paths at the kit's scaled corners (estimates)
+     - +1.985 ns setup at ss, +0.016 ns hold at ff
+     - +1.879, +0.092 ns
+   * - kit-update check on the installed layout, address slew extracted at ss
+     - 0.03944 ns, every other figure passing, the estimate included
+     - 0.0396 ns, estimate pending
+   * - gate edge count, last lane, RTL against 1.0
+     - 121 of 121 gates, last-lane bench passes, 4 modules proven and 9 listed
+     -
+
+The SRAM hold at ff is the queue's write data, the same path as the sign-off hold figure: its
+request registers sit behind their own gate while the clock balance delays the macro clock.
+
+Hand-off
+--------
+
+``make handoff`` wrote both kits' views in the release clone. ``make check-handoff`` failed on two
+figures, each a little outside our own tolerance and each on the safe side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Figure
+     - Flat block
+     - Read-back
+     - Tolerance
+   * - installed
+     - model at ss, earliest DAC output arrival
+     - 4.7187 ns
+     - 4.7130 ns (5.7 ps early)
+     - 5 ps
+   * - installed
+     - hand-off SDC in OpenSTA, removal slack
+     - 0.4695 ns
+     - 0.4664 ns (3.1 ps less)
+     - 3 ps
+   * - ECO
+     - hand-off SDC in OpenSTA, removal slack
+     - 0.4802 ns
+     - 0.4770 ns (3.2 ps less)
+     - 3 ps
+
+Everything else agreed: the models at tt and ff and the ECO's at every corner within 5 ps (the ECO's
+early DAC arrival at ss 4.9 ps), the SDC in the layout tool within 0.1 ps, the other OpenSTA figures
+within 2.4 ps, all 460 antenna areas, and the netlist with supplies. On release 1.0's layout the
+worst model figure was 3.3 ps and OpenSTA 1.5 ps.
+
+The model is written by ``write_timing_model``, which tabulates the DAC output arcs at four loads
+for the rising edge (3.0, 33.5, 96.0 and 274.7 fF) and three for the falling edge (3.0, 96.0 and
+274.7 fF). The read-back's 20 fF falls between the first two, and we take the difference to be the
+linear interpolation there; we did not check that further. A chip timer reading the model sees the DAC outputs up
+to 5.7 ps earlier than they are, which is pessimistic for hold at the receiving registers. OpenSTA
+reads the worst removal check (path group asynchronous) 3.1 ps tighter than the layout tool, which
+is pessimistic too; we have not found why.
+We list both as misses (open items of the README) and left the tolerances as they are.
+
+``make check-handoff-fails`` first stopped on its own pattern: the fault that adds 1 um2 to the
+clk_core pin's gate area did fail the read-back, but the pattern wanted 1.0's figures (3.96 and 4.96
+um2) where 1.1 has 4.608 and 5.608. The pattern now matches the +1 um2 difference, and the faults
+after it ran as well.

@@ -13,13 +13,13 @@ Every register group that loads well under once a cycle stands behind a clock ga
 
 ## Release 1.1
 
-Release 1.1 is the power recovery after the first release: clock gating throughout. Its candidate
-is commit 04a31c9. It is **not signed off yet**: `make signoff` on a clean clone of 04a31c9 was
-started and had not finished when this was written, so release 1.0 (commit 6298893, tag v1.0)
-stays the signed-off release and stays buildable from its commit. On the 1.1 layout every sign-off
-group that has run so far passed, in the runs that the table below names.
+Release 1.1 is the power recovery after the first release: clock gating throughout. It is commit
+2e8c531, **signed off**: `make signoff` on a clean clone gave SIGNOFF PASS for both configurations,
+the installed kit with 29 checks and the kit-update ECO with 30 (runs/, *Release 1.1*). The
+commits after it change documents and one pattern of the hand-off check's fault test, and no stage
+of the flow. Release 1.0 (commit 6298893) stays buildable from its commit.
 
-| At the workload (estimates) | 1.0 (6298893) | 1.1 (a325e15 layout) |
+| At the workload (estimates) | 1.0 (6298893) | 1.1 (2e8c531) |
 |---|---|---|
 | power, installed kit | 129.3 mW | 109.0 mW |
 | power, kit update (ECO) | 130.4 mW | 109.9 mW |
@@ -51,39 +51,44 @@ What changed from 1.0:
 - The hand-off SDC resolves each clock's arrival into the port delays, so OpenSTA and the layout
   tool read the same budgets, and `make check-handoff` times it in both.
 
+Still open in 1.1 (details under Open items): the record queue's 36 counter bits have no gate of
+their own, `make check-handoff` misses its own tolerance on one model figure (5.7 ps against 5) and
+one OpenSTA figure on each kit (3.1 and 3.2 ps against 3), and the clk_core tree's divergent part
+and one SRAM clock pin stay pending.
+
 ## Targets and results
 
-The table below holds the figures of the signed-off release 1.0, from its release run on commit
-6298893. The 1.1 figures measured so far are in the table above and in runs/, *Clock gating
-throughout*.
+Figures of release 1.1 from its release run on commit 2e8c531 (sign-off) and from CI on a clean
+clone of the same commit (own checks), both on the same layout.
 
 | Target | Specification | Installed kit | Kit update (ECO) | From |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | sign-off |
-| Core clock, 110 MHz at ss 1.60 V 100 C | setup slack >= 0 in every mode | +0.648 ns, SRAMs scaled by the kit's ss/tt ratios | +0.570 ns, with the scaled extraction rules | sign-off slack |
-| Hold, every corner | slack >= 0 | +0.092 ns | +0.094 ns | sign-off slack |
+| Core clock, 110 MHz at ss 1.60 V 100 C | setup slack >= 0 in every mode | +0.540 ns, SRAMs scaled by the kit's ss/tt ratios (1.0: +0.648) | +0.479 ns, with the scaled extraction rules (1.0: +0.570) | sign-off slack |
+| Hold, every corner | slack >= 0 | +0.055 ns (1.0: +0.092) | +0.059 ns (1.0: +0.094) | sign-off slack |
 | APB and error link clocks | 50 MHz, 62.5 MHz | met | met | sign-off slack |
 | Throughput per lane | 8 cycles a symbol (13.75 Msym/s) | 8.000 | 8.000 | bench `workload` |
 | Latency | fixed, at most 32 cycles | 26 | 26 | bench `workload` |
-| Static IR drop | 3% per rail | 0.29% VDD, 0.28% VSS | 0.29% VDD, 0.29% VSS | sign-off ir |
-| Power at the workload | | 129.3 mW | 130.4 mW | sign-off power |
-| Cells | planned 88,000 | 76,936 synthesized | 38 added, 19 removed | sign-off size, frozen |
+| Static IR drop | 3% per rail | 0.26% VDD, 0.26% VSS | 0.26% VDD, 0.26% VSS | sign-off ir |
+| Power at the workload | | 109.0 mW (1.0: 129.3) | 109.9 mW (1.0: 130.4) | sign-off power |
+| Cells | planned 88,000 | 73,802 synthesized | 63 added, 30 removed | sign-off size, frozen |
 | Outline | 4:3 at 58% | 2424.48 by 1818.36 um | unchanged | sign-off goals, frozen |
-| Banned cells | none after the update | 19 (the ECO's input) | 0 | count script |
-| SRAM address and mask pins | slew <= 0.04 ns | 0.0385 ns at ss | 0.0396 ns at ss | sign-off electrical (installed), kit-update check (ECO) |
-| Clock skew, each clock | <= 0.30 ns | 0.250 ns clk_core at ss, 0.097 at ff | 0.282, 0.102 | clock check |
-| SRAM clock against its capture registers | within 0.15 ns | 0.109 ns | 0.105 ns | clock check |
-| clk_core tree, divergent part at ss | <= 1.86 ns (budget's OCV row) | 2.80 ns, pending | 2.88 ns, pending | clock check |
-| SRAM paths at the kit's scaled corners | slack >= 0 | +1.879 ns setup at ss, +0.092 ns hold at ff | +1.869, +0.100 | SRAM timing check |
-| Clock gating | throughout | 22 sdlclkp gates, 79.9% of register bits behind one; 2,500 bits with enables left ungated (open) | same | synthesis |
-| Coverage | lines and branches >= 90% | 100%, 100% | 100%, 100% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | 27 of 30, 16 of 20 | sign-off mutants |
+| Banned cells | none after the update | 30 (the ECO's input) | 0 | count script |
+| SRAM address and mask pins | slew <= 0.04 ns | 0.0387 ns at ss | 0.0391 ns at ss | sign-off electrical |
+| Clock skew, each clock | <= 0.30 ns | 0.249 ns clk_core at ss, 0.137 at ff | not measured, tree unchanged | clock check, sign-off frozen |
+| SRAM clock against its capture registers | within 0.15 ns | 0.173 ns on one pin, pending | not measured, tree unchanged | clock check |
+| clk_core tree, divergent part at ss | <= 1.86 ns (budget's OCV row) | 3.38 ns, pending | not measured, tree unchanged | clock check |
+| SRAM paths at the kit's scaled corners | slack >= 0 | +1.985 ns setup at ss, +0.016 ns hold at ff | not run | SRAM timing check |
+| Clock gating | throughout | 120 sdlclkp gates, 96.5% of register bits behind one; 36 counter bits open | same | synthesis, gating report |
+| Coverage | lines and branches >= 90% | 100%, 99.6% | 100%, 99.6% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 | DRC, LVS, antennas, router, RTL comparison | clean | clean, RTL comparison 7 of 7 | clean, 7 of 7 | sign-off decks, layout and rtl |
-| Hand-off models against the flat block | within 5 ps | 3.3 ps worst | 3.3 ps worst | `make check-handoff` |
+| Hand-off models against the flat block | within 5 ps | 5.7 ps worst (miss) | 4.9 ps worst | `make check-handoff` |
+| Hand-off SDC against the project's constraints | within 3 ps in each timer | 0.0 ps layout tool, 3.1 ps OpenSTA (miss) | 0.1 ps, 3.2 ps (miss) | `make check-handoff` |
 
-The installed kit's clock, SRAM-pin and SRAM-path figures come from the project's own checks on the
-same layout (runs/, *Fourth full sign-off*), and the ECO's from its run record (runs/, *Kit-update
-ECO*).
+SRAM figures are estimates, since the macros have typical-only Liberty. The ECO keeps the clock
+tree of the installed layout (sign-off's frozen check), and the clock and SRAM timing checks ran on
+the installed layout only.
 
 ## Hand-off
 
@@ -103,15 +108,16 @@ and `build/handoff/eco/`. *Bureya-DPD integration notes* (doc/) describes them f
 
 | Item | State |
 |---|---|
-| Release 1.1 sign-off | `make signoff` on a clean clone of 04a31c9 was running when this was written; until it gives SIGNOFF PASS for both configurations, 1.1 is not signed off. In that run the installed kit had passed 26 checks (every one but DRC, goals and the figures record, which had not run yet; mutants 27 of 30, LVS, gatesim, RTL comparison, crossings, IR among them), and the ECO's sign-off had not started. The ECO layout passed the frozen check and the slack, power and routing groups in a `--record` run on the layout of a325e15, and DRC passed on an earlier 1.1 layout (ac85702) only |
-| Clock gating, groups left | 36 bits of record queue counters are written as sums every cycle and could open on a record taken or fetched (noticed after the layout); the other groups without a gate of their own load in nearly every cycle of a running lane, or are the free-clock groups the plan keeps (runs/, *Clock gating throughout*) |
-| Hold and setup slack against 1.0 | setup +0.540 ns (1.0: +0.648), worst on the `sym_data` input budget into the lane's table address register, which now has its own gate; hold +0.055 ns (1.0: +0.092), on the record queue SRAM's write data, whose request registers now sit behind a gate while the clock balance delays the macro clock (estimates) |
+| Clock gating, groups left | the record queue's four 9-bit counters (36 bits) are written as sums every cycle and could open on a record written, fetched or taken, about 0.08 mW; we missed them in the RTL change. A trial with them gated passed the gate count and the proof against 1.0, but its layout moved the clock tree and did not close (one SRAM address pin 0.06 ps over its slew limit with the kit update, clock balance), so 1.1 goes out without it (runs/, *Clock gating throughout*). The other groups without a gate of their own load in nearly every cycle of a running lane, or are the free-clock groups the plan keeps |
+| Hand-off read-back | `make check-handoff` fails on the 1.1 layout: the installed kit's ss model reads the earliest DAC output arrival 5.7 ps early (tolerance 5 ps), and OpenSTA reads the worst removal slack 3.1 ps (installed) and 3.2 ps (ECO) tighter than the layout tool (tolerance 3 ps); all three are on the pessimistic side, and every other figure passes (runs/, *Release 1.1*) |
+| Hold and setup slack against 1.0 | setup +0.540 ns (1.0: +0.648), worst on the `sym_data` input budget into the lane's table address register, which now has its own gate; hold +0.055 ns (1.0: +0.092), on the record queue SRAM's write data, whose request registers now sit behind a gate while the clock balance delays the macro clock; the SRAM timing check at the kit's scaled ff corner reads the same path at +0.016 ns (1.0: +0.092) (estimates) |
 | Clock tree of clk_core, divergent part | 3.38 ns at ss against 1.86 ns, pending; 1.0 read 2.80 ns, and the tree builder's result moves by 0.6 ns between layouts |
 | SRAM clock balance | the lane 2 oscillator table's port-0 clock arrives 0.173 ns after its captures against 0.15, pending; SRAM timing passes on that macro |
-| SRAM address-pin slew with the kit update | 0.0394 ns against 0.04 ns, 0.6 ps of margin (1.0: 0.4 ps), estimate |
+| SRAM address-pin slew with the kit update | 0.0391 ns in the ECO's sign-off and 0.0394 ns in the kit-update check of the installed layout, against 0.04 ns (1.0: 0.0396); the worst pins are the oscillator tables' addr1[7], whose 16 to 21 um routes are the longest address nets, estimate |
+| ECO move count | the ECO's own report counts the one start cell that it resized as moved, since its origin changed while it was made legal; sign-off's frozen check reads it as resized only |
 | SRAM timing | scaled from the kit's logic cells, not from a characterization of the macros (estimate) |
 | Hand-off views | the GDS is not read back by a chip router, models are functional mode only, and the SDC is compared at ss only; its port delays now carry the ss clock arrivals, so timing at tt or ff needs them resolved again (runs/, *Hand-off views and their read-back*) |
-| Mutants | the score was 28 and 27 of 30 in two CI runs of the 1.1 RTL; equivalent mutants near the sign-off command's fixed 31 s proof limit may survive, and `patience` does not lengthen that limit, though the sign-off help says it scales every time-out (runs/, *Mutant 22 and the proof time limit*) |
+| Mutants | 28 of 30 (control 18 of 20) on both kits in the release run, and 27 to 28 in CI runs of the 1.1 RTL; equivalent mutants near the sign-off command's fixed 31 s proof limit may survive, and `patience` does not lengthen that limit, though the sign-off help says it scales every time-out (runs/, *Mutant 22 and the proof time limit*) |
 | Gate edge count | runs as an own check on the locked testbench (`make check-gating`), since the sign-off bench may not bind into the design, so the sign-off mutants do not run it |
 | Test-mode core reset with clk_core stopped | the synchronized FIFO write pointer is not flushed, so stale records follow unless the pointers were at zero; outside the functional reset rule (specification, *Clocks and resets*) |
 | Reset-to-output paths through register clears | timed in no mode, since the timer does not trace clears |
