@@ -157,9 +157,15 @@ for the rising edge (3.0, 33.5, 96.0 and 274.7 fF) and three for the falling edg
 274.7 fF). The read-back's 20 fF falls between the first two, and we take the difference to be the
 linear interpolation there; we did not check that further. A chip timer reading the model sees the DAC outputs up
 to 5.7 ps earlier than they are, which is pessimistic for hold at the receiving registers. OpenSTA
-reads the worst removal check (path group asynchronous) 3.1 ps tighter than the layout tool, which
-is pessimistic too; we have not found why.
-We list both as misses (open items of the README) and left the tolerances as they are.
+reads the worst removal check (path group asynchronous, from the APB reset synchronizer through a
+mux and a buffer to ``apb_prdata[0]``) 3.1 ps tighter than the layout tool. We timed that path in
+both with full reports: the clocks, the constraints and every other stage agree within 0.3 ps, but
+the two timers give the mux output a different slew (66.0 against 72.6 ps at the same 2.3 fF), and
+the buffer behind it turns that into 2.9 ps less delay in OpenSTA. The difference lies in the two
+timers' delay calculation, not in how they read the SDC; on the installed kit it is pessimistic
+for removal.
+We list both as misses in the pending list and the README's open items, and left the tolerances
+as they are.
 
 ``make check-handoff-fails`` first stopped on its own pattern: the fault that adds 1 um2 to the
 clk_core pin's gate area did fail the read-back, but the pattern wanted 1.0's figures (3.96 and 4.96
