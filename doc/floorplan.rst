@@ -221,7 +221,8 @@ its capture registers, gets a clock buffer ahead of those sinks, and the touched
 again. The tree builder's own estimate reads far less skew than the routed tree, whose branches
 round the macros come out slower, so the balance works on extracted figures.
 
-On the 1.1 layout (commit a325e15, CI run on a clean clone) the check reads these figures at ss.
+On the 1.1 layout (commit a325e15, CI run on a clean clone; release 1.1 at 2e8c531 builds the same
+layout, and CI there read the same figures) the check reads these figures at ss.
 
 .. list-table::
    :header-rows: 1
