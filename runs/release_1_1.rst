@@ -152,18 +152,23 @@ early DAC arrival at ss 4.9 ps), the SDC in the layout tool within 0.1 ps, the o
 within 2.4 ps, all 460 antenna areas, and the netlist with supplies. On release 1.0's layout the
 worst model figure was 3.3 ps and OpenSTA 1.5 ps.
 
-The model is written by ``write_timing_model``, which tabulates the DAC output arcs at four loads
-for the rising edge (3.0, 33.5, 96.0 and 274.7 fF) and three for the falling edge (3.0, 96.0 and
-274.7 fF). The read-back's 20 fF falls between the first two, and we take the difference to be the
-linear interpolation there; we did not check that further. A chip timer reading the model sees the DAC outputs up
-to 5.7 ps earlier than they are, which is pessimistic for hold at the receiving registers. OpenSTA
-reads the worst removal check (path group asynchronous, from the APB reset synchronizer through a
-mux and a buffer to ``apb_prdata[0]``) 3.1 ps tighter than the layout tool. We timed that path in
-both with full reports: the clocks, the constraints and every other stage agree within 0.3 ps, but
-the two timers give the mux output a different slew (66.0 against 72.6 ps at the same 2.3 fF), and
-the buffer behind it turns that into 2.9 ps less delay in OpenSTA. The difference lies in the two
-timers' delay calculation, not in how they read the SDC; on the installed kit it is pessimistic
-for removal.
+The model is written by ``write_timing_model``, which tabulates the DAC outputs' falling arcs at
+three loads (3.2, 96.0 and 274.7 fF) and the rising ones at three or four. The earliest output is
+``dac_data[30]`` falling, with 23.2 fF on it in the read-back. Interpolating its table linearly
+between 3.2 and 96.0 fF gives 4.9612 ns, which is what the stand-in top reads (4.7130 ns after its
+0.95 derate), while the flat block reads 4.7187 ns through the register and its wire. So the 5.7 ps
+are the table's straight line across the first load step. A chip timer reading the model sees the
+DAC outputs up to 5.7 ps earlier than they are, which is pessimistic for hold at the receiving
+registers; the netlist and SPEF give the exact figure.
+
+OpenSTA reads the worst removal check (path group asynchronous, from the APB reset synchronizer
+through a mux and a buffer to ``apb_prdata[0]``) 3.1 ps tighter than the layout tool. We timed that
+path in both with full reports: the clocks, the constraints and every other stage agree within 0.3
+ps, but the two timers give the mux output a different slew (66.0 against 72.6 ps at the same 2.3
+fF), and the buffer behind it turns that into 2.9 ps less delay in OpenSTA. The difference lies in
+the two timers' delay calculation, not in how they read the SDC; on the installed kit it is
+pessimistic for removal.
+
 We list both as misses in the pending list and the README's open items, and left the tolerances
 as they are.
 

@@ -109,7 +109,7 @@ and `build/handoff/eco/`. *Bureya-DPD integration notes* (doc/) describes them f
 | Item | State |
 |---|---|
 | Clock gating, groups left | the record queue's four 9-bit counters (36 bits) are written as sums every cycle and could open on a record written, fetched or taken, about 0.08 mW; we missed them in the RTL change. A trial with them gated passed the gate count and the proof against 1.0, but its layout moved the clock tree and did not close (one SRAM address pin 0.06 ps over its slew limit with the kit update, clock balance), so 1.1 goes out without it (runs/, *Clock gating throughout*). The other groups without a gate of their own load in nearly every cycle of a running lane, or are the free-clock groups the plan keeps |
-| Hand-off read-back | `make check-handoff` fails on the 1.1 layout: the installed kit's ss model reads the earliest DAC output arrival 5.7 ps early (tolerance 5 ps), and OpenSTA reads the worst removal slack 3.1 ps (installed) and 3.2 ps (ECO) tighter than the layout tool (tolerance 3 ps); all three are on the pessimistic side, and every other figure passes. The OpenSTA miss is the two timers' slew at one mux output on the path (66.0 against 72.6 ps), not the SDC (runs/, *Release 1.1*) |
+| Hand-off read-back | `make check-handoff` fails on the 1.1 layout: the installed kit's ss model reads the earliest DAC output arrival 5.7 ps early (tolerance 5 ps), and OpenSTA reads the worst removal slack 3.1 ps (installed) and 3.2 ps (ECO) tighter than the layout tool (tolerance 3 ps); all three are on the pessimistic side, and every other figure passes. The model miss is the model table's linear interpolation between its first two loads (3.2 and 96.0 fF). The OpenSTA miss is the two timers' slew at one mux output on the path (66.0 against 72.6 ps), not the SDC (runs/, *Release 1.1*) |
 | Hold and setup slack against 1.0 | setup +0.540 ns (1.0: +0.648), worst on the `sym_data` input budget into the lane's table address register, which now has its own gate; hold +0.055 ns (1.0: +0.092), on the record queue SRAM's write data, whose request registers now sit behind a gate while the clock balance delays the macro clock; the SRAM timing check at the kit's scaled ff corner reads the same path at +0.016 ns (1.0: +0.092) (estimates) |
 | Clock tree of clk_core, divergent part | 3.38 ns at ss against 1.86 ns, pending; 1.0 read 2.80 ns, and the tree builder's result moves by 0.6 ns between layouts |
 | SRAM clock balance | the lane 2 oscillator table's port-0 clock arrives 0.173 ns after its captures against 0.15, pending; SRAM timing passes on that macro |
