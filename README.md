@@ -7,7 +7,8 @@ frequency slot. The lanes are summed, scaled and saturated into one 32-bit I/Q s
 DAC interface, while an LMS engine updates the predistortion tables from the monitor demodulator's
 error records. The block, `bureya_dpd`, is closed flat on sky130hd with seven SRAMs, and re-closed by
 an ECO for the kit update that raises met1 to met3 capacitance by 12% and bans four cell kinds.
-Every register group that loads well under once a cycle stands behind a clock gate of its own.
+Every register group that loads well under once a cycle stands behind a clock gate of its own,
+but for the record queue's counters (Open items).
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -17,7 +18,8 @@ Release 1.1 is the power recovery after the first release: clock gating througho
 2e8c531, **signed off**: `make signoff` on a clean clone gave SIGNOFF PASS for both configurations,
 the installed kit with 29 checks and the kit-update ECO with 30 (runs/, *Release 1.1*). The
 commits after it change documents, one pattern of the hand-off check's fault test and the pending
-list (the hand-off misses), and no stage of the flow. Release 1.0 (commit 6298893) stays buildable from its commit.
+list (the hand-off misses), and no stage of the flow. Release 1.0 (commit 6298893) stays buildable
+from its commit.
 
 | At the workload (estimates) | 1.0 (6298893) | 1.1 (2e8c531) |
 |---|---|---|
