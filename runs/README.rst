@@ -307,9 +307,9 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      - 0
      - 0 / 0
      - 4.41 mm2 die, 0.92 mm2 cells
-   * - CI on a clean clone
-     - 2e8c531
-     - ``make ci``: PASS in about 20 minutes
+   * - CI on a clean clone, release commit / its documents
+     - 2e8c531, 73caa48
+     - ``make ci``: PASS / PASS, about 20 minutes each
      -
      -
      -

@@ -87,7 +87,9 @@ Own checks on the same layout
 -----------------------------
 
 ``.ci/run`` on a clean clone of 2e8c531 with an empty HOME passed in about 20 minutes, beside the
-installed kit's sign-off. Every own check passed there and failed on its bad input. Its figures:
+installed kit's sign-off, and again at 73caa48, whose commits after 2e8c531 change documents, the
+pending list and the hand-off fault pattern. Every own check passed there and failed on its bad
+input. Its figures:
 
 .. list-table::
    :header-rows: 1
