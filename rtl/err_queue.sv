@@ -41,19 +41,15 @@ module err_queue (
   // write on port 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_req     <= 1'b0;
-      write_count   <= '0;
-      visible_count <= '0;
-      level         <= '0;
+      write_req <= 1'b0;
     end else begin
-      write_req     <= fifo_take;
-      write_count   <= write_count + 9'(fifo_take);
-      visible_count <= write_count;
-      level         <= level + 9'(fifo_take) - 9'(rec_take);
+      write_req <= fifo_take;
     end
   end
 
   logic clk_write;
+  logic clk_visible;
+  logic clk_level;
 
   clock_gate u_gate_write (
     .clk       (clk),
@@ -61,6 +57,46 @@ module err_queue (
     .scan_en   (scan_en),
     .gated_clk (clk_write)
   );
+
+  // visible_count changes only in the cycle after a write
+  clock_gate u_gate_visible (
+    .clk       (clk),
+    .enable    (write_req),
+    .scan_en   (scan_en),
+    .gated_clk (clk_visible)
+  );
+
+  // fifo_valid, not fifo_take: full comes from level itself
+  clock_gate u_gate_level (
+    .clk       (clk),
+    .enable    (fifo_valid || rec_take),
+    .scan_en   (scan_en),
+    .gated_clk (clk_level)
+  );
+
+  always_ff @(posedge clk_write or negedge rst_n) begin
+    if (!rst_n) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk_visible or negedge rst_n) begin
+    if (!rst_n) begin
+      visible_count <= '0;
+    end else begin
+      visible_count <= write_count;
+    end
+  end
+
+  always_ff @(posedge clk_level or negedge rst_n) begin
+    if (!rst_n) begin
+      level <= '0;
+    end else begin
+      level <= level + 9'(fifo_take) - 9'(rec_take);
+    end
+  end
 
   always_ff @(posedge clk_write) begin
     write_addr <= write_count[7:0];
@@ -77,13 +113,11 @@ module err_queue (
       fetch_req   <= 1'b0;
       fetch_wait  <= 1'b0;
       fetch_ready <= 1'b0;
-      fetch_count <= '0;
       rec_valid   <= 1'b0;
     end else begin
       fetch_req   <= fetch_start;
       fetch_wait  <= fetch_req;
       fetch_ready <= fetch_wait;
-      fetch_count <= fetch_count + 9'(fetch_start);
       if (fetch_ready) begin
         rec_valid <= 1'b1;
       end else if (rec_take) begin
@@ -93,6 +127,7 @@ module err_queue (
   end
 
   logic clk_fetch;
+  logic clk_count;
   logic clk_record;
 
   clock_gate u_gate_fetch (
@@ -102,12 +137,29 @@ module err_queue (
     .gated_clk (clk_fetch)
   );
 
+  // fetch_count steps one edge after fetch_start, whose own enable reads it; fetch_req and
+  // fetch_wait hold fetch_start low until then, so fetch_addr and fetch_start see the same count
+  clock_gate u_gate_count (
+    .clk       (clk),
+    .enable    (fetch_req),
+    .scan_en   (scan_en),
+    .gated_clk (clk_count)
+  );
+
   clock_gate u_gate_record (
     .clk       (clk),
     .enable    (fetch_ready),
     .scan_en   (scan_en),
     .gated_clk (clk_record)
   );
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_count <= '0;
+    end else begin
+      fetch_count <= fetch_count + 9'd1;
+    end
+  end
 
   always_ff @(posedge clk_fetch) begin
     fetch_addr <= fetch_count[7:0];

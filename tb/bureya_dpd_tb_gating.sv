@@ -500,7 +500,10 @@ module bureya_dpd_gating_check #(
       expect_gate($sformatf("u_err_fifo.g_entry[%0d].u_gate", i), "FIFO entry (clk_err)", fifo_entry[i], fifo_entry[i]);
 
     expect_gate("u_err_queue.u_gate_write", "queue write", done, records);
+    expect_gate("u_err_queue.u_gate_visible", "queue visible count", done, records);
+    expect_gate("u_err_queue.u_gate_level", "queue level", done, 2 * records);
     expect_gate("u_err_queue.u_gate_fetch", "queue fetch", done, records);
+    expect_gate("u_err_queue.u_gate_count", "queue fetch count", done, records);
     expect_gate("u_err_queue.u_gate_record", "queue record", done, records);
     expect_gate("u_err_queue.u_sram.u_gate_request", "queue port-0 request", done, records);
     expect_gate("u_err_queue.u_sram.u_gate_answer", "queue port-0 read", 0, 0);
