@@ -178,6 +178,33 @@ repair_timing -setup -sequence size,buffer -skip_last_gasp -skip_placing_again -
 repair_timing -hold -hold_margin 0.05 -hold_missed_only -skip_last_gasp -skip_placing_again
 legalize
 
+# A start cell that grew and had to move for it goes back to its start size and place, so no cell
+# of the signed-off placement moves; the new cells are then made legal around it
+proc restore_moved {} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start $name]} {
+      continue
+    }
+    lassign [dict get $::start $name] master x y
+    if {[list $x $y] eq [$inst getOrigin]} {
+      continue
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      $inst swapMaster [$::db findMaster $master]
+    }
+    $inst setOrigin $x $y
+    incr restored
+  }
+  return $restored
+}
+set restored [restore_moved]
+if {$restored > 0} {
+  legalize
+}
+append_report $report "\n== start cells restored\ncells restored $restored"
+
 # Nets on every new, resized or moved cell lose their wires and are routed again
 set touched [dict create]
 set added 0

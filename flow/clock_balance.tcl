@@ -4,10 +4,11 @@
 # clk_core came out with its sinks up to 0.44 ns apart at ss, while the estimate read 0.05 ns. Here
 # the sinks that arrive more than the window ahead of the latest one get a clock buffer in front of
 # them, one for each leaf net, sized by the time they lack. The touched nets are routed again and
-# the layout extracted, for up to three rounds.
+# the layout extracted, for up to five rounds: a round that still adds buffers leaves sinks it has
+# not measured, and a third round on the 1.1 layout added 116.
 
 set balance_window 0.22
-set balance_rounds 3
+set balance_rounds 5
 set balance_log {}
 
 # Arrival of the rising edge at each sink of clk_core at ss, without derates
@@ -21,10 +22,9 @@ proc clock_sink_arrivals {} {
   return $arrivals
 }
 
-# Mean arrival at the registers that an SRAM's outputs reach
-proc capture_arrival {macro} {
-  set sum 0.0
-  set count 0
+# Clock pins of the registers that an SRAM's outputs reach
+proc capture_pins {macro} {
+  set pins {}
   set seen [dict create]
   foreach dout [get_pins -of_objects $macro -filter "direction == output"] {
     foreach endpoint [get_fanout -from $dout -endpoints_only -flat] {
@@ -33,12 +33,28 @@ proc capture_arrival {macro} {
         continue
       }
       dict set seen [get_full_name $cell] 1
-      set pin [get_pins [get_full_name $cell]/CLK]
-      set sum [expr {$sum + min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-      incr count
+      lappend pins [get_full_name $cell]/CLK
     }
   }
-  return [expr {$count > 0 ? $sum / $count : ""}]
+  return $pins
+}
+
+proc pin_arrival {name} {
+  set pin [get_pins $name]
+  return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+# Mean arrival at the registers that an SRAM's outputs reach
+proc capture_arrival {macro} {
+  set pins [capture_pins $macro]
+  if {[llength $pins] == 0} {
+    return ""
+  }
+  set sum 0.0
+  foreach name $pins {
+    set sum [expr {$sum + [pin_arrival $name]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 # Buffer for a lack of time, in ns at ss with a leaf cluster behind it
@@ -59,13 +75,29 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   lappend balance_log [format "round %d: sinks %.3f to %.3f ns, spread %.3f" $round $earliest $latest [expr {$latest - $earliest}]]
 
   # An SRAM clock pin also stays within 0.10 ns of its capture registers, inside the check's 0.15.
+  # A pin later than that raises the floor of its capture registers instead, since no buffer makes a
+  # pin earlier.
   set pin_floor [dict create]
   foreach macro [get_cells -hierarchical *u_macro] {
     set captures [capture_arrival $macro]
-    if {$captures ne ""} {
-      foreach pin [get_pins -of_objects $macro -filter "name =~ clk*"] {
-        dict set pin_floor [get_full_name $pin] [expr {max($floor, $captures - 0.10)}]
+    if {$captures eq ""} {
+      continue
+    }
+    set latest_pin 0.0
+    foreach pin [get_pins -of_objects $macro -filter "name =~ clk*"] {
+      dict set pin_floor [get_full_name $pin] [expr {max($floor, $captures - 0.10)}]
+      set latest_pin [expr {max($latest_pin, [pin_arrival [get_full_name $pin]])}]
+    }
+    if {$latest_pin - $captures > 0.10} {
+      foreach name [capture_pins $macro] {
+        set limit [expr {max($floor, $latest_pin - 0.10)}]
+        if {[dict exists $pin_floor $name]} {
+          set limit [expr {max($limit, [dict get $pin_floor $name])}]
+        }
+        dict set pin_floor $name $limit
       }
+      lappend balance_log [format "round %d: %s clock %.3f ns after its captures, captures raised to %.3f" \
+        $round [get_full_name $macro] [expr {$latest_pin - $captures}] [expr {$latest_pin - 0.10}]]
     }
   }
 

@@ -92,6 +92,69 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
 check_placement
 detailed_route -output_drc $drc_report -verbose 1
 
+# Slew and load once more on the global routes, which the kit update check reads. The routes redone
+# after the last repair can run round congested areas: one clkbuf_1 net drawn in 191 um kept a 500 um
+# global route and read 1.8 ns there. Only the cells that this repair adds or sizes are made legal.
+set start_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -spare_tight_limits
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells $name] \
+      && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters $npc_edge_cells -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set reroute [dict create]
+set repaired 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq \
+      [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+    continue
+  }
+  incr repaired
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+
+# SRAM address and mask nets routed again, alone. Routed with the rest, the four drivers stacked at a
+# pin cluster lose the straight tracks to the chain's other nets: up to 21.3 um of wire for 15.2 um
+# to the pin, and 0.04006 ns at the pin with the kit update. Routed again they read 18.9 um at most.
+set address_nets 0
+foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction == input"] {
+  if {[regexp {^(addr|wmask)[0-9]} [get_property $pin lib_pin_name]]} {
+    dict set reroute [get_full_name [get_nets -of_objects $pin]] 1
+    incr address_nets
+  }
+}
+foreach name [dict keys $reroute] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_route_congestion.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set reroute_log [format "cells added or changed by the last repair %d, SRAM address and mask nets %d, nets routed again %d" \
+  $repaired $address_nets [dict size $reroute]]
+
 # Clock balance on the extracted routes
 extract_corners $::env(RESULTS_DIR)/5_route
 source [file join [file dirname [info script]] clock_balance.tcl]
@@ -114,6 +177,7 @@ write_def $::env(RESULTS_DIR)/5_route.def
 
 append_report $report [format "\n== detailed routes\nrouter violations %d\nantenna violations %d\nunrouted nets %d" \
   $violations $antennas $unrouted]
+append_report $report "\n== last repair and address nets\n$reroute_log"
 append_report $report "\n== clock balance of clk_core at ss\n[join $balance_log \n]"
 
 # Timing on the extracted routes

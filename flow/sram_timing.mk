@@ -32,7 +32,7 @@ check-sram-timing:
 	exit $$status
 
 # The check must fail at ff on the routed layout with a delay cell in place of the clock driver of the
-# lane 1 table's port 0, which leaves two to four of that macro's address, data, chip select and
+# lane 1 table's port 0, which leaves one to four of that macro's address, data, chip select and
 # write enable groups short of hold, as the layout falls, and pass there with those pending. It must
 # fail at ss on a scale file that makes the SRAMs ten times slower than typical, and refuse a scale
 # file without hold ratios, a missing SPEF and one cut after half its nets. A moved cell would not do
@@ -52,7 +52,7 @@ check-sram-timing-fails:
 	SDC_FILE=constraints/func.sdc PENDING=$(SRAM_CASES)/pending TIMING_DB=$(SRAM_FAULTS)/slow_macro_clock.odb \
 	  SCALE_FILE=$(SRAM_SCALE) $(SRAM_FAST_ENV) $(SRAM_CHECK) > $(SRAM_FAULTS)/slow_macro_clock_pending.log 2>&1
 	grep '^hold  $(SRAM_MACRO)  *din0 .*MISS, pending as sram_scaled_timing/' $(SRAM_FAULTS)/slow_macro_clock_pending.log
-	grep -E '^check-sram-timing: PASS at ff_n40C_1v95 \([2-4] pending\)' $(SRAM_FAULTS)/slow_macro_clock_pending.log
+	grep -E '^check-sram-timing: PASS at ff_n40C_1v95 \([1-4] pending\)' $(SRAM_FAULTS)/slow_macro_clock_pending.log
 	! $(SRAM_CHECK_ENV) TIMING_DB=$(SRAM_DB) SCALE_FILE=$(SRAM_CASES)/slow_access.tcl $(SRAM_SLOW_ENV) \
 	  $(SRAM_CHECK) > $(SRAM_FAULTS)/slow_access.log 2>&1
 	grep '^setup u_err_queue\.u_sram\.u_macro  *dout1 .*FAIL$$' $(SRAM_FAULTS)/slow_access.log
