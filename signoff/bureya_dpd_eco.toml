@@ -29,10 +29,11 @@ start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The banned cells of the start, which the ECO removes
 except = [
-  "_069111_", "_069136_", "_076672_", "_079965_", "_088507_", "_089096_", "_093617_", "_096706_",
-  "_106411_", "_106412_", "_106788_", "_107279_", "_108424_", "_111026_", "_111357_", "_116652_",
-  "_116679_", "_116687_", "_116691_", "_116729_", "_116819_", "_117387_", "_118713_", "_122107_",
-  "_122141_", "_123448_", "_123454_", "_124028_", "_124030_", "_124123_",
+  "_086751_", "_089260_", "_092565_", "_105947_", "_107576_", "_108398_", "_108446_", "_110570_",
+  "_110588_", "_110844_", "_111792_", "_112042_", "_113866_", "_115314_", "_115464_", "_115471_",
+  "_115485_", "_121741_", "_121744_", "_121753_", "_121767_", "_121776_", "_121781_", "_121784_",
+  "_121850_", "_121854_", "_121875_", "_121879_", "_121883_", "_121884_", "_122790_", "_122792_",
+  "_125149_",
 ]
 reason = "a kit update taken by ECO after sign-off: chip integration keeps the block's abstract, the clock tree keeps its signed-off skew, and no other cell of the signed-off placement moves"
 
@@ -40,8 +41,8 @@ reason = "a kit update taken by ECO after sign-off: chip integration keeps the b
 # by at most three cells
 [[goal]]
 figure = "cells_removed"
-min = 30
-max = 30
+min = 33
+max = 33
 
 [[goal]]
 figure = "cells_moved"
@@ -49,4 +50,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 90
+max = 99
