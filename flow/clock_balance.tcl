@@ -164,4 +164,132 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   extract_corners $::env(RESULTS_DIR)/5_route
 }
 
+# Heavy balance buffers split. A leaf net of the tree can span a good part of the die, and a balance
+# buffer ahead of all its early sinks read up to 180 ps at tt, against sign-off's 150 ps for a clock
+# pin. Over the 362 clkbuf_16 balance buffers of that layout the worst sink slew at tt followed
+# 28.6 ps + 1.72 ps a sink + 0.137 ps an um of routed wire within 4 ps (rms). A buffer whose figure
+# passes 125 ps keeps the first part of its sinks, cut at the median of the longer side until each
+# part's figure (its share of the wire by sink count) is within 125 ps, and every other part gets
+# a buffer of its own beside it, on the same input net, at the part's centre. A clkbuf_4 on more
+# than 60 um of wire, which read 184 ps ahead of three sinks 380 um apart, becomes a clkbuf_8. Both
+# only take delay away, so the measured rounds above are not undone by a later sink.
+proc sink_slew {count wire} {
+  return [expr {0.0286 + 0.00172 * $count + 0.000137 * $wire}]
+}
+
+# Sinks given as {name x y iterm}, in parts whose figure is within 125 ps
+proc sink_parts {sinks wire_per_sink} {
+  if {[llength $sinks] <= 1 || [sink_slew [llength $sinks] [expr {$wire_per_sink * [llength $sinks]}]] <= 0.125} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_parts [lrange $sorted 0 [expr {$half - 1}]] $wire_per_sink] \
+    [sink_parts [lrange $sorted $half end] $wire_per_sink]]
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clkbuf_8 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set split_buffers 0
+set split_added 0
+set split_sized 0
+set touched {}
+set added {}
+global_route -start_incremental
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
+  if {![string match clock_balance_* $inst]} {
+    continue
+  }
+  set inst [$block findInst $inst]
+  set output [[$inst findITerm X] getNet]
+  set input [[$inst findITerm A] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  set named {}
+  foreach sink [lsort -real -index 1 [lsort -real -index 2 $sinks]] {
+    lassign $sink iterm x y
+    lappend named [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y $iterm]
+  }
+  set wire [expr {[$output getWire] eq "NULL" ? 0.0 : double([[$output getWire] getLength]) / $dbu}]
+  set master [$inst getMaster]
+  if {[$master getName] eq "sky130_fd_sc_hd__clkbuf_4"} {
+    set parts [list $named]
+    set cell [expr {$wire > 60.0 ? $clkbuf_8 : $master}]
+  } else {
+    set parts [sink_parts [lsort -dictionary -index 0 $named] [expr {$wire / max(1, [llength $named])}]]
+    set cell $master
+  }
+  set first 1
+  foreach part $parts {
+    if {$first} {
+      set first 0
+      if {$cell ne $master} {
+        $inst swapMaster $cell
+        incr split_sized
+        lappend added $inst
+        lappend touched [$input getName] [$output getName]
+      }
+      continue
+    }
+    set name clock_balance_split_$split_added
+    set buffer [odb::dbInst_create $block $cell $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    foreach sink $part {
+      set iterm [lindex $sink 3]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set x [expr {[::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+    $buffer setLocation [expr {round($x * $dbu) - [$cell getWidth] / 2}] [expr {round($y * $dbu) - [$cell getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    lappend touched [$input getName] [$output getName] $name
+    incr split_added
+  }
+  if {[llength $parts] > 1} {
+    incr split_buffers
+  }
+}
+lappend balance_log [format "split: %d buffers split, %d buffers added beside them, %d clkbuf_4 made clkbuf_8" \
+  $split_buffers $split_added $split_sized]
+if {[llength $added] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters $npc_edge_cells -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $added] > 0} {
+  detailed_route -output_drc $drc_report -verbose 1
+  extract_corners $::env(RESULTS_DIR)/5_route
+}
+
 read_routed_constraints $::env(SDC_FILE)
