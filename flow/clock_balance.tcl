@@ -243,7 +243,8 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
     }
     set name clock_balance_split_$split_added
     set buffer [odb::dbInst_create $block $cell $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block clock_balance_split_net_$split_added]
+    $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $net
     foreach sink $part {
@@ -256,7 +257,7 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
     $buffer setLocation [expr {round($x * $dbu) - [$cell getWidth] / 2}] [expr {round($y * $dbu) - [$cell getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     lappend added $buffer
-    lappend touched [$input getName] [$output getName] $name
+    lappend touched [$input getName] [$output getName] [$net getName]
     incr split_added
   }
   if {[llength $parts] > 1} {
