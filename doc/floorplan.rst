@@ -215,14 +215,17 @@ arrival of the rising edge at every register and SRAM clock pin.
        is 5% of 1.86 ns
 
 The tree is built from 16-drive clock cells and 12- and 16-drive buffers and inverters only. The
-routing stage ends with a clock balance: on the extracted routes, every leaf net whose sinks arrive
-more than 0.22 ns before the latest sink of clk_core, or an SRAM clock pin more than 0.10 ns before
-its capture registers, gets a clock buffer ahead of those sinks, and the touched nets are routed
+routing stage ends with a clock balance of up to five rounds: on the extracted routes, every leaf net
+whose sinks arrive more than 0.22 ns before the latest sink of clk_core gets a clock buffer ahead of
+those sinks, an SRAM clock pin is held within 0.10 ns of its capture registers, by a buffer ahead of
+the pin when it is early or ahead of the captures when it is late, and the touched nets are routed
 again. The tree builder's own estimate reads far less skew than the routed tree, whose branches
-round the macros come out slower, so the balance works on extracted figures.
+round the macros come out slower, so the balance works on extracted figures. After the rounds, a
+balance buffer with too many sinks or too much wire for a 150 ps clock slew at tt gets parallel
+buffers for parts of its sinks.
 
-On the 1.1 layout (commit a325e15, CI run on a clean clone; release 1.1 at 2e8c531 builds the same
-layout, and CI there read the same figures) the check reads these figures at ss.
+On the release layout of 1.1 (commit d60955a, CI run on a clean clone; the release run built the
+same layout) the check reads these figures at ss.
 
 .. list-table::
    :header-rows: 1
@@ -232,30 +235,29 @@ layout, and CI there read the same figures) the check reads these figures at ss.
      - Skew at ss (ns)
      - Divergent part at ss (ns)
    * - ``clk_core``
-     - 3.98 to 4.23
-     - 0.249
-     - 3.38
+     - 4.54 to 4.82
+     - 0.279
+     - 3.68
    * - ``clk_apb``
-     - 1.24 to 1.25
-     - 0.012
-     - 0.64
+     - 1.21 to 1.22
+     - 0.008
+     - 0.69
    * - ``clk_err``
-     - 1.58 to 1.62
-     - 0.035
-     - 0.92
+     - 1.39 to 1.43
+     - 0.043
+     - 0.72
 
-Every SRAM clock pin but one lies within 0.15 ns of its capture registers. The lane 2 oscillator
-table's port-0 clock arrives 0.173 ns after its captures, which the clock balance, built to delay
-early sinks only, does not mend. It is listed as pending, and the SRAM timing check passes on that
-macro with +2.52 ns setup (estimate). The clk_core
-tree misses the divergent-part target. Each lane's clock passes its lane gate, for most lane
-registers a group gate behind it, and a tree of about twelve levels, since a lane's registers spread
-over most of the die's width (lane 0 from x = 203 to 2,158 um), and the free branches are balanced
-to that depth. The second gate level adds one sdlclkp delay to the divergent part of the budget. A
-trunk from the pin to the lane gates, moved to their registers' centroid, grew the shared part by
-1.1 ns and the insertion by 1.2 ns in release 1.0, and was taken back (runs/, *Clock gating, the
-clk_core tree and the clock balance*). The OCV that the extra 1.52 ns costs is about 0.08 ns, which
-the sign-off setup slack carries, and the miss is listed as pending.
+Every SRAM clock pin lies within 0.15 ns of its capture registers (-0.131 to +0.100 ns). With the
+kit update's extraction the ECO layout, whose tree is the same, reads 0.295 ns of clk_core skew,
+5 ps inside the limit. The clk_core tree misses the divergent-part target. Each lane's clock passes
+its lane gate, for most lane registers a group gate behind it, and a tree of about twelve levels,
+since a lane's registers spread over most of the die's width (lane 0 from x = 203 to 2,158 um), and
+the free branches are balanced to that depth. The second gate level adds one sdlclkp delay to the
+divergent part of the budget, and the tree builder's result moves by some 0.6 ns of insertion between
+near-identical netlists. A trunk from the pin to the lane gates, moved to their registers' centroid,
+grew the shared part by 1.1 ns and the insertion by 1.2 ns in release 1.0, and was taken back
+(runs/, *Clock gating, the clk_core tree and the clock balance*). The OCV that the extra 1.82 ns
+costs is about 0.09 ns, which the sign-off setup slack carries, and the miss is listed as pending.
 
 Scan
 ----

@@ -148,23 +148,24 @@ otherwise count the clock port's driver into every arc.
 
 The models' delay arcs carry no OCV derate, while their setup and hold arcs do. The chip should give
 the block instance the same cell derate as the block's own sign-off (0.95 early, 1.05 late), which
-brings the model within 5.7 ps of the flat block at every corner on release 1.1 (3.3 ps on 1.0).
-The largest difference is the earliest DAC output arrival at ss, which the model reads early, on the
-safe side for hold at the receiving registers (runs/, *Release 1.1*). The internal clock tree is in the models as latency: clk_core reaches the registers
-3.5 to 3.9 ns after its pin at ss and 1.3 to 1.4 ns at ff, so a top that balances its own flops to
-the block must allow for that.
+brings the model within 5.4 ps of the flat block at every corner on release 1.1 (5.7 ps on the
+first 1.1 build, 3.3 ps on 1.0). The largest difference is the latest DAC output arrival at ss,
+which the model reads late, on the safe side for setup at the receiving registers: the model
+tabulates the output arcs at three loads, and its straight line between the first two misses the
+curve by up to 5.4 ps at the stand-in top's 37.7 fF (runs/, *Release 1.1*). The internal clock tree
+is in the models as latency: clk_core reaches the registers 4.5 to 4.8 ns after its pin at ss and
+1.6 to 1.8 ns at ff, so a top that balances its own flops to the block must allow for that.
 
 The hand-off SDC of each mode stands alone and reads the same in every timer. Its port budgets count
 from the mean clock arrival at the block's registers, as in sign-off, and that arrival at ss is
 already part of each input and output delay, which counts from the clock's edge at the port. On the
-installed kit, for example, a symbol input has 3.6 ns of budget and 3.76 ns of clk_core arrival, so
-its maximum input delay reads 7.36 ns. The file header names the register that each arrival was taken
+installed kit, for example, a symbol input has 3.6 ns of budget and 4.91 ns of clk_core arrival
+(late, with the derate), so its maximum input delay reads 8.51 ns. The file header names the register that each arrival was taken
 from. The port delays and the SRAM derates are those of ss, and the header lists the SRAM factors for
-tt and ff. At another corner the clock arrivals differ (clk_core reaches its registers 1.3 to 1.4 ns
+tt and ff. At another corner the clock arrivals differ (clk_core reaches its registers 1.6 to 1.8 ns
 after its pin at ff), so the port delays must be resolved again for it. ``make check-handoff`` times
 this SDC in the layout tool's timer and in OpenSTA. On release 1.1 the layout tool reads every path
-group and port figure within 0.1 ps of the flat block, and OpenSTA within 2.4 ps except the removal
-slack, which it reads 3.1 ps (installed kit) and 3.2 ps (ECO) tighter.
+group and port figure within 0.1 ps of the flat block, and OpenSTA within 1.8 ps, on both kits.
 
 SRAM timing
 -----------

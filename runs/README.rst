@@ -316,7 +316,7 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      -
      -
-   * - Trial: record queue counters gated, layout and own checks (not in the released RTL)
+   * - Trial: record queue counters gated, layout and own checks (the flow of the first 1.1)
      - on 2e8c531
      - layout and ECO; own checks FAIL: clock balance (four SRAM pins with three rounds, one with five), kit-update address slew 0.04006 ns and two estimate nets
      - +0.254 (installed layout, kit-update extraction)
@@ -325,6 +325,42 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      - 0
      - 0
      - 4.41 mm2 die
+   * - Counter-gated layout with the routing-stage changes, own checks and CI
+     - d4f0be7
+     - ``make ci`` PASS (21 minutes); sign-off of the installed kit stopped after FAIL clocks (clock-pin slew 201 ps at tt, 130 pins over 150 ps)
+     - +0.255 (kit-update extraction)
+     - 0
+     -
+     - 0
+     - 0
+     - 4.41 mm2 die
+   * - Heavy balance buffers split, sign-off of the installed kit
+     - 39b8d27
+     - ``make ci`` PASS; sign-off of the installed kit stopped after FAIL parasitics and netlist (a net and a cell both named ``clock_balance_split_0``); clocks PASS
+     -
+     -
+     -
+     - 0
+     - 0
+     - 4.41 mm2 die
+   * - Release 1.1, build and ``signoff run --record`` on a clean clone, installed kit / ECO
+     - d60955a
+     - sign-off, PASS / PASS; 107.9 / 108.9 mW; ``make check-handoff`` FAIL on one model figure of each kit (5.4 / 5.3 ps)
+     - +0.652 / +0.534
+     - 0 / 0
+     - +0.056 / +0.060
+     - 0
+     - 0 / 0
+     - 4.41 mm2 die, 0.93 mm2 cells
+   * - CI on a clean clone of the release candidate
+     - d60955a
+     - ``make ci``: PASS, 27 minutes
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records, by title:
 

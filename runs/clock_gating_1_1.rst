@@ -196,6 +196,11 @@ every cycle. An earlier 1.1 layout, whose only difference was the FIFO words hel
 a smaller outline, read 105.8 mW with 13.7 mW in the clock network, so the tree that the builder
 makes moves the clock network's power by some 3 mW.
 
+The release layout, with the record queue's counters behind gates too and the routing stage of
+d60955a, reads 107.9 mW on the installed kit (clock network 16.2 mW, registers 14.3 mW), with 123
+gates, 96.7% of the register bits (12,821 of 13,252) behind one and 2,274 register clock edges a
+core cycle: 21.4 mW below 1.0 (runs/, *Release 1.1*).
+
 Gated edges a core cycle per group, against the plan (the estimate's "planned" column):
 
 .. list-table::
@@ -263,13 +268,14 @@ Gated edges a core cycle per group, against the plan (the estimate's "planned" c
      - 4.3
 
 The bench check ``make check-gating`` counts each gate's own edges at the workload of the locked
-testbench and finds all 121 gates of the RTL within their group's load count (the one more is the
+testbench and finds all 121 gates of the first 1.1 RTL (124 with the record queue counters, below)
+within their group's load count (the one more is the
 record queue's port-0 read capture, which synthesis removes because nothing reads it). A gate
 enable tied high in a copy of the RTL (``make check-gating-fails``) gives the delay line 2,648 edges
 against 329 expected, and the check fails.
 
-Registers without a gate of their own, 6,588 bits behind only the lane gate and 467 on the free
-clock:
+Registers without a gate of their own, 6,588 bits behind only the lane gate and 431 on the free
+clock (467 in the first 1.1 build, whose record queue counters had none):
 
 .. list-table::
    :header-rows: 1
@@ -299,17 +305,12 @@ clock:
      - 250
      - carry no reset, and ``dac_data`` must read zero from the fourth edge after the last lane is
        disabled (review row G2)
-   * - record queue counters (write, visible, fetch, level)
-     - 36
-     - written as sums every cycle; their load conditions (a record taken or fetched) would serve
-       as enables. We missed them in the RTL change and gated them in a trial after the release
-       candidate (below), whose layout did not close; open, worth about 0.08 mW
    * - reset controller, synchronizers, write strobes, FORMAT and other groups under 8 bits
      - 181
      - the plan keeps them on the free clock
 
-Record queue counters, a trial
-------------------------------
+Record queue counters
+---------------------
 
 The four 9-bit counters of the record queue (``write_count``, ``visible_count``, ``level``,
 ``fetch_count``) load only when a record is written, fetched or taken, 0.02 to 0.04 times a core
@@ -374,8 +375,109 @@ own checks:
      - 0 moved, 30 replaced
 
 The counters move the clock tree builder's result by 0.6 ns of insertion, as other near-identical
-1.1 netlists did. Closing that layout needs a stronger address chain on the far oscillator pins
-and another full sign-off, so release 1.1 goes out from the candidate without these four gates.
+1.1 netlists did. The first 1.1 sign-off (2e8c531) went out without these four gates.
+
+We then read each miss of the trial layout down to its cause and changed the routing stage, not the
+design (commit 6a32e07):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Cause
+     - Change
+   * - address slew with the kit update, 0.04006 ns
+     - At each cluster of four address pins within 2.4 um the drivers stand four rows deep, and
+       routed with every other net, the farthest one lost the straight met2 tracks to the chain's
+       own nets: 21.3 um of wire for 15.2 um from driver to pin
+     - After detailed routing, the 146 SRAM address and mask nets lose their wires and are routed
+       again alone. On the trial routes this gave 18.9 um at most, and all 146 together 1,265 um
+       against 1,397
+   * - kit-update estimate, two nets over slew and load
+     - A clkbuf_1 net drawn in 191 um kept a global route of about 500 um round a congested area,
+       made after the last repair; the estimate read 0.099 pF and 1.8 ns on it
+     - One more slew and load repair on the global routes after detailed routing, with the same 20%
+       margins; only the cells that it adds or sizes are made legal, and their nets are routed again
+       with the address nets
+   * - SRAM clock balance, queue port 0 late by 0.172 ns
+     - The balance only delays early sinks, so a macro clock pin later than its captures stayed
+     - A macro clock pin more than 0.10 ns after the mean of its captures raises those captures'
+       floor to 0.10 ns before the pin, as an early pin was already raised to its captures
+   * - clock-pin slew at tt 201 ps (sign-off, 130 pins over 150 ps), found by the first sign-off of
+       the layout with the three changes above (commit d4f0be7)
+     - The five rounds left balance buffers ahead of up to 42 sinks over 500 um of wire, and one
+       clkbuf_4 ahead of three sinks 380 um apart. Over the 362 clkbuf_16 balance buffers, the worst
+       sink slew at tt with the kit's nominal extraction fit 28.6 ps + 1.72 ps a sink + 0.137 ps an
+       um of routed wire within 4 ps (rms)
+     - After the rounds, a balance buffer whose figure passes 125 ps keeps part of its sinks and gets
+       parallel buffers for the rest, each at its part's centre, and a clkbuf_4 on more than 60 um
+       of wire becomes a clkbuf_8 (commit 39b8d27: 40 split, 2 sized; d60955a gave the added nets
+       names of their own, since sign-off's netlist reader refused a net and a cell of one name).
+       Both only take delay away.
+       Splitting inside the rounds instead, with parts of at most 16 or 24 sinks, did not converge:
+       each round's buffers overshot and the spread stayed near 0.31 ns after five rounds
+   * - ECO grew and moved two start cells
+     - Legalizing a grown cell moved it
+     - The ECO puts such a cell back at its start size and place, then legalizes the new cells
+       round it (from the trial)
+
+On the release layout (commit d60955a, the same in CI and in the release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (own)
+     - Release layout
+     - Trial layout
+     - First 1.1 sign-off (2e8c531)
+   * - longest address net, routed
+     - 20.0 um (lane 0 oscillator table ``addr1[7]``)
+     - 21.3 um
+     - 20.3 um
+   * - SRAM address slew with the kit update, extracted at ss
+     - 0.03944 ns (queue ``addr1[7]``, 19.0 um)
+     - 0.04006 ns
+     - 0.0394 ns
+   * - kit-update estimate on the global routes
+     - passes
+     - two nets over
+     - passes
+   * - SRAM clock against its captures at ss
+     - all 18 pins within 0.15 ns (-0.131 to +0.100 ns)
+     - one pin 0.172 ns late
+     - one pin 0.173 ns late (pending)
+   * - clk_core insertion at ss
+     - 4.54 to 4.82 ns
+     - 4.57 to 4.82 ns
+     - 3.98 to 4.23 ns
+   * - clk_core skew, ss / ff
+     - 0.279 / 0.144 ns
+     -
+     - 0.249 / 0.137 ns
+   * - clk_core divergent part at ss (pending row)
+     - 3.68 ns
+     - 3.69 ns
+     - 3.38 ns
+   * - SRAM paths at the kit's scaled corners (estimates)
+     - +1.780 ns setup at ss, +0.137 ns hold at ff
+     -
+     - +1.985 ns, +0.016 ns
+   * - kit-update ECO
+     - 33 banned cells replaced, 70 cells added, 2 resized, 0 moved
+     - 33 replaced, 0 moved
+     - 30 replaced, 0 moved
+
+The clock balance took five rounds (63, 16, 117, 121 and 53 buffers), raised the captures of the
+lane 1 and lane 2 oscillator tables and of the queue, and then split 40 heavy buffers and sized two.
+The fifth round's 53 buffers and the split are measured by no round; the clock check after the stage
+reads them. The split takes some delay from the sinks behind the split buffers, and the skew at
+ss rose from 0.255 to 0.279 ns, inside 0.30. The worst register clock-pin slew at tt, read with
+the kit's nominal extraction outside the flow, fell from 0.184 to 0.138 ns. The tree builder's
+insertion stays 0.6 ns above the first 1.1 layout's, and with it the divergent part.
+
+The SRAM timing check's fault, a delay cell for the lane 1 table's port-0 clock driver, now leaves
+only the write data short of hold at ff, where the first 1.1 layout had two to four groups; the
+check still fails on it and passes with it pending.
 
 Equivalence with release 1.0
 ----------------------------
@@ -400,7 +502,9 @@ listed ones with the line "register stage added/changed, locked bench and gate e
 in". A changed module that is neither listed nor proven fails it, and so does a listed module that
 equals 1.0.
 
-Modules proven equal to 1.0 at their registers:
+Modules proven equal to 1.0 at their registers (the first 1.1 build; in the release ``err_queue``
+moved to the listed modules, since its fetch count steps one edge later, and CI reads "3 changed
+modules proven equal to 6298893, 10 listed"):
 
 .. list-table::
    :header-rows: 1
@@ -448,6 +552,8 @@ Modules listed, with the locked testbench and the gate edge check standing in:
      - read data, products and scaled error hold outside their load cycles
    * - ``sram_256x32``, ``sram_512x32``
      - port-0 request and write forward registers hold between requests
+   * - ``err_queue`` (release)
+     - counters behind their own gates, fetch count one edge after the fetch request
    * - ``err_cdc_fifo``
      - each FIFO word a register of its own instead of one array, so the names no longer pair
    * - ``carrier_lane``
