@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/sram_timing.mk
 -include flow/kit_update.mk
 -include flow/handoff.mk
+-include flow/clones.mk
 -include eco/eco.mk
 include tests/gating.mk
 
