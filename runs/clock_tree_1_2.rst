@@ -1,0 +1,131 @@
+The clk_core tree by design (release 1.2)
+==========================================
+
+Release 1.1 leaves the clk_core tree to the tree builder: one build over the whole clock, a clkbuf_8
+at the pin, up to five balance rounds and a split of heavy balance buffers. On the 1.1 release
+layout (d60955a) it is about twelve levels deep and reaches its sinks 4.54 to 4.82 ns after the pin
+at ss (1.6 to 1.8 ns at ff), with a shared part of 1.14 ns, a divergent part of 3.68 ns, 0.279 ns of
+skew (0.295 ns with the kit update's extraction) and 16.2 mW of clock network power at the
+workload. Release 1.2 builds the tree from the floorplan: a trunk from the pin, an H-tree over the
+band, taps of their own for the two wide gaps of the macro rows and for the edge channels, lane
+gate clones at the taps, one gate level, and local trees below the gates and taps.
+
+Estimate
+--------
+
+We wrote this estimate before the tree changed. The stage delay comes from a line of clkbuf_16 on
+the kit's Liberty and layer figures (placement estimate, met3, the installed kit), eight stages at
+pitches of 200 to 600 um, read after the first three stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch (um)
+     - Stage at ss (ns)
+     - ss per mm (ns)
+     - Slew at ss (ns)
+     - Stage at tt (ns)
+     - Slew at tt (ns)
+     - Stage at ff (ns)
+   * - 200
+     - 0.291
+     - 1.46
+     - 0.099
+     - 0.167
+     - 0.063
+     - 0.116
+   * - 300
+     - 0.369
+     - 1.23
+     - 0.124
+     - 0.224
+     - 0.083
+     - 0.163
+   * - 400
+     - 0.392
+     - 0.98
+     - 0.148
+     - 0.241
+     - 0.099
+     - 0.177
+   * - 500
+     - 0.406
+     - 0.81
+     - 0.175
+     - 0.250
+     - 0.119
+     - 0.183
+   * - 600
+     - 0.421
+     - 0.70
+     - 0.203
+     - 0.262
+     - 0.138
+     -
+
+The wire's own RC is a few picoseconds at these lengths, so a stage costs the cell's delay into the
+wire's capacitance, and fewer, longer stages are faster. The slew at tt sets the limit. We drive
+each stage with a pair of clkbuf_16, which carries 800 um for the figures of one cell on 400 um:
+0.36 to 0.40 ns a stage at ss, 0.148 ns of slew at ss and 0.099 ns at tt, and room for the kit
+update's 12% more capacitance on met3.
+
+The floorplan gives the distances. The pin is in the middle of the east edge, level with the band,
+and the H-tree's root is at the core's centre, 1.22 mm away. The H-tree's bars run 221 um above and
+below the root, clear of the record queue, and reach the eight band taps over 603 um and 302 um.
+The two wide gaps (south, between the lane 1 table and the lane 0 NCO table; north, between the
+lane 2 table and the lane 1 NCO table) and the six edge channels behind the macros get taps on
+branches from the root, 0.8 to 1.8 mm long round the macros. Every branch takes three stages, as
+the H-tree does, so the taps differ only by their wire loads, and an early tap gets one more stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Basis
+     - ss (ns)
+     - ff (ns)
+   * - pin
+     - the SDC's driver into the first pair
+     - 0.10
+     - 0.05
+   * - trunk
+     - 1.22 mm in two stages, the second into the root's 20 inputs
+     - 0.75
+     - 0.30
+   * - H-tree or branch
+     - 1.13 mm (0.8 to 1.8 mm) in three stages
+     - 1.05
+     - 0.40
+   * - tap
+     - one pair into about 30 gates and free registers over 300 um
+     - 0.40
+     - 0.16
+   * - gate
+     - sdlclkp_4 into a local root
+     - 0.48
+     - 0.14
+   * - local tree
+     - 32 to 400 registers over up to 300 by 420 um, three to five levels
+     - 0.6 to 1.0
+     - 0.25 to 0.45
+   * - insertion
+     -
+     - 3.4 to 3.8
+     - 1.3 to 1.5
+
+The ss-to-ff swing drops from about 3.0 ns to about 2.2 ns. The shared part ends at the root,
+about 0.85 ns after the pin, so the divergent part is about 2.6 to 2.95 ns against the budget's
+1.86 ns. The excess costs 5% of 0.7 to 1.1 ns, 0.04 to 0.05 ns of OCV, which the setup slack
+carries.
+
+Skew has three sources: taps within a third of a stage of each other after the padding (0.12 ns
+at ss), local trees of different depth behind gates of different size (up to 0.4 ns), and free
+registers, which hang on a tap without a gate and arrive a gate and a local tree early. The trim
+on the extracted routes removes the last two, so we expect tens of balance buffers where 1.1 needed
+362 and a split of 40.
+
+Clock power: the tree above the gates runs every cycle. Its wire is 1.2 mm of trunk, 5.3 mm of
+H-tree and about 12 mm of branches, about 3.7 pF, and about 100 clkbuf_16 add about 3 pF, which at
+1.8 V and 110 MHz is about 2.4 mW. Below the gates the local trees see the same edges as in 1.1.
+The saving comes from the second gate level, the 400 balance buffers and the lane gates' trees
+across the die, which in 1.1 ran whenever a lane ran. We expect 12 to 15 mW against 16.2 mW.
