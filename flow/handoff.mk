@@ -73,15 +73,17 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN).$(2).spef: $(HANDOFF_DIR)/$(1)/work/spef.$(2).sum
 	$$(call handoff_session,flow/handoff_spef.tcl,$(HANDOFF_DIR)/$(1)/spef.$(2).log,HANDOFF_DB=$($(1)_DB) \
 	  RULES=$(call handoff_rules,$(1),$(2)) SPEF_FILE=$$@)
 
-$(HANDOFF_DIR)/$(1)/work/model.$(2).sum: flow/handoff_model.tcl $(HANDOFF_LIBS_$(2)) \
+$(HANDOFF_DIR)/$(1)/work/model.$(2).sum: flow/handoff_model.tcl flow/handoff_liberty.tcl $(HANDOFF_LIBS_$(2)) \
   $(HANDOFF_DIR)/$(1)/$(DESIGN).$(2).spef $(HANDOFF_DIR)/$(1)/work/func.$(2).sdc FORCE
 	$$(call handoff_sum,$(THREADS),$($(1)_DB))
 
-$(HANDOFF_DIR)/$(1)/$(DESIGN).$(2).lib $(HANDOFF_DIR)/$(1)/work/func.$(2).model.sdc &: $(HANDOFF_DIR)/$(1)/work/model.$(2).sum
+# The model as the writer tabulated it stays in work/, as a bad input of the read-back
+$(HANDOFF_DIR)/$(1)/$(DESIGN).$(2).lib $(HANDOFF_DIR)/$(1)/work/$(DESIGN).$(2).written.lib \
+  $(HANDOFF_DIR)/$(1)/work/func.$(2).model.sdc &: $(HANDOFF_DIR)/$(1)/work/model.$(2).sum
 	$$(call handoff_session,flow/handoff_model.tcl,$(HANDOFF_DIR)/$(1)/model.$(2).log,HANDOFF_DB=$($(1)_DB) \
 	  CORNER=$(2) CORNER_LIBS='$(HANDOFF_LIBS_$(2))' SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(DESIGN).$(2).spef \
 	  MODEL_SDC=$(HANDOFF_DIR)/$(1)/work/func.$(2).sdc CLOCK_SDC=$(HANDOFF_DIR)/$(1)/work/func.$(2).model.sdc \
-	  LIB_FILE=$(HANDOFF_DIR)/$(1)/$(DESIGN).$(2).lib)
+	  WRITTEN_FILE=$(HANDOFF_DIR)/$(1)/work/$(DESIGN).$(2).written.lib LIB_FILE=$(HANDOFF_DIR)/$(1)/$(DESIGN).$(2).lib)
 endef
 
 # Constraints of a kit in a mode, resolved at a corner
@@ -139,11 +141,14 @@ HANDOFF_CASES = tests/cases/handoff
 MODEL_TOLERANCE = 0.005
 SDC_TOLERANCE = 0.003
 
+# Widest step of a model's load index round an output's load in the top, in pF
+MODEL_LOAD_STEP = 0.010
+
 # $(call handoff_top,KIT DIR,CELL LIBERTY,BLOCK LIBERTY,FIGURES,LOG)
 handoff_top = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' BLOCK_LEF=$(1)/$(DESIGN).lef \
   CORNER_LIBS="$(2)" BLOCK_LIB=$(3) TOP_NETLIST=$(HANDOFF_CASES)/handoff_top.v \
-  TOP_SDC=$(HANDOFF_CASES)/clocks.sdc PORT_SDC=$(HANDOFF_CASES)/ports.sdc FIGURES_FILE=$(4) \
-  ANTENNA_FILE=$(basename $(4)).antenna.txt $(OPENROAD) flow/handoff_top.tcl > $(5) 2>&1
+  TOP_SDC=$(HANDOFF_CASES)/clocks.sdc PORT_SDC=$(HANDOFF_CASES)/ports.sdc LOAD_STEP=$(MODEL_LOAD_STEP) \
+  FIGURES_FILE=$(4) ANTENNA_FILE=$(basename $(4)).antenna.txt $(OPENROAD) flow/handoff_top.tcl > $(5) 2>&1
 
 # $(call handoff_readback,KIT DIR,SDC,FIGURES,LOG,TIMER)
 handoff_readback = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
@@ -221,13 +226,14 @@ check-handoff:
 	$(MAKE) check-handoff-installed
 	$(MAKE) check-handoff-eco
 
-# The read-back must fail on a model without the dac_valid pin, on a model of the fast corner set
-# against the slow corner's flat figures, on an abstract whose clk_core pin claims 1 um2 more gate
-# area, on a functional SDC whose clk_core period is 9.5 ns, on one that sources the sign-off helper
-# again, on a netlist with supplies whose first cell has VPWR on VSS, and on a hand-off that lacks the
-# typical model. OpenSTA must fail on the functional SDC with its port budgets against the register
-# clock pins again, which the layout tool still reads within tolerance, and on one whose DAC output
-# delays have lost the clock arrival.
+# The read-back must fail on a model without the dac_valid pin, on the slow model as the writer
+# tabulated it, whose first load step spans the DAC outputs' loads in the top, on a model of the fast
+# corner set against the slow corner's flat figures, on an abstract whose clk_core pin claims 1 um2
+# more gate area, on a functional SDC whose clk_core period is 9.5 ns, on one that sources the sign-off
+# helper again, on a netlist with supplies whose first cell has VPWR on VSS, and on a hand-off that
+# lacks the typical model. OpenSTA must fail on the functional SDC with its port budgets against the
+# register clock pins again, which the layout tool still reads within tolerance, and on one whose DAC
+# output delays have lost the clock arrival.
 HANDOFF_FAULTS = $(HANDOFF_DIR)/installed/tests
 HANDOFF_FAULT_TOP = $(call handoff_top,$(HANDOFF_DIR)/installed,$(firstword $(LIB_FILES)),$(1),$(HANDOFF_FAULTS)/$(2).txt,$(HANDOFF_FAULTS)/$(2).log)
 
@@ -235,14 +241,18 @@ check-handoff-fails: check-handoff-installed-files
 	@for file in flat.ss_100C_1v60.txt flat.ss_100C_1v60.antenna.txt flat.ss_100C_1v60.supplies.txt reference.func.txt; do \
 	  test -s $(HANDOFF_DIR)/installed/check/$$file || { echo "check-handoff-fails: no $$file, run make check-handoff-installed first"; exit 1; }; \
 	done
-	@test -s $(HANDOFF_DIR)/installed/work/func.$(HANDOFF_SDC_CORNER).pin.sdc \
-	  || { echo "check-handoff-fails: no func.$(HANDOFF_SDC_CORNER).pin.sdc, run make handoff-installed first"; exit 1; }
+	@for file in func.$(HANDOFF_SDC_CORNER).pin.sdc $(DESIGN).ss_100C_1v60.written.lib; do \
+	  test -s $(HANDOFF_DIR)/installed/work/$$file || { echo "check-handoff-fails: no $$file, run make handoff-installed first"; exit 1; }; \
+	done
 	@mkdir -p $(HANDOFF_FAULTS)
 	awk '/^    pin\("dac_valid"\) \{/ { skip = 1 } !skip { print } skip && /^    \}$$/ { skip = 0 }' \
 	  $(HANDOFF_DIR)/installed/$(DESIGN).ss_100C_1v60.lib > $(HANDOFF_FAULTS)/no_pin.lib
 	! grep -q 'pin("dac_valid")' $(HANDOFF_FAULTS)/no_pin.lib
 	! $(call HANDOFF_FAULT_TOP,$(HANDOFF_FAULTS)/no_pin.lib,no_pin)
 	grep '^check-handoff: FAIL: 1 of 230 abstract pins are not in .*no_pin.lib: dac_valid$$' $(HANDOFF_FAULTS)/no_pin.log
+	! $(call HANDOFF_FAULT_TOP,$(HANDOFF_DIR)/installed/work/$(DESIGN).ss_100C_1v60.written.lib,written)
+	grep '^check-handoff: FAIL: [0-9]* of [0-9]* output tables of .*written.lib have no index points within 10.0 fF round the top.s load' \
+	  $(HANDOFF_FAULTS)/written.log
 	$(call HANDOFF_FAULT_TOP,$(HANDOFF_DIR)/installed/$(DESIGN).ff_n40C_1v95.lib,fast_model)
 	! python3 scripts/handoff_compare.py --label "fast model" --tolerance $(MODEL_TOLERANCE) \
 	  $(HANDOFF_DIR)/installed/check/flat.ss_100C_1v60.txt $(HANDOFF_FAULTS)/fast_model.txt > $(HANDOFF_FAULTS)/fast_model.cmp

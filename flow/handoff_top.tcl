@@ -1,6 +1,7 @@
 # The block's abstract and Liberty model in a stand-in top: floorplan, macro placement and port timing
 
 source [file join [file dirname [info script]] handoff_figures.tcl]
+source [file join [file dirname [info script]] handoff_liberty.tcl]
 
 proc fail_now {message} {
   puts "check-handoff: FAIL: $message"
@@ -69,3 +70,61 @@ puts [format "check-handoff: u_block placed at %.2f %.2f to %.2f %.2f, %s" \
 read_sdc $::env(TOP_SDC)
 read_sdc $::env(PORT_SDC)
 write_figures $::env(FIGURES_FILE) [port_figures]
+
+# Output loads of the top against the model's load index
+# A load between two index points reads the straight line between them, so each output table must
+# hold points on both sides of the pin's load in the top, at most LOAD_STEP apart.
+set file [open $::env(BLOCK_LIB)]
+set lines [split [read $file] "\n"]
+close $file
+set tables [liberty_output_tables $lines]
+set top_loads {}
+foreach table $tables {
+  set name [dict get $table pin]
+  if {![dict exists $top_loads $name]} {
+    set net [get_nets -of_objects [get_pins u_block/$name]]
+    sta::redirect_string_begin
+    report_net -digits 6 [get_full_name $net]
+    set report [sta::redirect_string_end]
+    if {![regexp {Total capacitance: (\S+)} $report -> load]} {
+      fail_now "no load on u_block/$name in the top"
+    }
+    dict set top_loads $name $load
+  }
+}
+if {[dict size $top_loads] == 0} {
+  fail_now "no output tables in $::env(BLOCK_LIB)"
+}
+# The model gives pin capacitances to 1 aF and its first load point to 0.1 aF.
+set rounding 1e-6
+set loose {}
+set widest 0.0
+foreach table $tables {
+  set load [dict get $top_loads [dict get $table pin]]
+  set below -1.0
+  set above 1e9
+  foreach point [dict get $table loads] {
+    if {$point <= $load + $rounding} {
+      set below [expr {max($below, $point)}]
+    }
+    if {$point >= $load - $rounding} {
+      set above [expr {min($above, $point)}]
+    }
+  }
+  set step [expr {$above - $below}]
+  if {$step > $::env(LOAD_STEP)} {
+    lappend loose [format "%s %s at %.1f fF, index %s fF" [dict get $table pin] [dict get $table kind] [expr {$load * 1000}] \
+      [join [lmap point [dict get $table loads] { format %.1f [expr {$point * 1000}] }] " "]]
+  } else {
+    set widest [expr {max($widest, $step)}]
+  }
+}
+if {[llength $loose]} {
+  fail_now "[llength $loose] of [llength $tables] output tables of $::env(BLOCK_LIB) have no index points within\
+    [expr {$::env(LOAD_STEP) * 1000}] fF round the top's load, first [lindex $loose 0]"
+}
+set loads [dict values $top_loads]
+puts [format "check-handoff: %d output pins loaded with %.1f to %.1f fF in the top, each on a point of every\
+  model table or between points at most %.1f fF apart (widest %.1f fF)" [dict size $top_loads] \
+  [expr {[tcl::mathfunc::min {*}$loads] * 1000}] [expr {[tcl::mathfunc::max {*}$loads] * 1000}] \
+  [expr {$::env(LOAD_STEP) * 1000}] [expr {$widest * 1000}]]
