@@ -361,6 +361,15 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      -
      -
+   * - Survivors of the 1.1 release mutant run, installed kit / ECO
+     - d60955a
+     - mutants 27 of 30 and 18 of 20 on both kits; survivors 1, 20, 23, 94 and 108 all equivalent at the ports (three proved, 23 checked exhaustively, 20 needs a one-edge lane disable), no bench added
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records, by title:
 
@@ -383,3 +392,4 @@ Records, by title:
 - *Mutant 22 and the proof time limit*
 - *Clock gating throughout (release 1.1)*
 - *Release 1.1*
+- *Mutant survivors of the 1.1 release run*
