@@ -2,7 +2,8 @@
 // the predistortion table run on a clock that the lane enable gates, while the symbol handshake
 // and port 0 of both tables stay on the free clock. The gate stays open for one edge after the
 // enable falls, and throughout reset, and clear zeroes every datapath register at that edge, so
-// an enabled lane always starts from zero.
+// an enabled lane always starts from zero. The group gates of the datapath and the table wrappers
+// sit on the free clock with the lane gate's enable in their own, so every register passes one gate.
 
 module carrier_lane #(
   parameter int LANE = 0
@@ -37,6 +38,7 @@ module carrier_lane #(
 
   // Clock gate and clear
   logic lane_en_delayed;
+  logic lane_clock_en;
   logic clk_lane;
   logic clear;
 
@@ -48,9 +50,14 @@ module carrier_lane #(
     end
   end
 
+  // Lane gate enable
+  // The layout clones the lane gate onto this net, and the group gates take it, never lane_en
+  // alone, since the gate must stay open through reset and for the clearing edge.
+  assign lane_clock_en = lane_en | lane_en_delayed;
+
   clock_gate u_clock_gate (
     .clk       (clk_core),
-    .enable    (lane_en | lane_en_delayed),
+    .enable    (lane_clock_en),
     .scan_en   (scan_en),
     .gated_clk (clk_lane)
   );
@@ -103,18 +110,19 @@ module carrier_lane #(
   );
 
   pd_table u_table (
-    .clk_core    (clk_core),
-    .clk_lane    (clk_lane),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .table_req   (table_req),
-    .table_we    (table_we),
-    .table_addr  (table_addr),
-    .table_wdata (table_wdata),
-    .table_rdata (table_rdata),
-    .read_req    (read_req),
-    .read_addr   (read_addr),
-    .read_data   (read_data)
+    .clk_core      (clk_core),
+    .clk_lane      (clk_lane),
+    .lane_clock_en (lane_clock_en),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .table_req     (table_req),
+    .table_we      (table_we),
+    .table_addr    (table_addr),
+    .table_wdata   (table_wdata),
+    .table_rdata   (table_rdata),
+    .read_req      (read_req),
+    .read_addr     (read_addr),
+    .read_data     (read_data)
   );
 
   // Filter and interpolator
@@ -124,28 +132,32 @@ module carrier_lane #(
   logic [15:0] f_q;
 
   rrc_filter u_filter (
-    .clk_lane (clk_lane),
-    .scan_en  (scan_en),
-    .clear    (clear),
-    .coef     (coef),
-    .start    (filt_start),
-    .odd      (filt_odd),
-    .point_i  (point_i),
-    .point_q  (point_q),
-    .y_i      (y_i),
-    .y_q      (y_q)
+    .clk_core      (clk_core),
+    .clk_lane      (clk_lane),
+    .lane_clock_en (lane_clock_en),
+    .scan_en       (scan_en),
+    .clear         (clear),
+    .coef          (coef),
+    .start         (filt_start),
+    .odd           (filt_odd),
+    .point_i       (point_i),
+    .point_q       (point_q),
+    .y_i           (y_i),
+    .y_q           (y_q)
   );
 
   farrow_interp u_farrow (
-    .clk_lane (clk_lane),
-    .scan_en  (scan_en),
-    .clear    (clear),
-    .shift    (farrow_shift),
-    .y_i      (y_i),
-    .y_q      (y_q),
-    .mu       (farrow_mu),
-    .f_i      (f_i),
-    .f_q      (f_q)
+    .clk_core      (clk_core),
+    .clk_lane      (clk_lane),
+    .lane_clock_en (lane_clock_en),
+    .scan_en       (scan_en),
+    .clear         (clear),
+    .shift         (farrow_shift),
+    .y_i           (y_i),
+    .y_q           (y_q),
+    .mu            (farrow_mu),
+    .f_i           (f_i),
+    .f_q           (f_q)
   );
 
   // Oscillator and mixer
@@ -153,19 +165,20 @@ module carrier_lane #(
   logic [15:0] sin;
 
   nco u_nco (
-    .clk_core    (clk_core),
-    .clk_lane    (clk_lane),
-    .rst_n       (rst_n),
-    .clear       (clear),
-    .scan_en     (scan_en),
-    .fcw         (fcw),
-    .table_req   (nco_req),
-    .table_we    (nco_we),
-    .table_addr  (nco_addr),
-    .table_wdata (nco_wdata),
-    .table_rdata (nco_rdata),
-    .cos         (cos),
-    .sin         (sin)
+    .clk_core      (clk_core),
+    .clk_lane      (clk_lane),
+    .lane_clock_en (lane_clock_en),
+    .rst_n         (rst_n),
+    .clear         (clear),
+    .scan_en       (scan_en),
+    .fcw           (fcw),
+    .table_req     (nco_req),
+    .table_we      (nco_we),
+    .table_addr    (nco_addr),
+    .table_wdata   (nco_wdata),
+    .table_rdata   (nco_rdata),
+    .cos           (cos),
+    .sin           (sin)
   );
 
   mixer u_mixer (

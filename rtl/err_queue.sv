@@ -172,6 +172,7 @@ module err_queue (
   sram_256x32 u_sram (
     .clk0      (clk),
     .clk1      (clk),
+    .clk1_en   (1'b1),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .p0_req    (write_req),

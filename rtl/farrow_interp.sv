@@ -4,10 +4,13 @@
 // carry-save form, with mu as Booth digits, and the stage after it resolves the carries. Weights
 // and mu travel beside the steps until their own step needs them. The window, the weights and their
 // delays change only after a window shift, so each stage has a clock gate opened by the shift
-// delayed to that stage, or by the lane clear.
+// delayed to that stage, or by the lane clear. The gates sit on the free clock and also take the
+// lane gate's enable, so their registers pass one gate and see the same edges as behind the lane gate.
 
 module farrow_interp (
+  input  logic        clk_core,
   input  logic        clk_lane,
+  input  logic        lane_clock_en,
   input  logic        scan_en,
   input  logic        clear,
   input  logic        shift,
@@ -53,50 +56,50 @@ module farrow_interp (
   logic [4:1] clk_delay;
 
   clock_gate u_gate_window (
-    .clk       (clk_lane),
-    .enable    (clear | shift),
+    .clk       (clk_core),
+    .enable    (lane_clock_en & (clear | shift)),
     .scan_en   (scan_en),
     .gated_clk (clk_window)
   );
 
   clock_gate u_gate_partial (
-    .clk       (clk_lane),
-    .enable    (clear | shifted[1]),
+    .clk       (clk_core),
+    .enable    (lane_clock_en & (clear | shifted[1])),
     .scan_en   (scan_en),
     .gated_clk (clk_partial)
   );
 
   clock_gate u_gate_weights (
-    .clk       (clk_lane),
-    .enable    (clear | shifted[2]),
+    .clk       (clk_core),
+    .enable    (lane_clock_en & (clear | shifted[2])),
     .scan_en   (scan_en),
     .gated_clk (clk_weights)
   );
 
   clock_gate u_gate_delay1 (
-    .clk       (clk_lane),
-    .enable    (clear | shifted[3]),
+    .clk       (clk_core),
+    .enable    (lane_clock_en & (clear | shifted[3])),
     .scan_en   (scan_en),
     .gated_clk (clk_delay[1])
   );
 
   clock_gate u_gate_delay2 (
-    .clk       (clk_lane),
-    .enable    (clear | shifted[4]),
+    .clk       (clk_core),
+    .enable    (lane_clock_en & (clear | shifted[4])),
     .scan_en   (scan_en),
     .gated_clk (clk_delay[2])
   );
 
   clock_gate u_gate_delay3 (
-    .clk       (clk_lane),
-    .enable    (clear | shifted[5]),
+    .clk       (clk_core),
+    .enable    (lane_clock_en & (clear | shifted[5])),
     .scan_en   (scan_en),
     .gated_clk (clk_delay[3])
   );
 
   clock_gate u_gate_delay4 (
-    .clk       (clk_lane),
-    .enable    (clear | shifted[6]),
+    .clk       (clk_core),
+    .enable    (lane_clock_en & (clear | shifted[6])),
     .scan_en   (scan_en),
     .gated_clk (clk_delay[4])
   );

@@ -6,6 +6,7 @@
 module nco (
   input  logic        clk_core,
   input  logic        clk_lane,
+  input  logic        lane_clock_en,
   input  logic        rst_n,
   input  logic        clear,
   input  logic        scan_en,
@@ -70,6 +71,7 @@ module nco (
   ) u_sram (
     .clk0     (clk_core),
     .clk1     (clk_lane),
+    .clk1_en  (lane_clock_en),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .p0_req   (table_req),

@@ -3,6 +3,7 @@
 module pd_table (
   input  logic        clk_core,
   input  logic        clk_lane,
+  input  logic        lane_clock_en,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        table_req,
@@ -18,6 +19,7 @@ module pd_table (
   sram_512x32 u_sram (
     .clk0     (clk_core),
     .clk1     (clk_lane),
+    .clk1_en  (lane_clock_en),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .p0_req   (table_req),

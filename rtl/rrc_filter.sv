@@ -5,10 +5,13 @@
 // sample is out 7 cycles after its start and the next start may come 4 cycles after this one.
 // Products and accumulator stay in carry-save form, and only the output stage resolves the carries.
 // The delay line and the output register have clock gates of their own, opened by an even start or
-// the last accumulation and by the lane clear.
+// the last accumulation and by the lane clear. Both gates sit on the free clock and also take the
+// lane gate's enable, so their registers pass one gate and see the same edges as behind the lane gate.
 
 module rrc_filter (
+  input  logic         clk_core,
   input  logic         clk_lane,
+  input  logic         lane_clock_en,
   input  logic         scan_en,
   input  logic         clear,
   input  logic [191:0] coef,
@@ -110,8 +113,8 @@ module rrc_filter (
   logic clk_line;
 
   clock_gate u_gate_line (
-    .clk       (clk_lane),
-    .enable    (clear | (start & !odd)),
+    .clk       (clk_core),
+    .enable    (lane_clock_en & (clear | (start & !odd))),
     .scan_en   (scan_en),
     .gated_clk (clk_line)
   );
@@ -289,8 +292,8 @@ module rrc_filter (
   logic clk_output;
 
   clock_gate u_gate_output (
-    .clk       (clk_lane),
-    .enable    (clear | stage[5]),
+    .clk       (clk_core),
+    .enable    (lane_clock_en & (clear | stage[5])),
     .scan_en   (scan_en),
     .gated_clk (clk_output)
   );

@@ -4,13 +4,16 @@
 // port-0 write of the same address is latched at the same edge, we return the written word,
 // because the macro's own read is undefined then. The request, forwarding and read capture registers
 // have clock gates that open only when they load, and READ_GATE leaves the port-1 capture on the
-// caller's clock where it reads every cycle.
+// caller's clock where it reads every cycle. clk1 is clk0 behind a gate opened by clk1_en (tied
+// high where clk1 is clk0 itself). Port 1's gates sit on clk0 and take clk1_en as well, so their
+// registers pass one gate.
 
 module sram_512x32 #(
   parameter bit READ_GATE = 1'b1
 ) (
   input  logic        clk0,
   input  logic        clk1,
+  input  logic        clk1_en,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        p0_req,
@@ -166,8 +169,8 @@ module sram_512x32 #(
   logic clk_forward;
 
   clock_gate u_gate_forward (
-    .clk       (clk1),
-    .enable    (req0 & we0),
+    .clk       (clk0),
+    .enable    (clk1_en & req0 & we0),
     .scan_en   (scan_en),
     .gated_clk (clk_forward)
   );
@@ -185,8 +188,8 @@ module sram_512x32 #(
     logic clk_read;
 
     clock_gate u_gate_read (
-      .clk       (clk1),
-      .enable    (read1),
+      .clk       (clk0),
+      .enable    (clk1_en & read1),
       .scan_en   (scan_en),
       .gated_clk (clk_read)
     );
