@@ -25,7 +25,8 @@ SIGNOFF = signoff run $(CONFIG) -j 4
 
 .PHONY: synth equiv bench early ci ci-rtl ci-model ci-xreset ci-gating ci-scan ci-layout ci-early ci-floorplan ci-routed ci-route \
   ci-clocks ci-sram ci-kit ci-freeze ci-equiv signoff \
-  scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails check-rtl-freeze check-rtl-freeze-fails
+  scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails check-rtl-freeze check-rtl-freeze-fails \
+  check-rtl-1-1 check-rtl-1-1-fails
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -114,7 +115,8 @@ check-xreset-fails:
 	grep '^check-xreset: FAIL: functional: dac_valid unknown' $(SIM_DIR)/xreset/faults/check.log
 
 # Proof that every RTL module changed since release 1.0 equals its 1.0 version, with each clock gate
-# read as its registers' load enable. Modules whose registers changed are listed in RTL_CHANGES.
+# read as its registers' load enable. Modules whose registers or ports changed are listed in
+# RTL_CHANGES.
 RTL_REFERENCE = 6298893
 RTL_CHANGES = scripts/rtl_changes_1_1.txt
 FREEZE_DIR = build/freeze
@@ -144,6 +146,44 @@ check-rtl-freeze-fails:
 	grep '^check-rtl-freeze: FAIL: .*resample_ctrl: [1-9][0-9]* of [0-9]* points unproven' $(FREEZE_FAULTS)/check.log
 	grep '^check-rtl-freeze: FAIL: .*rrc_filter: [1-9][0-9]* of [0-9]* points unproven' $(FREEZE_FAULTS)/check.log
 	grep '^check-rtl-freeze: FAIL: .*apb_bridge: registers on another clock: hold_.* clk_apb -> clk_core' $(FREEZE_FAULTS)/check.log
+
+# Proof that every RTL module changed since release 1.1 equals its 1.1 version, with the gates read as
+# enables as above. scan_en stays free, because both releases open every gate in shift. The lane
+# modules gained ports, so they are proven inside the lane, which takes some 9 minutes.
+RTL_RELEASE = bfa0903
+RELEASE_CHANGES = scripts/rtl_changes_1_2.txt
+RELEASE_DIR = build/rtl_1_1
+RELEASE_CHECK = python3 scripts/check_rtl_freeze.py --name check-rtl-1-1 --reference $(RTL_RELEASE) \
+  --table $(RELEASE_CHANGES) --with-scan --liberty $(KIT_LIBERTY) --timeout 2400
+
+check-rtl-1-1:
+	$(RELEASE_CHECK) --jobs 4 --rtl $(RTL) --work $(RELEASE_DIR)
+
+# The proof must fail on four copies of the RTL, one fault each: the interpolator's window gate
+# without the lane gate's enable, the filter's gates on lane_en alone, the filter output gate's test
+# enable tied low, and the table macro's read clock taken from clk_core. The four run side by side.
+RELEASE_FAULTS = $(RELEASE_DIR)/faults
+RELEASE_FAULTED = lane_term/farrow_interp lane_en/carrier_lane scan/rrc_filter macro_clock/pd_table
+release_rtl = $(foreach file,$(RTL),$(if $(filter $(notdir $(file)),$(notdir $(1)).sv),$(RELEASE_FAULTS)/$(1).sv,$(file)))
+
+check-rtl-1-1-fails:
+	rm -rf $(RELEASE_FAULTS)
+	mkdir -p $(addprefix $(RELEASE_FAULTS)/,$(dir $(RELEASE_FAULTED)))
+	sed 's/(lane_clock_en & (clear | shift))/(clear | shift)/' rtl/farrow_interp.sv > $(RELEASE_FAULTS)/lane_term/farrow_interp.sv
+	sed '/rrc_filter u_filter (/,/);/s/(lane_clock_en)/(lane_en)/' rtl/carrier_lane.sv > $(RELEASE_FAULTS)/lane_en/carrier_lane.sv
+	sed "/u_gate_output (/,/);/s/(scan_en)/(1'b0)/" rtl/rrc_filter.sv > $(RELEASE_FAULTS)/scan/rrc_filter.sv
+	sed 's/[.]clk1     (clk_lane)/.clk1     (clk_core)/' rtl/pd_table.sv > $(RELEASE_FAULTS)/macro_clock/pd_table.sv
+	for fault in $(RELEASE_FAULTED); do \
+	  test $$(diff rtl/$$(basename $$fault).sv $(RELEASE_FAULTS)/$$fault.sv | grep -c '^>') = 1 || exit 1; \
+	done
+	$(foreach fault,$(RELEASE_FAULTED),echo $(call release_rtl,$(fault)) > $(RELEASE_FAULTS)/$(dir $(fault))rtl.txt;)
+	printf '%s\n' $(dir $(RELEASE_FAULTED)) | xargs -P 4 -I{} sh -c '! $(RELEASE_CHECK) --jobs 1 \
+	  --rtl $$(cat $(RELEASE_FAULTS)/{}rtl.txt) --work $(RELEASE_FAULTS)/{} > $(RELEASE_FAULTS)/{}check.log 2>&1'
+	grep '^check-rtl-1-1: FAIL: .*carrier_lane: [1-9][0-9]* of [0-9]* points unproven .*u_farrow[.]' $(RELEASE_FAULTS)/lane_term/check.log
+	grep '^check-rtl-1-1: FAIL: .*carrier_lane: [1-9][0-9]* of [0-9]* points unproven .*u_filter[.]' $(RELEASE_FAULTS)/lane_en/check.log
+	grep '^check-rtl-1-1: FAIL: .*carrier_lane: [1-9][0-9]* of [0-9]* points unproven .*among them.* y_q' $(RELEASE_FAULTS)/scan/check.log
+	grep '^check-rtl-1-1: FAIL: .*carrier_lane: box clock pins differ: .*u_table[.]u_sram[.]u_macro[.]clk1[.]enable' \
+	  $(RELEASE_FAULTS)/macro_clock/check.log
 
 # Continuous integration: the testbench, its coverage and mutants, the clock gate edge count and the
 # last-lane output check, and beside them the flow through detailed routing with its own checks on
@@ -197,6 +237,8 @@ ci-clocks: ci-routed
 ci-freeze:
 	$(MAKE) check-rtl-freeze
 	$(MAKE) check-rtl-freeze-fails
+	$(MAKE) check-rtl-1-1
+	$(MAKE) check-rtl-1-1-fails
 
 ci-sram: ci-routed
 	$(MAKE) check-sram-timing
