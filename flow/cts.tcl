@@ -18,9 +18,7 @@ report_corner_timing $report "placed, ideal clocks"
 # every legalization keeps a site free on both sides of them.
 set npc_edge_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
-# Clock trees
-# The skew limit keeps the tree builder from spending skew on timing. It also holds the SRAM clock
-# pins, which are sinks like the registers, to the arrival at their capture registers.
+# Clock cells
 # Clock buffers alone gave a tree 0.7 ns slower than with the strong plain buffers and inverters beside
 # them. The weaker drives are left out too: with them the routed tree read 0.38 to 0.41 ns of skew,
 # against 0.29 ns without, because its long branches around the macros came out slower than estimated.
@@ -29,12 +27,34 @@ foreach size {12 16} {
   lappend clock_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
 }
 set_placement_padding -masters $npc_edge_cells -left 1 -right 1
-clock_tree_synthesis -buf_list $clock_cells -max_skew 0.15 -apply_ndr half
+
+# clk_core trunk, H-tree, taps and gate clones
+source [file join [file dirname [info script]] clock_tree.tcl]
+write_db $::env(RESULTS_DIR)/4_clock_tree.odb
+
+# Local trees
+# The tree builder works only below the gates and free heads of clk_core, and on clk_apb and clk_err.
+# Its cluster size and diameter keep a leaf buffer's clock pins under the 150 ps slew at tt with
+# room at ss.
+set local_roots {clk_apb clk_err}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend local_roots [[[$inst findITerm GCLK] getNet] getName]
+  } elseif {[string match clk_core_free_* [$inst getName]]} {
+    lappend local_roots [[[$inst findITerm X] getNet] getName]
+  }
+}
+set_placement_padding -masters $npc_edge_cells -left 1 -right 1
+clock_tree_synthesis -clk_nets $local_roots -buf_list $clock_cells -max_skew 0.15 -apply_ndr half \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 80 -max_sink_slew 0.15
 report_cts -out_file $::env(RESULTS_DIR)/4_cts_tree.rpt
 
+# Gates and free heads moved to deeper levels at their taps
+source [file join [file dirname [info script]] clock_trim.tcl]
+append_report $report "\n== clock trim of clk_core at ss, placement estimate\n[join $trim_log \n]"
+
 # A clock of a few registers can be left without a tree. Its port then gets one buffer.
-set block [ord::get_db_block]
-foreach clock {clk_core clk_apb clk_err} {
+foreach clock {clk_apb clk_err} {
   set net [$block findNet $clock]
   set loads [llength [$net getITerms]]
   if {$loads > 1} {

@@ -159,6 +159,50 @@ set reroute_log [format "cells added or changed by the last repair %d, SRAM addr
 extract_corners $::env(RESULTS_DIR)/5_route
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Setup repair with the balanced clocks, on the extracted routes. The balance moves each gate's
+# registers by up to a pad, and a data path between two gates of one tap then read 0.15 ns of
+# setup slack at ss against 0.32 before it. Only the cells that this repair adds or sizes are made
+# legal and their nets routed again.
+set start_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.2
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells $name] \
+      && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters $npc_edge_cells -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set setup_repaired 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq \
+      [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+    continue
+  }
+  incr setup_repaired
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_route_congestion.rpt
+detailed_route -output_drc $drc_report -verbose 1
+lappend balance_log "setup repair after the balance: $setup_repaired cells added or changed"
+
 # Router violations, antennas and nets left without wire
 set file [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $file]]

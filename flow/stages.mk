@@ -122,13 +122,13 @@ endef
 
 .PHONY: cts route finish gds layout-picture-routed
 
-$(PNR_DIR)/4_cts.sum: flow/cts.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/3_place.odb FORCE
+$(PNR_DIR)/4_cts.sum: flow/cts.tcl flow/clock_tree.tcl flow/clock_trim.tcl flow/clock_heads.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/3_place.odb FORCE
 	$(call stage_sum,$(LATE_ENV))
 
 $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def &: $(PNR_DIR)/4_cts.sum
 	$(LATE_ENV) $(PNR) flow/cts.tcl > $(PNR_DIR)/4_cts.log 2>&1 || { tail -30 $(PNR_DIR)/4_cts.log; exit 1; }
 
-$(PNR_DIR)/5_route.sum: flow/route.tcl flow/clock_balance.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/4_cts.odb FORCE
+$(PNR_DIR)/5_route.sum: flow/route.tcl flow/clock_balance.tcl flow/clock_heads.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/4_cts.odb FORCE
 	$(call stage_sum,$(LATE_ENV))
 
 $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.sum
