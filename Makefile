@@ -24,7 +24,7 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF = signoff run $(CONFIG) -j 4
 
 .PHONY: synth equiv bench early ci ci-rtl ci-model ci-xreset ci-gating ci-scan ci-layout ci-early ci-floorplan ci-routed ci-route \
-  ci-clocks ci-sram ci-kit ci-freeze ci-equiv signoff \
+  ci-clocks ci-clones ci-sram ci-kit ci-freeze ci-equiv signoff \
   scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails check-rtl-freeze check-rtl-freeze-fails \
   check-rtl-1-1 check-rtl-1-1-fails
 
@@ -195,7 +195,7 @@ check-rtl-1-1-fails:
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
 	$(MAKE) -k -j 3 --output-sync=target ci-rtl ci-model ci-xreset ci-gating ci-early ci-floorplan ci-route ci-clocks \
-	  ci-sram ci-kit ci-scan ci-equiv ci-freeze ci-eco
+	  ci-clones ci-sram ci-kit ci-scan ci-equiv ci-freeze ci-eco
 
 ci-rtl:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
@@ -233,6 +233,10 @@ ci-route: ci-routed
 ci-clocks: ci-routed
 	$(MAKE) check-clocks
 	$(MAKE) check-clocks-fails
+
+ci-clones: ci-routed
+	$(MAKE) check-clones
+	$(MAKE) check-clones-fails
 
 ci-freeze:
 	$(MAKE) check-rtl-freeze
