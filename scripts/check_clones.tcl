@@ -255,18 +255,21 @@ foreach original [dict keys $clones_of] {
   set reached {}
   set foreign {}
   set doubled {}
-  set regions {}
+  set names {}
 
+  # A region can hold several parts of a group, each with a gate named ORIGINAL_REGION_PART
   foreach clone $clones {
     lassign $clone instance region
     set name [plain $instance]
-    if {$name ne $original && $name ne "${original}_$region"} {
+    set prefix "${original}_${region}_"
+    set part [string range $name [string length $prefix] end]
+    if {$name ne $original && !([string first $prefix $name] == 0 && [string is digit -strict $part])} {
       lappend reasons "$name is named after neither its original nor its region $region"
     }
-    if {[dict exists $regions $region]} {
-      lappend reasons "two clones in region $region"
+    if {[dict exists $names $name]} {
+      lappend reasons "$name listed twice"
     }
-    dict set regions $region 1
+    dict set names $name 1
     if {![dict exists $routed_gates $name]} {
       set inst [$block findInst $instance]
       if {$inst eq "NULL"} {
@@ -297,6 +300,14 @@ foreach original [dict keys $clones_of] {
       if {$expected_net ne "NULL"} {
         lassign [source_of $expected_net] expected_path expected_stop expected_inversions
         if {[lrange $stop 0 1] eq [lrange $expected_stop 0 1] && $inversions % 2 == $expected_inversions % 2} {
+          set found 1
+        }
+      }
+      # Timing repair may rebuild the enable's logic after the clones are made; a clone then
+      # passes on the routed original's own enable, whose logic the equivalence check proves.
+      if {[dict exists $routed_gates $original] && [pin_net [dict get $routed_gates $original] GATE] ne "NULL"} {
+        lassign [source_of [pin_net [dict get $routed_gates $original] GATE]] original_path original_stop original_inversions
+        if {[lrange $stop 0 1] eq [lrange $original_stop 0 1] && $inversions % 2 == $original_inversions % 2} {
           set found 1
         }
       }
