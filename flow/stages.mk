@@ -120,7 +120,7 @@ define stage_sum
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-.PHONY: cts route finish gds layout-picture-routed
+.PHONY: cts route finish gds layout-picture-routed clock-tree-picture
 
 $(PNR_DIR)/4_cts.sum: flow/cts.tcl flow/clock_tree.tcl flow/clock_trim.tcl flow/clock_heads.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/3_place.odb FORCE
 	$(call stage_sum,$(LATE_ENV))
@@ -165,6 +165,12 @@ layout-picture-routed: $(PNR_DIR)/6_final.def
 	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
 	  PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=doc/layout_routed.png PICTURE_WIDTH=700 \
 	  $(OPENROAD) scripts/routed_picture.tcl
+
+# Picture of the clk_core trunk, H-tree, branches and tap levels (generated, committed as doc/clock_tree.png)
+clock-tree-picture: $(PNR_DIR)/6_final.def
+	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	  PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=doc/clock_tree.png PICTURE_WIDTH=700 \
+	  $(OPENROAD) scripts/clock_tree_picture.tcl
 
 # Clock skew, insertion and SRAM clock balance of the routed layout, one corner a session
 CLOCK_STAGE ?= 5_route
