@@ -385,8 +385,10 @@ functional enables.
 
 Every register group of 8 bits or more whose load rate at the workload is well under one has a gate
 of its own, opened by the group's load condition, and a gated register has no hold multiplexer. In a
-lane these gates sit behind the lane gate and also open on the lane clear, so the clear still
-reaches every lane register. Groups that load in nearly every cycle of a running lane (the filter's
+lane these gates run on the free clock with the lane gate's enable (``lane_en | lane_en_delayed``)
+ANDed into their own, so every register passes exactly one gate, and they also open on the lane
+clear, so the clear still reaches every lane register. The layout may copy a gate, and every copy
+takes the original's enable and scan enable. Groups that load in nearly every cycle of a running lane (the filter's
 operands and accumulators, the resample control, the oscillator, the mixer and the interpolator's
 Horner steps) have only the lane gate. The sum tree, gain stage and output register have no gate,
 because they carry no reset and ``dac_data`` must read zero from the fourth edge after the last lane

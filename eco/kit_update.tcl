@@ -52,7 +52,7 @@ set start [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sky130_fd_sc_hd__fill_* $master]} {
-    dict set start [$inst getName] [list $master {*}[$inst getOrigin]]
+    dict set start [$inst getName] [list $master {*}[$inst getOrigin] [$inst getOrient]]
   }
 }
 
@@ -187,13 +187,14 @@ proc restore_moved {} {
     if {![dict exists $::start $name]} {
       continue
     }
-    lassign [dict get $::start $name] master x y
-    if {[list $x $y] eq [$inst getOrigin]} {
+    lassign [dict get $::start $name] master x y orient
+    if {[list $x $y] eq [$inst getOrigin] && $orient eq [$inst getOrient]} {
       continue
     }
     if {$master ne [[$inst getMaster] getName]} {
       $inst swapMaster [$::db findMaster $master]
     }
+    $inst setOrient $orient
     $inst setOrigin $x $y
     incr restored
   }

@@ -161,14 +161,15 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Setup repair with the balanced clocks, on the extracted routes. The balance moves each gate's
 # registers by up to a pad, and a data path between two gates of one tap then read 0.15 ns of
-# setup slack at ss against 0.32 before it. Only the cells that this repair adds or sizes are made
-# legal and their nets routed again.
+# setup slack at ss against 0.32 before it, and -0.06 ns after the kit-update ECO. The margin
+# keeps room for the update's 12% more capacitance. Only the cells that this repair adds or sizes
+# are made legal and their nets routed again.
 set start_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.2
+repair_timing -setup -setup_margin 0.5
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
