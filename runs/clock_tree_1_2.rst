@@ -129,3 +129,77 @@ H-tree and about 12 mm of branches, about 3.7 pF, and about 100 clkbuf_16 add ab
 1.8 V and 110 MHz is about 2.4 mW. Below the gates the local trees see the same edges as in 1.1.
 The saving comes from the second gate level, the 400 balance buffers and the lane gates' trees
 across the die, which in 1.1 ran whenever a lane ran. We expect 12 to 15 mW against 16.2 mW.
+
+The tree as built
+-----------------
+
+``flow/clock_tree.tcl`` builds the tree on the placed design before the tree builder runs. It
+finds the macros, the band between the rows, the record queue, the two widest gaps and the edge
+channels by query, and assigns every sink to the tap that reaches it by the shortest route on a
+10 um grid round the macros. The taps are eight band taps at the ends of the H-tree and eight more
+in the two wide gaps and the six edge channels behind the macros, each on a branch of three stages
+from the root, routed round the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Stages at ss (ns, extracted)
+   * - trunk, pin to the H-tree's root (1.22 mm)
+     - 2 clkbuf_16
+     - 0.35 and 0.50 (the second drives the root's ten branch inputs)
+   * - H-tree, 221, 603 and 302 um
+     - 14 clkbuf_16
+     - 0.42, 0.40 and 0.37 to 0.42
+   * - branches to the gap and channel taps, 0.8 to 1.8 mm
+     - 24 clkbuf_16 and a pad on the north gap's
+     - three stages each, the taps within 0.2 ns of the band taps
+   * - levels at the taps, 24 loads at most
+     - 78 clkbuf_16
+     - 0.21 to 0.33 a level
+   * - gates, one per part of at most 300 um and 100 registers in a region
+     - 335 sdlclkp_4 (123 in the RTL)
+     - 0.35 to 0.50
+   * - free heads, registers without a gate and SRAM clock pins
+     - 30 clkbuf_16
+     - 0.25
+   * - local trees, built by the tree builder below each gate and free head
+     - about 2,400 buffers and inverters
+     - 0.3 to 0.6
+
+Every gate stands at its tap, so the free-running clock ends there. The tree builder sees only the
+gates' and free heads' nets, with clusters of 24 sinks and 80 um and a slew aim of 0.15 ns, and
+clk_apb and clk_err whole.
+
+The depths below the gates differ by up to 0.7 ns, from a gate of 8 registers to a lane gate part
+of 100, so the heads are balanced at their taps: first on the placement estimate, where each head
+moves between the levels of its tap and may take a clkbuf_8 of its own ahead of its clock input,
+then after routing, where only those pads change, and last a clkbuf_16 ahead of a leaf net whose
+registers still lie 0.20 ns early. Each round is measured, routed again and extracted, and the
+rounds run until one changes nothing. The level moves are left to the placement stage because a
+move changes the load of two shared level nets, and after routing they did not settle.
+
+Four ways of driving and balancing the tree were tried on the 1.2 RTL before this one, each judged
+on the placement estimate and the later ones on the extracted routes as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result at ss
+     - Why it was left
+   * - trunk and H-tree stages as pairs of clkbuf_16 at 800 um
+     - taps at 1.91 ns
+     - two drivers on one net, which the netlist and equivalence checks don't expect
+   * - gates at their registers' centroid, the tree builder on each tap
+     - the tap trees took five levels (0.91 ns), latest sink 3.93 ns before any balance
+     - the free clock spread over whole regions
+   * - gates at the tap, a clkbuf_16 ahead of an early gate in each round
+     - 1,300 buffers in four rounds, the latest sink crept from 3.73 to 4.49 ns
+     - every head was padded up to the deepest
+   * - levels at the taps, then a smaller gate size (sdlclkp_4, _2, _1)
+     - spread 0.40 ns after routing
+     - a smaller gate added 0.01 to 0.34 ns depending on its tree, and the rounds did not settle
+
+The last attempt's figures on the release layout are in the next section.

@@ -1,4 +1,4 @@
-# Bad input for the clock check: the routed layout with a delay cell in place of the clock driver of one SRAM
+# Bad input for the clock check: the routed layout with a slow cell in place of the clock driver of one SRAM
 
 read_db $::env(CLOCK_DB)
 set block [ord::get_db_block]
@@ -8,11 +8,17 @@ if {$pin eq "NULL"} {
   exit 1
 }
 set driver [[[$pin getNet] getFirstOutput] getInst]
-if {[[$driver getMaster] findMTerm X] eq "NULL"} {
-  puts "clock-faults: [$driver getName] is no buffer, so no delay cell fits in its place"
+
+# A buffer becomes a delay cell, an inverter the kit's weakest inverter, so that the nets and
+# their parasitics stay as they are
+if {[[$driver getMaster] findMTerm X] ne "NULL"} {
+  set slow_cell sky130_fd_sc_hd__dlygate4sd3_1
+} elseif {[[$driver getMaster] findMTerm Y] ne "NULL"} {
+  set slow_cell sky130_fd_sc_hd__inv_1
+} else {
+  puts "clock-faults: [$driver getName] is neither a buffer nor an inverter, so no slow cell fits in its place"
   exit 1
 }
-set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
-puts "clock-faults: [$driver getName] [[$driver getMaster] getName] becomes $delay_cell"
-$driver swapMaster [[ord::get_db] findMaster $delay_cell]
+puts "clock-faults: [$driver getName] [[$driver getMaster] getName] becomes $slow_cell"
+$driver swapMaster [[ord::get_db] findMaster $slow_cell]
 write_db $::env(FAULT_DB)
