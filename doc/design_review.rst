@@ -182,3 +182,48 @@ finding; where it is not run yet, the row says so and signoff/pending lists it.
        is added to the clock budget.
      - clock check at ss and ff: skew, SRAM clock balance, insertion and divergent part before and
        after (floorplan document, *Clock trees*)
+   * - C1
+     - The first clk_core targets for release 1.2 (insertion 3.2 ns, divergent part 1.86 ns) could
+       not be met. A clkbuf_16 line runs at 0.83 to 1.12 ns a millimetre at ss, 2.3 to 2.4 mm of
+       trunk and H-tree put the taps at 2.3 ns or more, and two gate levels and a leaf add 1.05 ns.
+     - high
+     - One gate level: group gates behind a lane gate move onto the free clock with the lane
+       enable ANDed in. The trunk pitch follows the clock-pin slew; insertion at most 3.8 ns, the
+       divergent budget stays and a miss stays pending with its OCV.
+     - ``make check-rtl-1-1`` (the RTL proven equal to 1.1, seen to fail on four faults); the clock
+       tree record (runs/, *The clk_core tree by design*) with the estimate made before the change
+       and the clock check at ss and ff on the release layout
+   * - C2
+     - Sinks behind the macro rows can't share band regions: lane 2's port 0 capture registers in
+       the north channel are about 1.2 mm of route from the band, and the H-tree's first west node
+       would land inside the record queue.
+     - high
+     - The two wide gaps and the six edge channels get taps on branches round the macros; every
+       sink and SRAM clock pin belongs to the tap that reaches it by the shortest route; the
+       H-tree's bars pass below and above the record queue.
+     - ``make check-clocks`` at ss and ff: skew over all clk_core sinks, edge-channel registers
+       included, and every SRAM clock pin against its captures
+   * - C3
+     - A clone enabled by ``lane_en`` alone stays shut through reset and the clearing edge, so the
+       lane registers keep stale values and equivalence fails behind every clone.
+     - high
+     - Every clone takes its original's own enable net and ``scan_en``.
+     - locked bench (lane disable and re-enable, resets in mid-traffic); sign-off's RTL comparison
+       and ``make equiv`` on the netlist with 335 gates; ``make check-clones``
+   * - C4
+     - A one-round trim with delay cells cannot hold skew, slew or the SRAM balance: the fastest
+       delay cell gives 0.387 ns at ss and reads 0.314 ns of slew at tt on ten flops.
+     - medium
+     - The balance adds clkbuf_16 and clkbuf_8 only, in measured rounds until one changes
+       nothing, and the clock check reads the final tree.
+     - sign-off clock-pin slew on both kits; clock check skew and SRAM balance; the banned-cell
+       count of the installed layout
+   * - C5
+     - The gate edge check simulates the RTL, which has no clones, and a netlist count would mark
+       every clone "not applied".
+     - medium
+     - The RTL edge check stays; a structural check holds every clone to its original from the
+       clone list that the layout writes.
+     - ``make check-clones`` (113 originals, 335 gates), seen to fail on a clone tied to
+       ``lane_en`` alone and on a register moved to another group's clone
+       (``make check-clones-fails``)

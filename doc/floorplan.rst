@@ -146,8 +146,8 @@ Clocks
    * - ``clk_core``
      - 9.091
      - 12,887
-     - one sdlclkp per lane for the datapath and the read ports, and 107 group gates, 36 of them
-       behind the lane gates
+     - one sdlclkp per lane for the datapath and the read ports, and 110 group gates, all on the
+       free clock; the layout copies them into 325 gates
    * - ``clk_apb``
      - 20
      - 88
@@ -157,11 +157,10 @@ Clocks
      - 277
      - 8 sdlclkp, one a FIFO word (256 bits)
 
-Every clock gate is an sdlclkp whose scan enable is ``scan_en``. A group gate stands at the centroid
-of its registers. The lane gates stay near the clock root, because a lane spans most of the die's
-width and a lane gate at its registers' centroid made the tree longer and the skew worse. The tree of clk_core balances the
-SRAM clock pins with their capture registers, because the read data arrive after the falling edge
-and a late macro clock eats directly into the half period left for the access.
+Every clock gate is an sdlclkp whose scan enable is ``scan_en``, and every register passes exactly
+one gate. The tree of clk_core balances the SRAM clock pins with their capture registers, because the
+read data arrive after the falling edge and a late macro clock eats directly into the half period
+left for the access.
 
 Timing budget at the slow corner
 --------------------------------
@@ -193,6 +192,61 @@ the hold checks at ff. Every timing figure that rests on the macros is an estima
 Clock trees
 -----------
 
+The clk_core tree is built by ``flow/clock_tree.tcl`` from the floorplan, before the tree builder
+runs. A trunk of two clkbuf_16 runs 1.22 mm from the pin in the middle of the east edge to the
+H-tree's root at the core's centre. The H-tree's two bars run 221 um below and above the root, clear
+of the record queue, and reach eight band taps over 603 um and 302 um. The two wide gaps of the macro
+rows and the six edge channels behind the macros get taps of their own, each on a branch of three
+stages from the root that the script routes round the macros on a 10 um grid, so every tap lies
+five stages from the pin. Every sink belongs to the tap that reaches it by the shortest route, SRAM
+clock pins included.
+
+.. image:: clock_tree.png
+   :width: 100%
+
+The picture shows the routed trunk, H-tree, branches and the buffer levels at the taps over the
+macros (``make clock-tree-picture``); north is up and the pin is on the right.
+
+A clkbuf_16 stage costs its own delay into the wire's capacitance, since the wire's resistance adds
+only a few picoseconds at these lengths, so fewer and longer stages are faster. We measured a line of
+clkbuf_16 on the kit's Liberty and layer figures (placement estimate, met3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch
+     - Stage at ss
+     - Slew at ss
+     - Stage at tt
+     - Slew at tt
+   * - 400 um
+     - 0.392 ns
+     - 0.148 ns
+     - 0.241 ns
+     - 0.099 ns
+   * - 600 um (the tree's pitch)
+     - 0.421 ns
+     - 0.203 ns
+     - 0.262 ns
+     - 0.138 ns
+
+The tree uses 600 um, under the 0.15 ns clock-pin slew at tt; no register hangs on these nets, and
+their long vertical runs are on met4, which the kit update leaves unchanged.
+
+Every gate on clk_core is copied once for each part of its registers in each tap region, a part
+being at most 300 um across and 100 registers, and every copy takes its original's enable and
+``scan_en``. The gates stand at their tap, so the free-running clock ends there; registers without a
+gate and the SRAM clock pins hang behind a clkbuf_16 of their own at the tap (a free head). The layout
+writes the list of copies, and ``make check-clones`` holds each copy to its original. The tree
+builder builds only below the gates and free heads, with clusters of 24 sinks and 80 um.
+
+Below the gates the depths differ by up to 0.7 ns, from a gate of 8 registers to a lane gate part of
+100, so the heads are balanced at their taps. On the placement estimate each head moves between
+levels of clkbuf_16 at its tap (24 heads at most on each) and may take a clkbuf_8 of its own ahead of
+its clock input; after routing only those pads change, and a leaf net whose registers still lie
+0.20 ns early gets a clkbuf_16. The rounds run until one changes nothing. clk_apb and clk_err are
+built whole by the tree builder, and their early leaf nets get a clkbuf_16.
+
 The sign-off command times the trees but holds no target on their shape, so ``make check-clocks``
 reads the routed layout at ss and at ff, one corner a session, without derates. It measures the
 arrival of the rising edge at every register and SRAM clock pin.
@@ -214,18 +268,8 @@ arrival of the rising edge at every register and SRAM clock pin.
      - the OCV row of the budget: 0.45 ns less 5% of a full 7.14 ns data path leaves 0.093 ns, which
        is 5% of 1.86 ns
 
-The tree is built from 16-drive clock cells and 12- and 16-drive buffers and inverters only. The
-routing stage ends with a clock balance of up to five rounds: on the extracted routes, every leaf net
-whose sinks arrive more than 0.22 ns before the latest sink of clk_core gets a clock buffer ahead of
-those sinks, an SRAM clock pin is held within 0.10 ns of its capture registers, by a buffer ahead of
-the pin when it is early or ahead of the captures when it is late, and the touched nets are routed
-again. The tree builder's own estimate reads far less skew than the routed tree, whose branches
-round the macros come out slower, so the balance works on extracted figures. After the rounds, a
-balance buffer with too many sinks or too much wire for a 150 ps clock slew at tt gets parallel
-buffers for parts of its sinks.
-
-On the release layout of 1.1 (commit d60955a, CI run on a clean clone; the release run built the
-same layout) the check reads these figures at ss.
+On the release layout of 1.2 (CI on a clean clone of e9f18f0; the release run built the same
+layout) the check reads these figures.
 
 .. list-table::
    :header-rows: 1
@@ -235,29 +279,24 @@ same layout) the check reads these figures at ss.
      - Skew at ss (ns)
      - Divergent part at ss (ns)
    * - ``clk_core``
-     - 4.54 to 4.82
-     - 0.279
-     - 3.68
+     - 3.90 to 4.13
+     - 0.229
+     - 3.24
    * - ``clk_apb``
-     - 1.21 to 1.22
-     - 0.008
-     - 0.69
+     - 1.29 to 1.35
+     - 0.064
+     - 0.76
    * - ``clk_err``
-     - 1.39 to 1.43
-     - 0.043
-     - 0.72
+     - 1.67 to 1.89
+     - 0.220
+     - 1.20
 
-Every SRAM clock pin lies within 0.15 ns of its capture registers (-0.131 to +0.100 ns). With the
-kit update's extraction the ECO layout, whose tree is the same, reads 0.295 ns of clk_core skew,
-5 ps inside the limit. The clk_core tree misses the divergent-part target. Each lane's clock passes
-its lane gate, for most lane registers a group gate behind it, and a tree of about twelve levels,
-since a lane's registers spread over most of the die's width (lane 0 from x = 203 to 2,158 um), and
-the free branches are balanced to that depth. The second gate level adds one sdlclkp delay to the
-divergent part of the budget, and the tree builder's result moves by some 0.6 ns of insertion between
-near-identical netlists. A trunk from the pin to the lane gates, moved to their registers' centroid,
-grew the shared part by 1.1 ns and the insertion by 1.2 ns in release 1.0, and was taken back
-(runs/, *Clock gating, the clk_core tree and the clock balance*). The OCV that the extra 1.82 ns
-costs is about 0.09 ns, which the sign-off setup slack carries, and the miss is listed as pending.
+Thirteen of the fourteen SRAM clock pins lie within 0.15 ns of their capture registers (-0.112 to
++0.087 ns); the lane 2 table's port 1 reads -0.154 ns and is listed as pending. The clk_core tree
+misses the divergent-part target: the trunk ends at the core's centre, and the H-tree or a branch,
+the levels at the tap, one gate and a local tree take 2.3 ns more to the latest sinks. The OCV that
+the extra 1.38 ns costs is about 0.07 ns, which the sign-off setup slack carries, and the miss is
+listed as pending.
 
 Scan
 ----

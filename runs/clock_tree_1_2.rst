@@ -203,3 +203,148 @@ on the placement estimate and the later ones on the extracted routes as well:
      - a smaller gate added 0.01 to 0.34 ns depending on its tree, and the rounds did not settle
 
 The last attempt's figures on the release layout are in the next section.
+
+Release layout against the estimate
+-----------------------------------
+
+Figures from the release layout of 1.2 (commit e9f18f0): the clock check at ss and ff from CI and
+from the same layout built in the project folder, and sign-off's figures from the release run
+(installed kit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term at ss
+     - Estimate (ns)
+     - Built (ns)
+     - Why it differs
+   * - pin
+     - 0.10
+     - 0.07
+     -
+   * - trunk
+     - 0.75
+     - 0.85
+     - one clkbuf_16 a stage, not a pair; the second drives the root's ten inputs
+   * - H-tree or branch
+     - 1.05
+     - 1.2 to 1.3
+     - as the trunk
+   * - tap
+     - 0.40
+     - 0.25 to 1.2
+     - the levels and pads of the balance, not a single stage
+   * - gate
+     - 0.48
+     - 0.35 to 0.50
+     -
+   * - local tree
+     - 0.6 to 1.0
+     - 0.3 to 0.7
+     - parts of at most 100 registers
+   * - insertion
+     - 3.4 to 3.8
+     - 3.90 to 4.13
+     - every head is brought to the deepest one
+   * - insertion at ff
+     - 1.3 to 1.5
+     - 1.42 to 1.54
+     -
+   * - divergent part
+     - 2.6 to 2.95
+     - 3.24
+     - as the insertion
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (d60955a)
+     - 1.2 (e9f18f0)
+   * - clk_core insertion at ss, own check
+     - 4.54 to 4.82 ns
+     - 3.90 to 4.13 ns
+   * - clk_core insertion at ff
+     - 1.6 to 1.8 ns
+     - 1.42 to 1.54 ns
+   * - ss-to-ff swing of the mean arrival (sign-off)
+     - 2.97 ns
+     - 2.54 ns
+   * - shared trunk at ss
+     - 1.14 ns
+     - 0.89 ns
+   * - divergent part at ss
+     - 3.68 ns
+     - 3.24 ns
+   * - skew at ss / ff, own check
+     - 0.279 / 0.144 ns
+     - 0.229 / 0.115 ns
+   * - skew, sign-off
+     - 0.316 ns
+     - 0.262 ns
+   * - clock-pin slew at tt, sign-off
+     - 128 ps
+     - 78 ps
+   * - SRAM clock pins within 0.15 ns of their captures
+     - 14 of 14
+     - 13 of 14 (0.154 ns, pending)
+   * - balance buffers
+     - 362 and 40 split
+     - 78 levels, 491 pads, 171 leaf buffers
+   * - clock gates
+     - 123
+     - 335
+   * - clock network power at the workload
+     - 16.2 mW
+     - 26.5 mW
+   * - power at the workload
+     - 107.9 mW
+     - 118.5 mW
+
+The tree is shallower and tighter than 1.1's: 0.7 ns less insertion at ss, a swing of 2.5 ns
+instead of 3.0, less skew and 50 ps less clock-pin slew. It misses its insertion aim of 3.8 ns by
+0.33 ns, and the divergent part stays pending at 3.24 ns (0.07 ns of OCV).
+
+It misses the clock power target badly. Sign-off's per-instance power splits the 26.5 mW as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Power (mW)
+   * - local trees below the gates and free heads
+     - 2,419
+     - 12.11
+   * - pads ahead of the heads
+     - 491
+     - 6.03
+   * - levels at the taps
+     - 78
+     - 2.68
+   * - trunk, H-tree and branches
+     - 41
+     - 2.20
+   * - gates
+     - 335
+     - 1.57
+   * - free heads
+     - 30
+     - 1.18
+   * - leaf buffers of the balance
+     - 171
+     - 0.73
+
+The balance costs 9.4 mW, because its pads stand ahead of the gates, on the free-running clock,
+and a clkbuf_8 there switches every cycle. We put them there because a pad into a single gate input
+gives the same 0.2 ns everywhere, where a pad behind a gate drives the gate's tree and its delay
+varies with it, but we did not weigh their power. The estimate's 2.4 mW for the top of the tree
+holds (2.2 mW); the 2.9 mW of 335 gates and 30 free heads, each switching every cycle at its tap,
+was not in it either. The local trees switch only behind an open gate, yet their 12.1 mW is more
+than we expected, because every gate now drives its registers from the tap, up to 300 um away.
+Pads behind the gates, fewer and larger parts, and gates nearer their registers are the next
+steps; none of them was tried, so the power target stays open with these figures.
+
+The buffer count misses its aim the same way: 740 balance buffers against 1.1's 402. Only the 78
+levels are shared; the 491 pads and 171 leaf buffers serve one head or leaf each.

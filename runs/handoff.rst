@@ -349,3 +349,47 @@ Not checked
 - Only OpenSTA and the layout tool's timer have read the hand-off SDC.
 - The models and the SDC leave the reset paths through register clears untimed, as the project's own
   constraints do.
+
+Model tables of release 1.2
+---------------------------
+
+On the 1.1 layouts ``make check-handoff`` read the latest DAC output arrival 5.4 ps (installed) and
+5.3 ps (ECO) late at ss against its 5 ps tolerance. Read against the layout tool's own arrivals, the
+miss has two parts: the straight line between the writer's first two loads (-2.0 and -1.5 ps), and
+a fixed offset in the writer's late tables (+7.3 and +6.8 ps), which sit 5 to 13 ps above the timer's
+own latest arrival at ss even at the writer's own load points, with the derates at 1 and without
+coupling. The writer takes each output's loads from its driver cell's tables and has no option for
+them. The ECO model tabulates ``dac_valid`` rising at 19.8, 96.0 and 274.7 fF (late 6.581, 7.564 and
+9.866 ns), against 39.8 fF on the pin in the stand-in top.
+
+``flow/handoff_model.tcl`` now tabulates every output arc again after the writer, in the same
+one-corner session and without the derate: at the pin's own load plus 0 to 30 fF in 5 fF steps,
+40, 50, 60 and 80 fF, and at every load of the driver cell's own tables, where the delay curve
+bends. The stand-in top fails a table without index points on both sides of the pin's load within
+10 fF, and ``make check-handoff-fails`` sees that fail on the writer's own ss model (264 of 632
+tables). The tolerance stays 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Models, worst
+     - DAC arrivals
+     - SDC, layout tool / OpenSTA
+   * - 1.1, before (d60955a)
+     - 5.4 ps installed, 5.3 ps ECO (miss)
+     - 5.4 ps
+     - 0.0 / 1.8 ps
+   * - 1.1, tables written again
+     - 2.8 ps installed, 3.1 ps ECO
+     - 0.0 ps
+     - unchanged
+   * - 1.2 (e9f18f0, release clone)
+     - 2.9 ps (symbol hold slack at ss)
+     - 0.0 ps at every corner, both kits
+     - 0.0 / 2.1 ps
+
+Midway between index points, up to 80 fF outside, the rewritten installed ss tables lie within
+0.33 ps of the timer, where the writer's own tables were 11.8 ps off; that was not measured at tt or
+ff or on the ECO. The clock-slew axis keeps the writer's points, and the stand-in top uses slew 0
+only.
