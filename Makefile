@@ -36,7 +36,8 @@ $(SYNTH_DIR)/$(TOP).v: design.json $(RTL) constraints/func.sdc constraints/inter
 	$(SYNTH) $(TOP) $(SYNTH_DIR) constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/summary.txt
 
-# Equivalence of the last layout netlist, or of LAYOUT_DEF, with the RTL
+# Equivalence of the last layout netlist, or of LAYOUT_DEF, with the RTL. The layout's clock gate
+# copies are folded into their originals first, which the clone check justifies.
 EQUIV_DIR = build/equiv
 
 equiv: $(SYNTH_DIR)/$(TOP).v
@@ -45,7 +46,12 @@ equiv: $(SYNTH_DIR)/$(TOP).v
 	echo "equiv: $$last"; \
 	mkdir -p $(EQUIV_DIR); \
 	DEF=$$last NETLIST=$(EQUIV_DIR)/layout.v $(DEF_NETLIST) > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }; \
-	$(EQUIV) $(EQUIV_DIR)/layout.v $(SYNTH_DIR)/stages $(EQUIV_DIR)/run $(TOP) $(RTL)
+	netlist=$(EQUIV_DIR)/layout.v; \
+	if [ -f $(PNR_DIR)/clock_clones.txt ]; then \
+	  python3 scripts/merge_clones.py $$netlist $(PNR_DIR)/clock_clones.txt $(EQUIV_DIR)/layout_merged.v || exit 1; \
+	  netlist=$(EQUIV_DIR)/layout_merged.v; \
+	fi; \
+	$(EQUIV) $$netlist $(SYNTH_DIR)/stages $(EQUIV_DIR)/run $(TOP) $(RTL)
 
 # Testbench on the RTL
 bench:
