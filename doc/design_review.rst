@@ -209,7 +209,7 @@ finding; where it is not run yet, the row says so and signoff/pending lists it.
      - high
      - Every clone takes its original's own enable net and ``scan_en``.
      - locked bench (lane disable and re-enable, resets in mid-traffic); sign-off's RTL comparison
-       and ``make equiv`` on the netlist with 335 gates; ``make check-clones``
+       and ``make equiv`` with the copies folded into their originals; ``make check-clones``
    * - C4
      - A one-round trim with delay cells cannot hold skew, slew or the SRAM balance: the fastest
        delay cell gives 0.387 ns at ss and reads 0.314 ns of slew at tt on ten flops.

@@ -370,6 +370,33 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      -
      -
+   * - Clock tree trials on the 1.2 RTL (trunk, H-tree, taps; gate placement; balance)
+     - ff0ef86
+     - detailed routing
+     - +0.154 to +0.321, then +0.375 with the setup repair after the balance
+     -
+     - +0.06
+     - 0
+     - 0 / 0
+     - clk_core skew 0.61 to 0.23 ns at ss over the balance variants
+   * - Release 1.2, release run (build and sign-off on a clean clone, lock compared), installed / ECO
+     - e9f18f0
+     - SIGNOFF PASS, 29 / 30 checks
+     - +0.594 / +0.446
+     - 0
+     - +0.058 / +0.058
+     - 0
+     - 0 / 0
+     - 4.41 mm2 die, 0.96 mm2 cells; 118.5 / 119.5 mW
+   * - CI on a clean clone of the release candidate
+     - 9eb54c9
+     - ``make ci``: PASS, 26 minutes
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records, by title:
 
@@ -393,3 +420,5 @@ Records, by title:
 - *Clock gating throughout (release 1.1)*
 - *Release 1.1*
 - *Mutant survivors of the 1.1 release run*
+- *The clk_core tree by design (release 1.2)*
+- *Release 1.2*
