@@ -12,6 +12,7 @@ include tools/tools.mk
 -include flow/stages.mk
 -include flow/sram_timing.mk
 -include flow/kit_update.mk
+-include flow/clocks.mk
 -include flow/handoff.mk
 -include flow/clones.mk
 -include eco/eco.mk

@@ -248,8 +248,11 @@ its clock input; after routing only those pads change, and a leaf net whose regi
 built whole by the tree builder, and their early leaf nets get a clkbuf_16.
 
 The sign-off command times the trees but holds no target on their shape, so ``make check-clocks``
-reads the routed layout at ss and at ff, one corner a session, without derates. It measures the
-arrival of the rising edge at every register and SRAM clock pin.
+reads the routed layout at ss and at ff, one corner a session, without derates. Each corner is read
+twice, once with the layout's own extraction and once extracted with the kit update's rules (met1 to
+met3 capacitance +12%, the rules of ``make check-kit-update``), because the update's heavier leaf
+wire widens the skew. It measures the arrival of the rising edge at every register and SRAM clock
+pin, and prints clk_core's insertion at ff and its swing from ss to ff beside the targets below.
 
 .. list-table::
    :header-rows: 1
@@ -257,9 +260,14 @@ arrival of the rising edge at every register and SRAM clock pin.
    * - Target
      - Limit
      - Where it comes from
-   * - skew, the spread of arrivals over the sinks of one clock
-     - 0.30 ns
-     - the setup uncertainty of the budget, which stood for the tree before it was built
+   * - skew, the spread of arrivals over the sinks of one clock, at ss and ff on both extractions
+     - 0.27 ns
+     - release 1.3's target. The setup uncertainty of the budget (0.30 ns) stood for the tree before
+       it was built, and 1.2's tree read 0.267 ns at ss with the update's extraction
+   * - latest clk_core insertion at ss, installed extraction
+     - 4.13 ns
+     - release 1.2's figure, which 1.3 must not exceed. The update's extraction adds about 0.12 ns
+       there and is printed only
    * - SRAM clock pin against the mean arrival at the registers its outputs reach
      - 0.15 ns
      - the read path's half period, and the tree builder's own skew target

@@ -62,8 +62,8 @@ check-eco-route: $(ECO_DIR)/7_eco.odb
 	python3 scripts/check_route.py $(ECO_DIR)/7_eco.rpt --pending signoff/pending --design bureya_dpd_eco
 
 # Clock check at ss and ff on the scaled extraction
-ECO_SLOW_ENV = CORNER=ss_100C_1v60 CORNER_LIBS='$(LIB_FILES)' CORNER_SPEF=$(ECO_DIR)/7_eco.ss_100C_1v60.spef
-ECO_FAST_ENV = CORNER=ff_n40C_1v95 CORNER_LIBS='$(FAST_LIB_FILES)' CORNER_SPEF=$(ECO_DIR)/7_eco.ff_n40C_1v95.spef
+ECO_SLOW_ENV = EXTRACTION=update CORNER=ss_100C_1v60 CORNER_LIBS='$(LIB_FILES)' CORNER_SPEF=$(ECO_DIR)/7_eco.ss_100C_1v60.spef
+ECO_FAST_ENV = EXTRACTION=update CORNER=ff_n40C_1v95 CORNER_LIBS='$(FAST_LIB_FILES)' CORNER_SPEF=$(ECO_DIR)/7_eco.ff_n40C_1v95.spef
 
 check-eco-clocks: $(ECO_DIR)/7_eco.odb
 	@$(CLOCK_ENV) CLOCK_DB=$< $(ECO_SLOW_ENV) $(PNR) scripts/check_clocks.tcl > $(ECO_DIR)/check_clocks.ss.log 2>&1; \

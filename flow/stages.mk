@@ -172,30 +172,7 @@ clock-tree-picture: $(PNR_DIR)/6_final.def
 	  PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=doc/clock_tree.png PICTURE_WIDTH=700 \
 	  $(OPENROAD) scripts/clock_tree_picture.tcl
 
-# Clock skew, insertion and SRAM clock balance of the routed layout, one corner a session
-CLOCK_STAGE ?= 5_route
-SLOW_CORNER_ENV = CORNER=ss_100C_1v60 CORNER_LIBS='$(LIB_FILES)' CORNER_SPEF=$(PNR_DIR)/$(CLOCK_STAGE).ss_100C_1v60.spef
-FAST_CORNER_ENV = CORNER=ff_n40C_1v95 CORNER_LIBS='$(FAST_LIB_FILES)' CORNER_SPEF=$(PNR_DIR)/$(CLOCK_STAGE).ff_n40C_1v95.spef
-CLOCK_ENV = SDC_FILE=constraints/func.sdc PENDING=signoff/pending
-
-.PHONY: check-clocks check-clocks-fails check-route check-route-fails
-
-check-clocks: $(PNR_DIR)/$(CLOCK_STAGE).odb
-	@$(CLOCK_ENV) CLOCK_DB=$< $(SLOW_CORNER_ENV) $(PNR) scripts/check_clocks.tcl > $(PNR_DIR)/check_clocks.ss.log 2>&1; \
-	  status=$$?; grep '^[a-z]' $(PNR_DIR)/check_clocks.ss.log; exit $$status
-	@$(CLOCK_ENV) CLOCK_DB=$< $(FAST_CORNER_ENV) $(PNR) scripts/check_clocks.tcl > $(PNR_DIR)/check_clocks.ff.log 2>&1; \
-	  status=$$?; grep '^[a-z]' $(PNR_DIR)/check_clocks.ff.log; exit $$status
-
-# The check must fail on the routed layout with a delay cell in place of the clock driver of the
-# lane 1 table, which puts that SRAM's clock late against its capture registers.
-$(PNR_DIR)/tests/slow_macro_clock.odb: $(PNR_DIR)/$(CLOCK_STAGE).odb scripts/clock_faults.tcl
-	@mkdir -p $(@D)
-	CLOCK_DB=$< FAULT_DB=$@ $(PNR) scripts/clock_faults.tcl
-
-check-clocks-fails: $(PNR_DIR)/tests/slow_macro_clock.odb
-	! $(CLOCK_ENV) CLOCK_DB=$< $(SLOW_CORNER_ENV) $(PNR) scripts/check_clocks.tcl > $(PNR_DIR)/tests/slow_macro_clock.log 2>&1
-	grep '^skew .*clk_core .*FAIL$$' $(PNR_DIR)/tests/slow_macro_clock.log
-	grep '^balance .*g_lane\[1\]\.u_lane\.u_table\.u_sram\.u_macro/clk0 .*FAIL$$' $(PNR_DIR)/tests/slow_macro_clock.log
+.PHONY: check-route check-route-fails
 
 # Router violations, antennas, unrouted nets and slack of the routing stage, against signoff/pending
 check-route: $(PNR_DIR)/5_route.odb

@@ -1,11 +1,20 @@
 # Clock skew, insertion delay and SRAM clock balance of a routed layout at one corner
 #
-# Arrivals are read without derates, one corner a session. Targets are derived in the floorplan
-# document (Clock trees). A miss that signoff/pending lists under check_clocks:TARGET:ITEM is
-# printed as listed and does not fail the check.
+# Arrivals are read without derates, one corner and one extraction a session. EXTRACTION names the
+# kit's (installed or update), and the parasitics come from CORNER_SPEF or from an extraction of the
+# layout with CORNER_RULES. Targets are derived in the floorplan document (Clock trees). A miss that
+# signoff/pending lists under check_clocks:TARGET:ITEM is printed as listed and does not fail the check.
+#
+# The insertion ceiling is release 1.2's figure on the installed kit, so it is judged at ss on the
+# installed extraction only. The update's extraction adds some 0.12 ns there, which is printed.
+#
+# With INSERTION_FILE set, the ss session writes clk_core's insertion there and the ff session of
+# the same extraction reads it back to print the swing between the corners.
 
 set corner $::env(CORNER)
-set skew_limit 0.30
+set extraction [expr {[info exists ::env(EXTRACTION)] ? $::env(EXTRACTION) : ""}]
+set skew_limit 0.27
+set insertion_limit 4.13
 set balance_limit 0.15
 set divergent_limit 1.86
 set failures {}
@@ -50,9 +59,23 @@ proc judge {ok target item text} {
 }
 
 # Layout, views and parasitics
-foreach name {CLOCK_DB CORNER_SPEF SDC_FILE} {
+if {$extraction ni {installed update}} {
+  fail_now "EXTRACTION is '$extraction', not installed or update"
+}
+set has_spef [expr {[info exists ::env(CORNER_SPEF)] && $::env(CORNER_SPEF) ne ""}]
+set has_rules [expr {[info exists ::env(CORNER_RULES)] && $::env(CORNER_RULES) ne ""}]
+if {$has_spef == $has_rules} {
+  fail_now "give exactly one of CORNER_SPEF and CORNER_RULES"
+}
+set parasitics_name [expr {$has_spef ? "CORNER_SPEF" : "CORNER_RULES"}]
+foreach name [list CLOCK_DB SDC_FILE $parasitics_name] {
   if {![file readable $::env($name)]} {
     fail_now "no file $::env($name) ($name)"
+  }
+}
+foreach lib $::env(CORNER_LIBS) {
+  if {![file readable $lib]} {
+    fail_now "no file $lib (CORNER_LIBS)"
   }
 }
 read_db $::env(CLOCK_DB)
@@ -61,7 +84,24 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(CORNER_SPEF)
+if {$has_spef} {
+  read_spef $::env(CORNER_SPEF)
+  set source "$extraction extraction ([file tail $::env(CORNER_SPEF)])"
+} else {
+  if {[catch {extract_parasitics -ext_model_file $::env(CORNER_RULES)} message]} {
+    fail_now "extraction stopped: $message"
+  }
+
+  # Timing reads the extraction only through a SPEF, which goes to a scratch file.
+  close [file tempfile spef check_clocks.spef]
+  write_spef $spef
+  if {[file size $spef] == 0} {
+    fail_now "extraction with $::env(CORNER_RULES) wrote no parasitics"
+  }
+  read_spef $spef
+  file delete $spef
+  set source "$extraction extraction (extracted with [file tail $::env(CORNER_RULES)])"
+}
 unset_timing_derate
 
 # Every driver on the clock networks carries extracted parasitics
@@ -95,7 +135,7 @@ foreach line [split $annotation "\n"] {
   }
 }
 if {[llength $missing] > 0} {
-  fail_now "[llength $missing] clock drivers have no parasitics in $::env(CORNER_SPEF): [lrange $missing 0 4]"
+  fail_now "[llength $missing] clock drivers have no parasitics from $source: [lrange $missing 0 4]"
 }
 puts "check-clocks: [dict size $clock_drivers] clock drivers, all with parasitics, and $open_outputs open outputs of clock loads"
 
@@ -111,7 +151,7 @@ proc arrival {pin} {
 }
 
 # Insertion and skew over every register and SRAM clock pin
-puts "check-clocks: $::env(CLOCK_DB) at $corner, arrivals in ns without derates"
+puts "check-clocks: $::env(CLOCK_DB) at $corner, $source, arrivals in ns without derates"
 foreach clock {clk_core clk_apb clk_err} {
   set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
   if {[llength $sinks] == 0} {
@@ -137,6 +177,12 @@ foreach clock {clk_core clk_apb clk_err} {
     [llength $sinks] $low $high $mean]
   puts [format "%-9s %-30s earliest %s, latest %s" insertion $clock $low_pin $high_pin]
   judge [expr {$high - $low <= $skew_limit}] skew $clock [format "%.3f (limit %.2f)" [expr {$high - $low}] $skew_limit]
+  if {$clock eq "clk_core"} {
+    set core_insertion [list $low $high $mean]
+    if {[string match ss_* $corner] && $extraction eq "installed"} {
+      judge [expr {$high <= $insertion_limit}] insertion $clock [format "latest %.3f (limit %.2f)" $high $insertion_limit]
+    }
+  }
 
   # Common trunk: from the port through cells that drive a single load
   set net [get_nets -of_objects [get_ports $clock]]
@@ -162,6 +208,28 @@ foreach clock {clk_core clk_apb clk_err} {
     set divergent [expr {$high - $common_arrival}]
     judge [expr {$divergent <= $divergent_limit}] divergent $clock \
       [format "%.3f after %s at %.3f (limit %.2f)" $divergent [get_full_name $common] $common_arrival $divergent_limit]
+  }
+}
+
+# Swing of clk_core's insertion from ss to ff
+if {[info exists ::env(INSERTION_FILE)] && $::env(INSERTION_FILE) ne ""} {
+  if {[string match ss_* $corner]} {
+    set file [open $::env(INSERTION_FILE) w]
+    puts $file "$corner $core_insertion"
+    close $file
+  } else {
+    if {![file readable $::env(INSERTION_FILE)]} {
+      fail_now "no slow-corner insertion in $::env(INSERTION_FILE), so no swing"
+    }
+    set file [open $::env(INSERTION_FILE)]
+    lassign [read $file] slow_corner slow_low slow_high slow_mean
+    close $file
+    if {![string is double -strict $slow_mean]} {
+      fail_now "no slow-corner insertion in $::env(INSERTION_FILE), so no swing"
+    }
+    lassign $core_insertion low high mean
+    puts [format "%-9s %-30s %s to %s: earliest %.3f, latest %.3f, mean %.3f" swing clk_core $slow_corner $corner \
+      [expr {$slow_low - $low}] [expr {$slow_high - $high}] [expr {$slow_mean - $mean}]]
   }
 }
 
@@ -194,7 +262,7 @@ foreach macro [get_cells -hierarchical *u_macro] {
 }
 
 if {[llength $failures] > 0} {
-  puts "check-clocks: FAIL: [llength $failures] targets missed at $corner: [join $failures {, }]"
+  puts "check-clocks: FAIL: [llength $failures] targets missed at $corner, $source: [join $failures {, }]"
   exit 1
 }
-puts "check-clocks: PASS at $corner ([llength $listed] pending)"
+puts "check-clocks: PASS at $corner, $source ([llength $listed] pending)"

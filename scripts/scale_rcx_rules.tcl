@@ -57,9 +57,12 @@ dict for {metal rows} $scaled {
   }
 }
 
+# The clock check and the kit-update check can make the same copy at once, so each writes its own
+# scratch file and the rename decides.
 file mkdir [file dirname $target]
-set file [open $target.new w]
+set scratch $target.[pid].new
+set file [open $scratch w]
 puts -nonewline $file [join $output "\n"]
 close $file
-file rename -force $target.new $target
+file rename -force $scratch $target
 puts "scale-rcx-rules: $target, capacitance x$scale on metals [join [lmap {metal rows} $scaled {format "%s (%d rows)" $metal $rows}] {, }]"
