@@ -204,8 +204,9 @@ clock pins included.
 .. image:: clock_tree.png
    :width: 100%
 
-The picture shows the routed trunk, H-tree, branches and the buffer levels at the taps over the
-macros (``make clock-tree-picture``); north is up and the pin is on the right.
+The picture shows the routed trunk, H-tree and branches, each in a colour of its own, and the taps
+with their clock gates and free heads over the SRAM macros (``make clock-tree-picture``). North is
+up and the pin is on the right.
 
 A clkbuf_16 stage costs its own delay into the wire's capacitance, since the wire's resistance adds
 only a few picoseconds at these lengths, so fewer and longer stages are faster. We measured a line of

@@ -166,11 +166,11 @@ layout-picture-routed: $(PNR_DIR)/6_final.def
 	  PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=doc/layout_routed.png PICTURE_WIDTH=700 \
 	  $(OPENROAD) scripts/routed_picture.tcl
 
-# Picture of the clk_core trunk, H-tree, branches and tap levels (generated, committed as doc/clock_tree.png)
-clock-tree-picture: $(PNR_DIR)/6_final.def
+# Picture of the clk_core tree, its taps, gates and free heads over the macros (generated, committed as doc/clock_tree.png)
+clock-tree-picture: $(PNR_DIR)/6_final.def $(MACRO_LEFS)
 	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
-	  PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=doc/clock_tree.png PICTURE_WIDTH=700 \
-	  $(OPENROAD) scripts/clock_tree_picture.tcl
+	  PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=doc/clock_tree.png PICTURE_WIDTH=800 \
+	  $(KLAYOUT_PYTHON) scripts/clock_tree_picture.py
 
 .PHONY: check-route check-route-fails
 
