@@ -2,13 +2,15 @@
 """Clock gating of a netlist and its clock edges at the workload, from a sign-off power run.
 
 Usage: gating_report.py NETLIST SIGNOFF_DIR
+       gating_report.py --bench-log LOG [--window-file FILE] [--json FILE]
 
 NETLIST is the synthesized netlist, SIGNOFF_DIR a sign-off output folder with activity/activity.tcl
-and power/instances.tsv of the final netlist.
+and power/instances.tsv of the final netlist. LOG is the workload run of make gating-window.
 """
 
 import argparse
 import collections
+import json
 import re
 import sys
 
@@ -47,11 +49,65 @@ def read_netlist(path):
     return registers, gates
 
 
+def bench_rates(log, window_file, json_file):
+    """Each gate's edges a core cycle over the workload and over the window where every lane runs."""
+    counted = None
+    window = None
+    gates = {}
+    with open(log) as lines:
+        for line in lines:
+            match = re.match(r"gating window: counted (\d+) core edges", line)
+            if match:
+                counted = int(match.group(1))
+            match = re.match(r"gating window: from ([\d.]+) ns to ([\d.]+) ns, (\d+) core cycles after edge (\d+), "
+                             r"every lane enabled before (\d+)", line)
+            if match:
+                window = {"from_ns": float(match.group(1)), "to_ns": float(match.group(2)),
+                          "cycles": int(match.group(3)), "after_edge": int(match.group(4)),
+                          "all_lanes": int(match.group(5))}
+            match = re.match(r"gating window gate (\S+) (\d+) (\d+)$", line)
+            if match:
+                # bureya_dpd_tb.dut.PATH.u_window_counter names the netlist's PATH
+                path = match.group(1).split(".", 2)[2].rsplit(".", 1)[0]
+                gates[path] = (int(match.group(2)), int(match.group(3)))
+    if window is None:
+        sys.exit(f"gating_report: no window with every lane running in {log}")
+    if not counted or not gates:
+        sys.exit(f"gating_report: no gate counts in {log}")
+
+    if window_file:
+        with open(window_file, "w") as out:
+            out.write(f"{window['from_ns']:.3f} {window['to_ns']:.3f} {window['cycles']}\n")
+    rates = {path: {"workload": total / counted, "window": inside / window["cycles"]}
+             for path, (total, inside) in gates.items()}
+    if json_file:
+        with open(json_file, "w") as out:
+            json.dump({"counted_cycles": counted, "window": window, "gates": rates}, out, indent=1)
+
+    print(f"window with every lane running: {window['from_ns']:.3f} to {window['to_ns']:.3f} ns, "
+          f"{window['cycles']} core cycles after edge {window['after_edge']} "
+          f"(every lane enabled before {window['all_lanes']} of them); workload {counted} core cycles")
+    print(f"gates: {len(gates)}")
+    print()
+    print("| gate | edges a cycle, workload | edges a cycle, every lane running |")
+    print("|---|---|---|")
+    for path, rate in sorted(rates.items(), key=lambda item: -item[1]["window"]):
+        print(f"| {path} | {rate['workload']:.4f} | {rate['window']:.4f} |")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("signoff_dir")
+    parser.add_argument("netlist", nargs="?")
+    parser.add_argument("signoff_dir", nargs="?")
+    parser.add_argument("--bench-log")
+    parser.add_argument("--window-file")
+    parser.add_argument("--json")
     args = parser.parse_args()
+    if args.bench_log:
+        bench_rates(args.bench_log, args.window_file, args.json)
+        return
+    if not args.netlist or not args.signoff_dir:
+        parser.error("NETLIST and SIGNOFF_DIR, or --bench-log")
 
     registers, gates = read_netlist(args.netlist)
     if not registers or not gates:

@@ -22,7 +22,7 @@ GATING_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
   --x-initial unique --x-assign unique --build-jobs 4 -Itb -Irtl
 
-.PHONY: check-gating check-gating-last-lane check-gating-fails gating-models
+.PHONY: check-gating check-gating-last-lane check-gating-fails gating-models gating-window gating-window-fails
 
 # The kit's SRAM models print every access while VERBOSE is 1, so the runs read a copy with it off.
 gating-models: $(foreach macro,$(GATING_MACROS),$(GATING_DIR)/models/$(macro).v)
@@ -99,3 +99,26 @@ check-gating-fails: gating-models
 	  --out $(CURDIR)/$(GATING_FAULT)/sum/out -j 4) > $(GATING_FAULT)/sum/signoff.log 2>&1
 	grep -m 2 '^LAST LANE FAIL' $(GATING_FAULT)/sum/out/bench/run.test=last_lane.log
 	@echo "check-gating-fails: PASS: the edge count fails on the tied gate and the last-lane check on the held sums"
+
+# Gate edge rates over the workload and over the window in which every lane runs
+# gating-window runs the workload with a second counter bound in, prints each gate's rates and
+# writes the window (from_ns to_ns cycles) for the power run over it. gating-window-fails wants the
+# report to stop on a log whose window line is gone.
+GATING_WINDOW = $(GATING_DIR)/window
+
+gating-window: GATING_BENCH += tests/gating_window.sv
+gating-window: gating-models
+	$(call gating_bench,$(GATING_WINDOW),$(GATING_RTL),+test=workload)
+	grep -qx 'BENCH PASS' $(GATING_WINDOW)/run.test=workload.log
+	! grep -qx 'BENCH FAIL' $(GATING_WINDOW)/run.test=workload.log
+	python3 scripts/gating_report.py --bench-log $(GATING_WINDOW)/run.test=workload.log \
+	  --window-file $(GATING_WINDOW)/window.txt --json $(GATING_WINDOW)/rates.json > $(GATING_WINDOW)/rates.md
+	cat $(GATING_WINDOW)/window.txt
+	head -12 $(GATING_WINDOW)/rates.md
+
+gating-window-fails:
+	test -s $(GATING_WINDOW)/run.test=workload.log
+	grep -v '^gating window: from' $(GATING_WINDOW)/run.test=workload.log > $(GATING_WINDOW)/no_window.log
+	! python3 scripts/gating_report.py --bench-log $(GATING_WINDOW)/no_window.log > $(GATING_WINDOW)/no_window.md 2>&1
+	grep 'no window' $(GATING_WINDOW)/no_window.md
+	@echo "gating-window-fails: PASS: the report stops on a log without the window"
