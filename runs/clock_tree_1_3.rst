@@ -24,6 +24,12 @@ leakage power, and the activity it was computed with) and prices the planned tre
   workload, as sign-off reads it.
 - The trunk, H-tree and branches (41 cells) and the clk_apb and clk_err trees stay as built in 1.2.
 
+The script prices the revised plan, which the flow builds. ``--plan first`` gives the first plan's
+figures below.
+
+First plan
+~~~~~~~~~~
+
 The parts come from 1.2's placed sinks. A sink's region is that of its 1.2 gate copy in the clone
 list, or of its free head. The sinks of one original gate in one region are split as the layout's
 sink split does, at 400 um and 400 sinks, which gives 250 gate parts of 113 originals and 24 free
@@ -123,13 +129,142 @@ installed and 16.07 mW with the update, and nothing changes while every lane run
 placements), so the rule gains nothing in service and costs 1.2 mW on the sign-off figure. The
 update then passes by 0.03 mW only.
 
-We propose two changes to the plan before the layout:
+Plan change before the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Every gate stands at its tap, the lane gates too.
-- The local root is sized for the 150 ps clock-pin limit into its leaves, not for 115 ps. The
-  leaves keep the 115 ps aim. That holds the parts near the 400 um and 400 sink rule (284 gates
-  instead of 319) and gives 14.47 mW installed and 15.21 mW with the update, with the same
-  insertion below.
+The plan was changed before the layout. Every gate and free head now stands at its tap, the lane
+gates too, because the tree's wire from the tap to a part is the same length wherever the gate
+stands, and at the tap it switches at the gate's rate. Parts are cut at 350 um and 320 registers,
+so that one gate, one clkbuf_16 root beside it at the tap and one level of leaves serve every part
+within the insertion ceiling. The root stands beside its head so that every gate drives the same
+short net, and no part is halved for slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Installed (mW)
+     - Update (mW)
+   * - first plan (lane gates off their taps, parts of 400 um and 400 registers)
+     - 16.48
+     - 17.49
+   * - first plan with every gate at its tap
+     - 15.26
+     - 16.07
+   * - every gate at its tap, roots sized for 150 ps into their leaves
+     - 14.47
+     - 15.21
+   * - revised plan, as built by the flow (below)
+     - 14.69
+     - 15.12
+   * - pass mark
+     - 15.7
+     - 16.1
+
+Revised plan
+~~~~~~~~~~~~
+
+The revised plan is priced as the flow builds it. The 1.2 sinks are cut at 350 um and 320 sinks
+per gate and region, which gives 273 gate parts of 113 originals and 28 free parts. Each head
+drives a clkbuf_16 root on a net of 5 um, and the root's net runs from the tap to the leaves'
+places, so the wire out to the part switches at the gate's rate. A part's sinks are split into
+clusters by weight (an SRAM clock pin counts as 8 registers), at most 32 sinks within 120 um, and
+each leaf stands at its cluster's centre, a clkbuf_16 where the weight is over 24 and a clkbuf_8
+otherwise. A part of one cluster gets one leaf too (117 parts). The taps need 22 levels at 24
+heads each, and the balance is priced at 50 tap levels, 80 trims behind gates and 30 leaf balance
+cells on gated nets, both at the median gate rate. Roots and trims are priced as clkbuf_16, so a
+root that the balance makes smaller or a clkbuf_4 trim costs less than shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Installed (mW)
+     - Update (mW)
+     - Every lane running, installed (mW)
+     - 1.2 installed (mW)
+   * - trunk, H-tree and branches
+     - 41
+     - 2.20
+     - 2.30
+     - 2.20
+     - 2.20
+   * - tap levels (clkbuf_16)
+     - 50
+     - 2.63
+     - 2.68
+     - 2.63
+     - 2.68 (78)
+   * - balance pads on the free clock
+     - 0
+     - 0
+     - 0
+     - 0
+     - 6.03 (491)
+   * - gates (sdlclkp_4)
+     - 273
+     - 1.06
+     - 1.07
+     - 1.68
+     - 1.55 (325)
+   * - free heads (clkbuf_16)
+     - 28
+     - 0.62
+     - 0.62
+     - 0.62
+     - 1.18 (30)
+   * - trims behind gates
+     - 80
+     - 0.06
+     - 0.06
+     - 0.22
+     -
+   * - local roots (clkbuf_16)
+     - 301
+     - 2.60
+     - 2.74
+     - 6.41
+     - 4.72 (721 roots and inner levels)
+   * - leaf buffers (627 clkbuf_8, 241 clkbuf_16)
+     - 868
+     - 4.95
+     - 5.09
+     - 15.96
+     - 7.16 (1,635)
+   * - leaf balance buffers (clkbuf_16)
+     - 30
+     - 0.02
+     - 0.02
+     - 0.08
+     - 0.46 (144)
+   * - clk_apb, clk_err and other clock cells
+     -
+     - 0.53
+     - 0.54
+     - 0.53
+     - 0.53
+   * - total
+     -
+     - 14.69
+     - 15.12
+     - 30.35
+     - 26.51
+
+The revised plan passes the mark by 1.0 mW on both kits (14.69 against 15.7 mW installed, 15.12
+against 16.1 mW with the update). With every lane running it draws 30.35 mW installed and 31.33 mW
+with the update, against 33.00 and 34.77 mW for the first plan. The power that the first plan put
+into the gates' nets now sits in the roots' nets, at the same rate, and the free heads drive only
+their roots.
+
+Balance cells by where they stand: 28 tap levels beyond one for every 24 heads on the free clock,
+80 trims and 30 leaf balance cells on gated nets, none elsewhere. Two figures of this plan need a
+watch on the layout. A root at the tap drives up to 1,087 um of wire to its farthest leaf, so its
+slew at ss reaches 0.41 ns (0.44 ns with the update) from the Liberty tables. Leaves sized by
+weight rather than slew give 90 ps at tt on average, but 52 leaves pass 135 ps and 15 pass 150 ps
+on the installed extraction (79 and 27 with the update), mostly clkbuf_8 leaves of 24 registers or
+fewer spread over their 120 um. Both are estimates without the wire's own RC, and sign-off's
+clock-pin slew on the layout decides.
 
 Gate edge rates and the window
 ------------------------------
@@ -218,11 +353,14 @@ takes 0.21 to 0.33 ns (1.2), and at ff we scaled both by 1.2's ff-to-ss ratio of
      - 2.97 to 3.98
      - 1.16 to 1.48
 
-With the update's extraction the deepest head reads 4.05 ns at ss and 1.50 ns at ff. The deepest
-head is a gate whose root stands far from its tap, and the spread behind the levels (0.8 ns at ss)
-is what the tap levels and trims must balance, so the skew rests on the balance, as in 1.2. The
-estimate stays inside 1.2's 4.13 ns ceiling but not inside the 3.8 ns aim.
+The table is the first plan's. With the update's extraction its deepest head reads 4.05 ns at ss
+and 1.50 ns at ff. The revised plan, with every head's root beside it at the tap, reads 2.97 to
+3.87 ns at ss and 1.16 to 1.48 ns at ff (3.91 and 1.49 ns with the update), the sdlclkp_4 taking
+0.34 ns into its root at ss and the root 0.21 to 0.50 ns into its leaves. In both plans the
+deepest head is the one whose part lies farthest from its tap, and the spread behind the levels
+(0.7 to 0.8 ns at ss) is what the tap levels and trims must balance, so the skew rests on the
+balance, as in 1.2. Both stay inside 1.2's 4.13 ns ceiling but not inside the 3.8 ns aim.
 
-What this leaves open: the estimate has not been set against a built 1.3 tree, the internal energy
-of each size is 1.2's mean at 1.2's loads and slews, and the gate's reach and the leaf nets are
-spanning trees, not routes.
+What this leaves open: the internal energy of each size is 1.2's mean at 1.2's loads and slews,
+the root and leaf nets are spanning trees, not routes, and the balance cells are counted from the
+plan, not from a layout.

@@ -15,7 +15,7 @@ from gating_estimate import read_activity  # noqa: E402
 LIBERTY = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/lib")
 CELL = "sky130_fd_sc_hd__"
 
-# Planned tree
+# First plan
 PART_SPAN = 400.0
 PART_SIZE = 400
 LEAF_SPAN = 120.0
@@ -25,6 +25,12 @@ TRIMS = 40
 SLEW_AIM = 0.115
 ROOT_SLEW = 0.10
 EDGE_RATE_AT_TAP = 0.9
+
+# Revised plan, as flow/clock_tree.tcl, clock_local.tcl and clock_heads.tcl build it
+REVISED = {"part_span": 350.0, "part_size": 320, "trims": 80, "tap_levels": 50, "leaf_balance": 30}
+LEAF_LIGHT = 24
+SRAM_WEIGHT = 8
+BESIDE_UM = 5.0
 
 # Sign-off power runs at tt, 1.80 V
 SUPPLY = 1.8
@@ -437,8 +443,8 @@ def estimate(kit, heads, rates, libs, tap_of_head, service=False, all_at_tap=Fal
         clusters = split_clusters(sinks, LEAF_SPAN, LEAF_SIZE)
         while clusters:
             cluster = clusters.pop()
-            place = centroid([(x, y) for x, y, _ in cluster])
-            load = sum(c for _, _, c in cluster) + wire * tree_length([place] + [(x, y) for x, y, _ in cluster])
+            place = centroid([(x, y) for x, y, *_ in cluster])
+            load = sum(p[2] for p in cluster) + wire * tree_length([place] + [(x, y) for x, y, *_ in cluster])
             size = "clkbuf_8"
             if lookup(tt["clkbuf_8"]["arcs"][("A", "X")]["slew"], ROOT_SLEW, load) > SLEW_AIM:
                 size = "clkbuf_16"
@@ -449,7 +455,7 @@ def estimate(kit, heads, rates, libs, tap_of_head, service=False, all_at_tap=Fal
             leaf_loads.append(load)
 
         # Local root at the part's centroid, the part halved where the root misses the slew aim
-        root = centroid([(x, y) for x, y, _ in sinks])
+        root = centroid([(x, y) for x, y, *_ in sinks])
         root_load = sum(cap_a[size] for _, size in leaf_places) + wire * tree_length([root] + [p for p, _ in leaf_places])
         if lookup(tt["clkbuf_16"]["arcs"][("A", "X")]["slew"], ROOT_SLEW, root_load) > SLEW_AIM and len(leaf_places) > 1:
             queue.extend(dict(head, sinks=half) for half in halve(sinks))
@@ -507,6 +513,119 @@ def estimate(kit, heads, rates, libs, tap_of_head, service=False, all_at_tap=Fal
     return parts, leaf_sizes, leaf_slews, chains, figures
 
 
+def split_count(points, count):
+    """Points cut into count groups of about equal size at the longer side, as the local trees do."""
+    if count <= 1 or len(points) <= 1:
+        return [points]
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    ordered = sorted(points, key=lambda p: p[axis])
+    first = count // 2
+    cut = max(1, round(len(ordered) * first / count))
+    return split_count(ordered[:cut], first) + split_count(ordered[cut:], count - first)
+
+
+def box_centre(points):
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    return ((max(xs) + min(xs)) / 2.0, (max(ys) + min(ys)) / 2.0)
+
+
+def estimate_revised(kit, heads, rates, libs, tap_of_head, plan, service=False):
+    """Power of the revised plan, part by part, in W.
+
+    Every head and its clkbuf_16 root stand at the tap, so the tap-to-part wire is the root's net and
+    switches at the head's rate. Roots are priced as clkbuf_16 and trims as clkbuf_16, an upper bound
+    for the roots and trims that the balance makes smaller."""
+    energy = kit["energy"]
+    wire = kit["wire_per_um"]
+    half_cv2 = 0.5 * SUPPLY ** 2 * 1e-12
+    core_toggles = kit["core_toggles"]
+    tt = libs["tt_025C_1v80"]
+    cap_a = {size: tt[size]["cap"]["A"] for size in ("clkbuf_4", "clkbuf_8", "clkbuf_16")}
+    cap_gate = tt["sdlclkp_4"]["cap"]["CLK"]
+    gate_a, gate_b, gate_leak = kit["gate_fit"]
+    beside = cap_a["clkbuf_16"] + wire * BESIDE_UM
+
+    def buffer_power(size, toggles, load):
+        internal, leakage = energy[size]
+        return internal * toggles + half_cv2 * load * toggles + leakage
+
+    parts = collections.defaultdict(lambda: [0, 0.0])
+    chains = []
+    taps = collections.defaultdict(list)
+    leaf_sizes = collections.Counter()
+    leaf_slews = []
+    longest_reach = 0.0
+    single_leaf = 0
+    for head in heads:
+        rate = 1.0 if head["kind"] == "free" else rates[head["original"]][1 if service else 0]
+        toggles = rate * core_toggles
+        sinks = head["sinks"]
+        tap = tap_of_head(head)
+
+        # Leaves by weight, an SRAM clock pin counting as several registers
+        clusters = []
+        weight = sum(p[3] for p in sinks)
+        for group in split_count(sinks, math.ceil(weight / LEAF_SIZE)):
+            clusters.extend(split_points(group, LEAF_SPAN, LEAF_SIZE))
+        single_leaf += len(clusters) == 1
+        leaves = []
+        for cluster in clusters:
+            place = box_centre(cluster)
+            load = sum(p[2] for p in cluster) + wire * tree_length([place] + [(p[0], p[1]) for p in cluster])
+            size = "clkbuf_16" if sum(p[3] for p in cluster) > LEAF_LIGHT else "clkbuf_8"
+            leaves.append((place, size, load))
+            leaf_sizes[size] += 1
+            leaf_slews.append(lookup(tt[size]["arcs"][("A", "X")]["slew"], ROOT_SLEW, load))
+            parts["leaf buffers"][0] += 1
+            parts["leaf buffers"][1] += buffer_power(size, toggles, load)
+
+        # Root at the tap, its net carrying the wire out to the leaves
+        root_load = sum(cap_a[size] for _, size, _ in leaves) + wire * tree_length([tap] + [p for p, _, _ in leaves])
+        parts["local roots"][0] += 1
+        parts["local roots"][1] += buffer_power("clkbuf_16", toggles, root_load)
+        reach = max(abs(p[0] - tap[0]) + abs(p[1] - tap[1]) for p, _, _ in leaves)
+        longest_reach = max(longest_reach, reach)
+        chains.append({"kind": head["kind"], "head_load": beside, "root_load": root_load,
+                       "leaves": [(size, load) for _, size, load in leaves]})
+
+        # Head beside its root
+        if head["kind"] == "free":
+            parts["free heads"][0] += 1
+            parts["free heads"][1] += buffer_power("clkbuf_16", core_toggles, beside)
+            taps[head["region"]].append(cap_a["clkbuf_16"])
+        else:
+            parts["gates"][0] += 1
+            parts["gates"][1] += gate_a + gate_b * toggles + half_cv2 * beside * toggles + gate_leak
+            taps[head["region"]].append(cap_gate)
+
+    # Tap levels, at least one clkbuf_16 for every LEVEL_LOADS heads, the rest deeper levels that the
+    # balance hangs early heads on, each a load of the level above
+    base = sum(math.ceil(len(loads) / LEVEL_LOADS) for loads in taps.values())
+    levels = max(base, plan["tap_levels"])
+    level_load = sum(sum(loads) + len(loads) * kit["level_wire_per_load"] for loads in taps.values())
+    level_load += (levels - base) * (cap_a["clkbuf_16"] + kit["level_wire_per_load"])
+    internal, leakage = energy["clkbuf_16"]
+    parts["tap levels"] = [levels, levels * (internal * core_toggles + leakage) + half_cv2 * level_load * core_toggles]
+
+    # Trims and leaf balance cells on gated nets, at the median gate rate
+    gated = sorted(rates[h["original"]][1 if service else 0] for h in heads if h["kind"] == "gate")
+    median = gated[len(gated) // 2] * core_toggles
+    parts["trims behind gates"] = [plan["trims"], plan["trims"] * buffer_power("clkbuf_16", median, beside)]
+    # A leaf balance cell takes over its leaf's sinks, so only the cell and its short input net are added
+    parts["leaf balance buffers"] = [plan["leaf_balance"], plan["leaf_balance"] * buffer_power("clkbuf_16", median, beside)]
+
+    tree = kit["parts"]["trunk, H-tree and branches"]
+    parts["trunk, H-tree and branches"] = [tree[0], tree[1]]
+    parts["clk_apb, clk_err and other clock cells"] = [0, kit["other"]]
+    figures = {"gate parts": parts["gates"][0], "free parts": parts["free heads"][0],
+               "parts of one leaf": single_leaf, "tap levels at one for every 24 heads": base,
+               "longest root reach um": longest_reach}
+    return parts, leaf_sizes, leaf_slews, chains, figures
+
+
 def read_clones(path):
     clones = {}
     with open(path) as lines:
@@ -536,7 +655,16 @@ def main():
     parser.add_argument("--previous", help="1.1 sign-off folder, installed kit")
     parser.add_argument("--rates", required=True, help="gate edge rates, gating_report.py --json")
     parser.add_argument("--json", help="write the figures here")
+    parser.add_argument("--plan", choices=("first", "revised"), default="revised",
+                        help="first: lane gates off their taps, parts 400 um and 400 sinks; revised: the tree the flow builds")
+    parser.add_argument("--part-span", type=float, default=REVISED["part_span"], help="revised plan, um")
+    parser.add_argument("--part-size", type=int, default=REVISED["part_size"], help="revised plan, sinks")
+    parser.add_argument("--trims", type=int, default=REVISED["trims"], help="revised plan, trims behind gates")
+    parser.add_argument("--tap-levels", type=int, default=REVISED["tap_levels"], help="revised plan, tap levels in all")
+    parser.add_argument("--leaf-balance", type=int, default=REVISED["leaf_balance"], help="revised plan, leaf balance cells")
     args = parser.parse_args()
+    plan = {"part_span": args.part_span, "part_size": args.part_size, "trims": args.trims,
+            "tap_levels": args.tap_levels, "leaf_balance": args.leaf_balance}
 
     instances = read_netlist(f"{args.installed}/layout/final.v")
     network = Network(instances)
@@ -596,8 +724,13 @@ def main():
     sink_points = {}
     for (name, pin), head in network.head_of.items():
         x, y = positions[name]
-        sink_points[(name, pin)] = (x, y, pin_caps[(instances[name][0].split("__")[-1], pin)])
-    heads = plan_parts_with_caps(network, sink_points, clones, tap_place)
+        cell = instances[name][0]
+        weight = 1 if cell.startswith(CELL) else SRAM_WEIGHT
+        sink_points[(name, pin)] = (x, y, pin_caps[(cell.split("__")[-1], pin)], weight)
+    if args.plan == "first":
+        heads = plan_parts_with_caps(network, sink_points, clones, tap_place)
+    else:
+        heads = plan_parts_with_caps(network, sink_points, clones, tap_place, args.part_span, args.part_size)
 
     figures = {"kits": {}}
     for label, folder in (("installed", args.installed), ("update", args.update)):
@@ -605,11 +738,16 @@ def main():
         kit = study_kit(folder, network, positions, pin_caps, activity_core)
         kit["core_toggles"] = activity_core
         kit["gate_fit"] = fit_gate(kit["gate"])
-        workload, leaf_sizes, leaf_slews, chains, counts = estimate(kit, heads, rates, libs, lambda h: tap_place[h["region"]])
-        service, _, _, _, _ = estimate(kit, heads, rates, libs, lambda h: tap_place[h["region"]], service=True)
-        at_tap, _, _, _, _ = estimate(kit, heads, rates, libs, lambda h: tap_place[h["region"]], all_at_tap=True)
-        at_tap_service, _, _, _, _ = estimate(kit, heads, rates, libs, lambda h: tap_place[h["region"]],
-                                              service=True, all_at_tap=True)
+        tap_of = lambda h: tap_place[h["region"]]  # noqa: E731
+        if args.plan == "first":
+            workload, leaf_sizes, leaf_slews, chains, counts = estimate(kit, heads, rates, libs, tap_of)
+            service, _, _, _, _ = estimate(kit, heads, rates, libs, tap_of, service=True)
+            at_tap, _, _, _, _ = estimate(kit, heads, rates, libs, tap_of, all_at_tap=True)
+            at_tap_service, _, _, _, _ = estimate(kit, heads, rates, libs, tap_of, service=True, all_at_tap=True)
+        else:
+            workload, leaf_sizes, leaf_slews, chains, counts = estimate_revised(kit, heads, rates, libs, tap_of, plan)
+            service, _, _, _, _ = estimate_revised(kit, heads, rates, libs, tap_of, plan, service=True)
+            at_tap, at_tap_service = workload, service
         figures["kits"][label] = {
             "built_1_2": {part: [count, watts * 1e3] for part, (count, watts) in kit["parts"].items()},
             "other_clocks_mw": kit["other"] * 1e3,
@@ -630,6 +768,7 @@ def main():
         figures["kits"][label]["counts"] = counts
         figures["leaf_sizes"] = dict(leaf_sizes)
         figures["leaf_slew_tt_ns"] = [min(leaf_slews), sum(leaf_slews) / len(leaf_slews), max(leaf_slews)]
+        figures["kits"][label]["leaves_over_tt_ns"] = {limit: sum(slew > limit for slew in leaf_slews) for limit in (0.115, 0.135, 0.150)}
 
     if args.previous:
         group = read_clock_group(f"{args.previous}/power/clocks.log")
@@ -650,7 +789,7 @@ def main():
             json.dump(figures, out, indent=1)
 
 
-def plan_parts_with_caps(network, sink_points, clones, tap_place):
+def plan_parts_with_caps(network, sink_points, clones, tap_place, part_span=PART_SPAN, part_size=PART_SIZE):
     by_head = collections.defaultdict(list)
     for (name, pin), head in network.head_of.items():
         if head is None:
@@ -668,7 +807,7 @@ def plan_parts_with_caps(network, sink_points, clones, tap_place):
     for (kind, original, region), points in sorted(by_head.items()):
         if region not in tap_place:
             fail(f"no tap point for region {region}")
-        for part in split_points(points, PART_SPAN, PART_SIZE):
+        for part in split_points(points, part_span, part_size):
             heads.append({"kind": kind, "original": original, "region": region, "sinks": part})
     return heads
 
@@ -743,6 +882,8 @@ def print_tables(figures):
               f"{kit['all_at_tap_service_mw']:.2f} mW with every lane running")
     print(f"heads: {figures['heads']}")
     print(f"leaves: {figures['leaf_sizes']}, slew at tt {figures['leaf_slew_tt_ns']}")
+    for label, kit in figures["kits"].items():
+        print(f"  {label} leaves over a slew at tt (ns): {kit['leaves_over_tt_ns']}")
     if "previous_clock_mw" in figures:
         print(f"1.1 clock group {figures['previous_clock_mw']:.2f} mW")
     for label, kit in figures["kits"].items():
