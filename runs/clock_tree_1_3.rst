@@ -364,3 +364,118 @@ balance, as in 1.2. Both stay inside 1.2's 4.13 ns ceiling but not inside the 3.
 What this leaves open: the internal energy of each size is 1.2's mean at 1.2's loads and slews,
 the root and leaf nets are spanning trees, not routes, and the balance cells are counted from the
 plan, not from a layout.
+
+Estimate against the built tree
+-------------------------------
+
+The first routed 1.3 trial layout builds the revised plan (``5_route.odb`` of the trial, copied
+before the next run). ``scripts/clock_cells.tcl`` lists every cell of the clk_core, clk_apb and
+clk_err trees from the database, with its place, the gate above it and the loads on its output net.
+The layout tool runs it as the clock check is run (``CLOCK_DB=... CELLS_FILE=... $(PNR)
+scripts/clock_cells.tcl``), and ``scripts/clock_power_estimate.py --built CELLS --built-clones
+CLONES`` prices the listed cells with the estimate's per-cell model. A cell's part comes from its
+name (``clk_core_tree_*``, ``clk_core_tap_*``, ``clk_core_free_*``, ``clk_core_local_N_root``,
+``clk_core_local_N_K``, ``clk_core_trim_*``, ``clk_core_leaf_*``, the sdlclkp gates and the cells of
+the clk_apb and clk_err trees). Its wire is the spanning tree over its loads' places, as in the
+estimate, and its rate is that of the gate above it, or the clock's own on the free clock.
+
+We first priced the 1.2 release layout this way, so the model can be read against sign-off. It gives
+25.84 mW installed and 26.38 mW with the update, against sign-off's 26.51 and 27.02 mW. The
+0.67 mW gap lies in the long nets on the free clock: the trunk, H-tree and branches read 0.27 mW
+low (1.93 mW against 2.20), the tap levels 0.16 mW and the balance pads 0.17 mW, since their wire
+costs more than the leaf wire fit gives. The estimate carried the trunk over from 1.2's sign-off
+figure, so on the built side the same 41 cells read about 0.3 mW lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate, cells
+     - Estimate, installed / update (mW)
+     - Built, cells
+     - Built, installed / update (mW)
+     - Sign-off, installed / update (mW)
+   * - trunk, H-tree and branches
+     - 41
+     - 2.20 / 2.30
+     - 41
+     - 1.91 / 2.02
+     -
+   * - tap levels (clkbuf_16)
+     - 50
+     - 2.63 / 2.68
+     - 49
+     - 1.62 / 1.64
+     -
+   * - balance pads on the free clock
+     - 0
+     - 0
+     - 0
+     - 0
+     -
+   * - gates (sdlclkp_4)
+     - 273
+     - 1.06 / 1.07
+     - 251
+     - 0.94 / 0.94
+     -
+   * - free heads (clkbuf_16)
+     - 28
+     - 0.62 / 0.62
+     - 22
+     - 0.46 / 0.46
+     -
+   * - trims behind gates
+     - 80
+     - 0.06 / 0.06
+     - 90 (56 clkbuf_16, 34 clkbuf_4)
+     - 0.08 / 0.08
+     -
+   * - local roots
+     - 301 (clkbuf_16)
+     - 2.60 / 2.74
+     - 273 (44 clkbuf_16, 115 clkbuf_8, 114 clkbuf_4)
+     - 1.62 / 1.72
+     -
+   * - leaf buffers
+     - 868 (627 clkbuf_8, 241 clkbuf_16)
+     - 4.95 / 5.09
+     - 839 (586 clkbuf_8, 253 clkbuf_16)
+     - 5.25 / 5.43
+     -
+   * - leaf balance buffers (clkbuf_16)
+     - 30
+     - 0.02 / 0.02
+     - 0
+     - 0
+     -
+   * - clk_apb, clk_err and other clock cells
+     -
+     - 0.53 / 0.54
+     - 115
+     - 0.60 / 0.61
+     -
+   * - total
+     -
+     - 14.69 / 15.12
+     -
+     - 12.48 / 12.90
+     -
+
+The built tree prices 2.2 mW under the estimate on both kits. About 1.0 mW of that is in the tap
+levels. The estimate gave each level 9.4 fF of wire a load, as in 1.2, but every head and root now
+stands at its tap point, so the 49 levels drive 3,159 um of wire in all. The roots come in 1.0 mW
+lower because the balance made 229 of the 273 roots smaller (the estimate priced every root as a
+clkbuf_16), 14 of the 22 free heads' roots among them, and because the flow's regions give 22
+fewer gate parts and 6 fewer free parts, with 103,000 um of root wire against 114,000. The gates and
+free heads take 0.3 mW less, with fewer parts, and the trunk accounts for 0.3 mW, as above. The
+leaves read 0.3 mW higher, with 12 more clkbuf_16. No leaf
+balance cell was needed. Balance cells by where they stand: 49 tap levels on the free clock, 90
+trims on gated nets and 229 smaller roots, none at the leaves and no pads.
+
+Two things in this comparison are weaker than the rest. 1.2 had no clkbuf_4, so its energy is
+scaled from clkbuf_8 and clkbuf_16. The 148 clkbuf_4 draw 0.54 mW with their nets, of which their
+own internal energy is about 0.1 mW. This trial also does not meet the
+clock targets yet (spread 0.419 ns at ss after the balance, 0.454 ns with the update), so the
+count of trims and root sizes will move. The sign-off column waits for sign-off's power on the 1.3
+layout.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock power of the planned 1.3 clk_core tree, part by part, from 1.2's per-instance sign-off power."""
+"""Clock power of the 1.3 clk_core tree, planned or built, part by part, from 1.2's per-instance sign-off power."""
 
 import argparse
 import collections
@@ -626,6 +626,124 @@ def estimate_revised(kit, heads, rates, libs, tap_of_head, plan, service=False):
     return parts, leaf_sizes, leaf_slews, chains, figures
 
 
+# Built tree
+
+BUILT_PARTS = [
+    ("trunk, H-tree and branches", r"^clk_core_tree_"),
+    ("tap levels", r"^clk_core_tap_"),
+    ("balance pads on the free clock", r"^clk_core_pad_"),
+    ("free heads", r"^clk_core_free_"),
+    ("local roots", r"^clk_core_local_\d+_root$"),
+    ("leaf buffers", r"^clk_core_local_\d+_\d+$"),
+    ("trims behind gates", r"^clk_core_trim_"),
+    ("leaf balance buffers", r"^clk_core_leaf_"),
+]
+
+
+def read_built(path):
+    """Clock cells of a layout as scripts/clock_cells.tcl lists them."""
+    cells = []
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = [field.split() for field in line.split(" | ")]
+            name, master, clock, gate, x, y, net, routed = fields[0]
+            loads = [(load[0].replace("\\", ""), load[1], load[2], float(load[3]), float(load[4])) for load in fields[1:] if load]
+            cells.append({"name": name.replace("\\", ""), "kind": master.split("__")[-1], "clock": clock,
+                          "gate": gate.replace("\\", ""), "place": (float(x), float(y)), "net": net,
+                          "routed": float(routed), "loads": loads})
+    if not cells:
+        fail(f"no clock cells in {path}")
+    return cells
+
+
+def built_part(cell):
+    if cell["clock"] != "clk_core":
+        return "clk_apb, clk_err and other clock cells"
+    if cell["kind"].startswith("sdlclkp"):
+        return "gates"
+    for part, pattern in BUILT_PARTS:
+        if re.search(pattern, cell["name"]):
+            return part
+    return "other cells on clk_core"
+
+
+def input_caps(masters, macro_libs):
+    """Every input pin's capacitance of the named cells, kit cells from the tt Liberty."""
+    caps = {}
+    kit_cells = sorted({m.split("__")[-1] for m in masters if m.startswith(CELL)})
+    for name, cell in liberty_cells("tt_025C_1v80", kit_cells).items():
+        for pin, cap in cell["cap"].items():
+            caps[(name, pin)] = cap
+    for lib in macro_libs:
+        text = open(lib).read()
+        macro = re.search(r'cell\s*\(\s*"?(\w+)"?\s*\)', text).group(1)
+        for match in re.finditer(r'pin\s*\(\s*"?(\w+)"?\s*\)', text):
+            body = text[match.start():block_end(text, match.start())]
+            cap = re.search(r"\bcapacitance\s*:\s*([\d.eE+-]+)", body)
+            if cap:
+                caps[(macro, match.group(1))] = float(cap.group(1))
+    return caps
+
+
+def cell_energy(energy, kind):
+    """Internal energy a toggle and leakage of a size, a clkbuf that 1.2 lacks scaled from its neighbours."""
+    if kind in energy:
+        return energy[kind]
+    match = re.match(r"clkbuf_(\d+)$", kind)
+    if not match or "clkbuf_8" not in energy or "clkbuf_16" not in energy:
+        fail(f"no energy figure for {kind}")
+    # Each doubling of drive scales energy and leakage as clkbuf_8 to clkbuf_16 did in 1.2.
+    steps = math.log2(int(match.group(1)) / 8)
+    return tuple(energy["clkbuf_8"][i] * (energy["clkbuf_16"][i] / energy["clkbuf_8"][i]) ** steps for i in (0, 1))
+
+
+def price_built(kit, cells, clones, rates, caps):
+    """Power of the built clock cells, part by part, in W, with the estimate's per-cell model."""
+    half_cv2 = 0.5 * SUPPLY ** 2 * 1e-12
+    wire = kit["wire_per_um"]
+    core_toggles = kit["core_toggles"]
+    activity = kit["activity"]
+    gate_a, gate_b, gate_leak = kit["gate_fit"]
+
+    def gate_toggles(gate):
+        original = clones.get(gate, (gate, None))[0]
+        if original in rates:
+            return rates[original][0] * core_toggles
+        entry = toggle_rate(activity, original, "GCLK")
+        if entry is None:
+            fail(f"no edge rate for gate {gate}")
+        return entry
+
+    parts = collections.defaultdict(lambda: [0, 0.0])
+    routed = collections.defaultdict(float)
+    spanned = collections.defaultdict(float)
+    for cell in cells:
+        part = built_part(cell)
+        free = activity[cell["clock"]][0]
+        toggles = free if cell["gate"] == "-" else gate_toggles(cell["gate"])
+        pins = 0.0
+        for load, pin, master, _, _ in cell["loads"]:
+            key = (master.split("__")[-1], pin)
+            if key not in caps:
+                fail(f"no capacitance for {master}/{pin} ({load})")
+            pins += caps[key]
+        length = tree_length([cell["place"]] + [(x, y) for *_, x, y in cell["loads"]])
+        load = pins + wire * length
+        if cell["kind"].startswith("sdlclkp"):
+            out = gate_toggles(cell["name"])
+            power = gate_a + gate_b * out + half_cv2 * load * out + gate_leak
+        else:
+            internal, leakage = cell_energy(kit["energy"], cell["kind"])
+            power = internal * toggles + half_cv2 * load * toggles + leakage
+        parts[part][0] += 1
+        parts[part][1] += power
+        routed[part] += cell["routed"]
+        spanned[part] += length
+    return parts, routed, spanned
+
+
 def read_clones(path):
     clones = {}
     with open(path) as lines:
@@ -662,7 +780,11 @@ def main():
     parser.add_argument("--trims", type=int, default=REVISED["trims"], help="revised plan, trims behind gates")
     parser.add_argument("--tap-levels", type=int, default=REVISED["tap_levels"], help="revised plan, tap levels in all")
     parser.add_argument("--leaf-balance", type=int, default=REVISED["leaf_balance"], help="revised plan, leaf balance cells")
+    parser.add_argument("--built", help="clock cells of a built layout, from scripts/clock_cells.tcl")
+    parser.add_argument("--built-clones", help="clone list of the built layout")
     args = parser.parse_args()
+    if bool(args.built) != bool(args.built_clones):
+        fail("--built and --built-clones go together")
     plan = {"part_span": args.part_span, "part_size": args.part_size, "trims": args.trims,
             "tap_levels": args.tap_levels, "leaf_balance": args.leaf_balance}
 
@@ -732,6 +854,12 @@ def main():
     else:
         heads = plan_parts_with_caps(network, sink_points, clones, tap_place, args.part_span, args.part_size)
 
+    if args.built:
+        built_cells = read_built(args.built)
+        built_clones = read_clones(args.built_clones)
+        masters = {CELL + cell["kind"] for cell in built_cells} | {load[2] for cell in built_cells for load in cell["loads"]}
+        caps = input_caps(masters, [f"{args.installed}/power/{lib}" for lib in ("macro0.lib", "macro1.lib")])
+
     figures = {"kits": {}}
     for label, folder in (("installed", args.installed), ("update", args.update)):
         activity_core = read_activity(f"{folder}/activity/activity.tcl")["clk_core"][0]
@@ -766,6 +894,11 @@ def main():
         }
         figures["kits"][label]["stages"] = stage_table(libs, chains, read_wire_scale(folder))
         figures["kits"][label]["counts"] = counts
+        if args.built:
+            parts, routed, spanned = price_built(kit, built_cells, built_clones, rates, caps)
+            figures["kits"][label]["built"] = {part: [count, watts * 1e3] for part, (count, watts) in parts.items()}
+            figures["kits"][label]["built_mw"] = sum(w for _, w in parts.values()) * 1e3
+            figures["built_wire_um"] = {part: [spanned[part], routed[part]] for part in parts}
         figures["leaf_sizes"] = dict(leaf_sizes)
         figures["leaf_slew_tt_ns"] = [min(leaf_slews), sum(leaf_slews) / len(leaf_slews), max(leaf_slews)]
         figures["kits"][label]["leaves_over_tt_ns"] = {limit: sum(slew > limit for slew in leaf_slews) for limit in (0.115, 0.135, 0.150)}
@@ -784,6 +917,8 @@ def main():
     }
     figures["window"] = rate_file.get("window")
     print_tables(figures)
+    if args.built:
+        print_built(figures)
     if args.json:
         with open(args.json, "w") as out:
             json.dump(figures, out, indent=1)
@@ -892,6 +1027,23 @@ def print_tables(figures):
                 print(f"  {label} {corner} {name}: {low:.3f} / {mean:.3f} / {high:.3f}")
             print(f"  {label} {corner} behind the level {stage['behind_level'][0]:.3f} to {stage['behind_level'][1]:.3f} ns, "
                   f"insertion {stage['insertion'][0]:.2f} to {stage['insertion'][1]:.2f} ns")
+
+
+def print_built(figures):
+    installed = figures["kits"]["installed"]
+    update = figures["kits"]["update"]
+    names = list(installed["estimate"]) + [p for p in installed["built"] if p not in installed["estimate"]]
+    print(f"{'part':40s} {'estimate':>8s} {'mW':>6s} {'update':>6s}   {'built':>6s} {'mW':>6s} {'update':>6s}"
+          f"   {'spanned um':>10s} {'routed um':>10s}")
+    for part in names:
+        estimate = installed["estimate"].get(part, [0, 0.0])
+        built = installed["built"].get(part, [0, 0.0])
+        wire = figures["built_wire_um"].get(part, [0.0, 0.0])
+        print(f"{part:40s} {estimate[0]:8d} {estimate[1]:6.2f} {update['estimate'].get(part, [0, 0.0])[1]:6.2f}"
+              f"   {built[0]:6d} {built[1]:6.2f} {update['built'].get(part, [0, 0.0])[1]:6.2f}"
+              f"   {wire[0]:10.0f} {wire[1]:10.0f}")
+    print(f"{'total':40s} {'':8s} {installed['estimate_mw']:6.2f} {update['estimate_mw']:6.2f}"
+          f"   {'':6s} {installed['built_mw']:6.2f} {update['built_mw']:6.2f}")
 
 
 if __name__ == "__main__":
