@@ -382,32 +382,40 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 
-# Sinks in parts of at most part_span across and part_size sinks, halved at the median of the
-# longer side. A lane gate's registers fill its region, and one clone at the tap drove them through
-# five levels (1.66 ns at ss behind the gate) where a group gate's compact registers took three.
-set part_span 300.0
-set part_size 100
+# Sinks in parts of at most part_span across and part_size sinks, cut at the median of the longer
+# side. One gate, a clkbuf_16 root and one level of leaves serve a part of this size.
+set part_span 350.0
+set part_size 320
 
-proc sink_parts {iterms} {
+proc sink_points {iterms} {
   set points {}
   foreach iterm $iterms {
     set box [$iterm getBBox]
     lappend points [list $iterm [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
-  return [split_points $points]
+  return $points
 }
 
-proc split_points {points} {
+proc sink_parts {iterms} {
+  return [split_points [sink_points $iterms] $::part_span $::part_size]
+}
+
+proc point_span {points} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] <= 1 || (max($width, $height) <= $::part_span && [llength $points] <= $::part_size)} {
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_points {points span size} {
+  lassign [point_span $points] width height
+  if {[llength $points] <= 1 || (max($width, $height) <= $span && [llength $points] <= $size)} {
     return [list $points]
   }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]]] [split_points [lrange $sorted $half end]]]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $span $size] \
+    [split_points [lrange $sorted $half end] $span $size]]
 }
 
 # Gate clones
@@ -465,9 +473,29 @@ close $clone_list
 # Registers without a gate and SRAM clock pins behind a buffer of their own at the tap, so that they
 # hang at the depth of a gate's registers and are trimmed as a group
 set free_heads 0
+# Each SRAM clock pin has a free head of its own (clk_core_free_REGION_sram_INDEX_buf), whose level
+# and sizes the balance sets against the SRAM's capture registers rather than the common target.
 dict for {region members} $direct {
   set index 0
-  foreach part [sink_parts $members] {
+  set parts {}
+  set registers {}
+  foreach iterm $members {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend parts [list sram_$index [sink_points [list $iterm]]]
+      incr index
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set index 0
+  if {$registers ne {}} {
+    foreach part [sink_parts $registers] {
+      lappend parts [list $index $part]
+      incr index
+    }
+  }
+  foreach entry $parts {
+    lassign $entry index part
     set buffer [odb::dbInst_create $block $buffer_master clk_core_free_${region}_${index}_buf]
     set net [odb::dbNet_create $block clk_core_free_${region}_$index]
     $net setSigType CLOCK
@@ -477,10 +505,11 @@ dict for {region members} $direct {
     }
     place_cell $buffer {*}[dict get $tap_points $region] PLACED
     dict lappend region_heads $region [$buffer findITerm A]
-    incr index
     incr free_heads
   }
 }
+
+source [file join [file dirname [info script]] clock_local.tcl]
 
 # Trunk from the pin to the H-tree's root
 set pin_box [[$clock_net get1stBTerm] getBBox]

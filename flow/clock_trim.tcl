@@ -6,19 +6,19 @@ set trim_log {}
 set block [ord::get_db_block]
 unset_timing_derate
 estimate_parasitics -placement
-lassign [clock_spread] earliest target
+set target [floor_target]
 set settled 1
-foreach {phase command} {heads balance_heads} {
-  for {set round 1} {$round <= 10} {incr round} {
+foreach {phase rounds} {levels 6 trims 16} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     lassign [clock_spread] earliest latest
-    lassign [$command $target] changes touched
+    lassign [expr {$phase eq "levels" ? [balance_heads $target] : [tune_trims $target]}] changes touched
     lappend trim_log [format "%s round %d: sinks %.3f to %.3f ns, %d heads changed" $phase $round $earliest $latest $changes]
     if {$changes == 0} {
       break
     }
   }
-  if {$changes > 0} {
+  if {$changes > 0 && $phase eq "trims"} {
     set settled 0
   }
 }
@@ -41,18 +41,16 @@ foreach clock {clk_apb clk_err} {
   }
 }
 
-# Heads, their levels and pads
+# Heads, their levels and trims
 lassign [head_arrivals] head_latest head_inputs
 set heads [open $::env(RESULTS_DIR)/4_clock_heads.rpt w]
 set level_buffers 0
-set pads 0
+set trims 0
 dict for {name arrival} $head_latest {
   set iterm [dict get $head_inputs $name]
-  set master [[[$iterm getInst] getMaster] getName]
-  if {[head_pad $iterm] ne {}} {
-    incr pads
-  }
-  puts $heads [format "%-70s %7.3f %-32s %s" $name $arrival [[[head_joint $iterm] getNet] getName] $master]
+  set chain [lmap cell [concat [head_trims [$iterm getInst]] [list [head_root [$iterm getInst]]]] {trim_size $cell}]
+  incr trims [expr {[llength $chain] - 1}]
+  puts $heads [format "%-70s %7.3f %-32s %s" $name $arrival [[$iterm getNet] getName] [join $chain /]]
 }
 close $heads
 foreach inst [$block getInsts] {
@@ -62,4 +60,4 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
   }
 }
-lappend trim_log "level buffers at the taps: $level_buffers, pads: $pads"
+lappend trim_log "level buffers at the taps: $level_buffers, trims: $trims"

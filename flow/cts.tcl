@@ -32,16 +32,15 @@ set_placement_padding -masters $npc_edge_cells -left 1 -right 1
 source [file join [file dirname [info script]] clock_tree.tcl]
 write_db $::env(RESULTS_DIR)/4_clock_tree.odb
 
-# Local trees
-# The tree builder works only below the gates and free heads of clk_core, and on clk_apb and clk_err.
-# Its cluster size and diameter keep a leaf buffer's clock pins under the 150 ps slew at tt with
-# room at ss.
+# Trees of clk_apb and clk_err
+# The tree builder works only on clk_apb, clk_err and their gates' nets; clk_core's local trees are
+# built with its tree. Its cluster size and diameter keep a leaf buffer's clock pins under the 150 ps
+# slew at tt with room at ss.
 set local_roots {clk_apb clk_err}
 foreach inst [$block getInsts] {
-  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] \
+      && ![string match clk_core_* [[[$inst findITerm CLK] getNet] getName]]} {
     lappend local_roots [[[$inst findITerm GCLK] getNet] getName]
-  } elseif {[string match clk_core_free_* [$inst getName]]} {
-    lappend local_roots [[[$inst findITerm X] getNet] getName]
   }
 }
 set_placement_padding -masters $npc_edge_cells -left 1 -right 1

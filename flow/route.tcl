@@ -42,6 +42,9 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# clk_core trunk, H-tree and branches, routed alone and fixed
+source [file join [file dirname [info script]] clock_route.tcl]
+
 # Global route
 # Without -allow_congestion an overflow stops the stage here, before detailed routing.
 global_route -congestion_iterations 100 \
@@ -159,17 +162,28 @@ set reroute_log [format "cells added or changed by the last repair %d, SRAM addr
 extract_corners $::env(RESULTS_DIR)/5_route
 source [file join [file dirname [info script]] clock_balance.tcl]
 
-# Setup repair with the balanced clocks, on the extracted routes. The balance moves each gate's
-# registers by up to a pad, and a data path between two gates of one tap then read 0.15 ns of
-# setup slack at ss against 0.32 before it, and -0.06 ns after the kit-update ECO. The margin
-# keeps room for the update's 12% more capacitance. Only the cells that this repair adds or sizes
-# are made legal and their nets routed again.
+# Setup repair with the balanced clocks, on the extracted routes. The balance moves each head's
+# registers by up to a trim, and a data path between two heads of one tap read 0.205 ns of setup
+# slack installed and -0.060 ns after the kit-update ECO without this repair. Every clock cell and
+# net is kept from it and no register is resized, so the clocks stay as the last balance round
+# measured them. Hold is repaired after it, since its resized cells took hold at ff from 0.093 to
+# 0.022 ns, and slew and load with the 20% margin of the other repairs, for the update's 12% more
+# capacitance. Only the cells that these repairs add or size are made legal and
+# their nets routed again.
+set clock_cells [get_fanin -to [all_registers -clock_pins] -only_cells -flat]
+set clock_nets [get_nets -of_objects [get_pins -of_objects $clock_cells -filter "direction == output"]]
+set_dont_touch $clock_cells
+set_dont_touch $clock_nets
+set_dont_touch [all_registers]
 set start_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.5
+repair_timing -hold -hold_margin 0.1
+repair_design -slew_margin 20 -cap_margin 20 -spare_tight_limits
+unset_dont_touch [all_registers]
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -217,6 +231,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+report_tree_routes "after routing"
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def
 

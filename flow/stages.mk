@@ -122,17 +122,21 @@ endef
 
 .PHONY: cts route finish gds layout-picture-routed clock-tree-picture
 
-$(PNR_DIR)/4_cts.sum: flow/cts.tcl flow/clock_tree.tcl flow/clock_trim.tcl flow/clock_heads.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/3_place.odb FORCE
+$(PNR_DIR)/4_cts.sum: flow/cts.tcl flow/clock_tree.tcl flow/clock_local.tcl flow/clock_trim.tcl flow/clock_heads.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/3_place.odb FORCE
 	$(call stage_sum,$(LATE_ENV))
 
 $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def &: $(PNR_DIR)/4_cts.sum
 	$(LATE_ENV) $(PNR) flow/cts.tcl > $(PNR_DIR)/4_cts.log 2>&1 || { tail -30 $(PNR_DIR)/4_cts.log; exit 1; }
 
-$(PNR_DIR)/5_route.sum: flow/route.tcl flow/clock_balance.tcl flow/clock_heads.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/4_cts.odb FORCE
+# The clock balance also reads the kit update's extraction, with the scaled rules of its check
+KIT_CAP_SCALE ?= 1.12
+UPDATE_RULES = $(PNR_DIR)/kit_update/rules/max.x$(KIT_CAP_SCALE).calibre
+
+$(PNR_DIR)/5_route.sum: flow/route.tcl flow/clock_route.tcl flow/clock_route_report.tcl flow/clock_balance.tcl flow/clock_heads.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/4_cts.odb $(UPDATE_RULES) FORCE
 	$(call stage_sum,$(LATE_ENV))
 
 $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.sum
-	$(LATE_ENV) $(PNR) flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1 || { tail -30 $(PNR_DIR)/5_route.log; exit 1; }
+	$(LATE_ENV) RCX_UPDATE_RULES=$(UPDATE_RULES) $(PNR) flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1 || { tail -30 $(PNR_DIR)/5_route.log; exit 1; }
 
 $(PNR_DIR)/6_final.sum: flow/finish.tcl $(LATE_INPUTS) $(SDC_INPUTS) $(PNR_DIR)/5_route.odb FORCE
 	$(call stage_sum,$(LATE_ENV))
