@@ -319,32 +319,31 @@ proc balance_leaves {target window {clock clk_core}} {
 
 # Trims against the target, after the levels. Each head steps along a ladder of its own size, its
 # local root's size and trims, ordered by their delay at ss. A smaller gate (sdlclkp_2, _1) into its
-# root's pin adds 20 to 40 ps, a smaller root (clkbuf_8, _4) into a load of leaves 0.07 to 0.25 ns,
+# root's pin adds 20 to 40 ps, a clkbuf_8 root into a load of leaves about 0.09 ns,
 # and a trim between the gate and its root 0.29 ns (clkbuf_16) or 0.33 ns (clkbuf_4). A free head's
 # registers run on the free clock, so it takes no trim, only sizes. Each round a head that lies more
 # than 40 ps before or 20 ps after the target moves up to three steps toward it, short of a step
 # that it has already passed; once none is left it takes the best step it has measured, since a
-# step's delay varies with the root's load, and a root of more than six leaves takes no clkbuf_4,
-# which adds up to 0.4 ns there. On the placement estimate a late head on its first step moves one
+# step's delay varies with the root's load. No root is smaller than clkbuf_8, and a root of more than
+# six leaves stays clkbuf_16: a clkbuf_4 root slowed its leaves' input enough to take their clock
+# pins past 150 ps at tt. On the placement estimate a late head on its first step moves one
 # level up instead, and an early one on its last step one level down; after routing only a free
 # head, which takes no trim, moves down. With late given, the
 # offset is the mean of the two extractions' offsets, each against its own target. Returns the count
 # of changed heads and the nets touched.
 set ladder_deep {
   {0.00 {} 16 0} {0.03 {} 16 1} {0.06 {} 16 2} {0.09 {} 8 0} {0.12 {} 8 1} {0.15 {} 8 2}
-  {0.25 {} 4 0} {0.29 {16} 16 0} {0.33 {4} 16 0} {0.36 {4} 16 1} {0.38 {16} 8 0} {0.41 {16} 8 1}
-  {0.44 {16} 8 2} {0.47 {4} 8 1} {0.54 {16} 4 0} {0.58 {16 16} 16 0} {0.62 {16 4} 16 0}
-  {0.67 {16 16} 8 0} {0.71 {16 4} 8 0} {0.74 {16 4} 8 2} {0.83 {16 16} 4 0}
+  {0.29 {16} 16 0} {0.33 {4} 16 0} {0.36 {4} 16 1} {0.38 {16} 8 0} {0.41 {16} 8 1} {0.44 {16} 8 2}
+  {0.47 {4} 8 1} {0.58 {16 16} 16 0} {0.62 {16 4} 16 0} {0.67 {16 16} 8 0} {0.71 {16 4} 8 0}
+  {0.74 {16 4} 8 2}
 }
 set ladder_free {
   {0.00 {} 16 0} {0.02 {} 16 1} {0.05 {} 16 2} {0.09 {} 8 0} {0.11 {} 8 1} {0.14 {} 8 2}
-  {0.25 {} 4 0}
 }
 set ladder_flat {
   {0.00 {} 16 0} {0.29 {16} 16 0} {0.33 {4} 16 0} {0.58 {16 16} 16 0} {0.62 {16 4} 16 0}
 }
 set ladder_tried [dict create]
-set heavy_root 7
 set ladder_done [dict create]
 
 proc trim_size {cell} {
@@ -389,8 +388,8 @@ proc head_ladder {inst} {
   if {![root_has_leaves $root]} {
     return $::ladder_flat
   }
-  if {[llength [[[$root findITerm X] getNet] getITerms]] > $::heavy_root} {
-    return [lmap step $::ladder_deep {expr {[lindex $step 2] == 4 ? [continue] : $step}}]
+  if {[llength [[[$root findITerm X] getNet] getITerms]] > 7} {
+    return [lmap step $::ladder_deep {expr {[lindex $step 2] == 8 ? [continue] : $step}}]
   }
   return $::ladder_deep
 }

@@ -5,13 +5,13 @@
 # root drives one level of leaves at the clusters' centres. A part of one cluster gets a leaf too, so
 # that every head's registers lie three cells behind it and the heads differ only by their loads. A leaf serves up to leaf_size clock pins within leaf_span, which puts the clock-pin slew
 # near 115 ps at tt, with room for the kit update's 12% more leaf wire capacitance under sign-off's
-# 150 ps. Leaves of more than leaf_light pins are clkbuf_16, the rest clkbuf_8, which keeps their
-# delays within about 0.06 ns of each other at ss. An SRAM clock pin has a leaf of its own, whose
+# 150 ps. Leaves of more than leaf_light pins are clkbuf_16, the rest clkbuf_8: a clkbuf_8 leaf of
+# 20 to 24 pins behind a long root net read up to 193 ps at tt. An SRAM clock pin has a leaf of its own, whose
 # size the balance sets against the SRAM's capture registers.
 
 set leaf_size 32
 set leaf_span 120.0
-set leaf_light 24
+set leaf_light 12
 set root_master $buffer_master
 set local_serial 0
 set local_report [open $::env(RESULTS_DIR)/4_clock_local.rpt w]
