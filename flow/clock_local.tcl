@@ -3,14 +3,13 @@
 # Every head drives one clkbuf_16 root beside it at the tap, so that a gate's own delay is the same
 # everywhere (an sdlclkp_4 takes 0.35 ns into a root's pin and 0.68 ns into 100 fF at ss), and the
 # root drives one level of leaves at the clusters' centres. A part of one cluster gets a leaf too, so
-# that every head's registers lie three cells behind it and the heads differ only by their loads. A leaf serves up to leaf_size clock pins within leaf_span, which puts the clock-pin slew
-# near 115 ps at tt, with room for the kit update's 12% more leaf wire capacitance under sign-off's
-# 150 ps. Leaves of more than leaf_light pins are clkbuf_16, the rest clkbuf_8: a clkbuf_8 leaf of
-# 20 to 24 pins behind a long root net read up to 193 ps at tt. An SRAM clock pin has a leaf of its own, whose
-# size the balance sets against the SRAM's capture registers.
+# that every head's registers lie three cells behind it and the heads differ only by their loads.
+# A leaf serves up to leaf_size clock pins within leaf_span. Leaves of more than leaf_light pins are
+# clkbuf_16, the rest clkbuf_8. Leaves of 32 pins within 120 um read up to 177 ps at tt behind long
+# root nets, over sign-off's 150 ps, and clkbuf_8 leaves of 20 to 24 pins up to 193 ps.
 
-set leaf_size 32
-set leaf_span 120.0
+set leaf_size 24
+set leaf_span 100.0
 set leaf_light 12
 set root_master $buffer_master
 set local_serial 0
