@@ -170,11 +170,36 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # 0.022 ns, and slew and load with the 20% margin of the other repairs, for the update's 12% more
 # capacitance. Only the cells that these repairs add or size are made legal and
 # their nets routed again.
-set clock_cells [get_fanin -to [all_registers -clock_pins] -only_cells -flat]
-set clock_nets [get_nets -of_objects [get_pins -of_objects $clock_cells -filter "direction == output"]]
-set_dont_touch $clock_cells
-set_dont_touch $clock_nets
-set_dont_touch [all_registers]
+# Clock cells and nets, from every register and SRAM clock pin back to its port; a gate is followed
+# through its clock input only
+set clock_objects [dict create]
+foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name =~ clk*"]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {[set net [$iterm getNet]] ne "NULL" && ![dict exists $clock_objects $net]} {
+    dict set clock_objects $net [$net isDoNotTouch]
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    dict set clock_objects $driver [$driver isDoNotTouch]
+    set iterm [$driver findITerm [expr {[string match *sdlclkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+}
+foreach inst [get_cells [all_registers]] {
+  set object [sta::sta_to_db_inst $inst]
+  dict set clock_objects $object [$object isDoNotTouch]
+}
+dict for {object kept} $clock_objects {
+  $object setDoNotTouch 1
+}
 set start_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
@@ -183,7 +208,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin 0.1
 repair_design -slew_margin 20 -cap_margin 20 -spare_tight_limits
-unset_dont_touch [all_registers]
+dict for {object kept} $clock_objects {
+  $object setDoNotTouch $kept
+}
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
