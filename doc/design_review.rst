@@ -227,3 +227,48 @@ finding; where it is not run yet, the row says so and signoff/pending lists it.
      - ``make check-clones`` (113 originals, 335 gates), seen to fail on a clone tied to
        ``lane_en`` alone and on a register moved to another group's clone
        (``make check-clones-fails``)
+   * - P1
+     - The setup repair after the balance can't simply go: in 1.2 lane 1's window part to weights
+       part read +0.205 ns installed and -0.060 ns on the ECO without it. Yet the same repair,
+       resizing and moving cells after the last clock measurement, caused both of 1.2's small
+       pending rows (an SRAM clock pin 4 ps outside its window, one net 1.3% over its load limit
+       with the update's extraction).
+     - high
+     - The repair stays after the balance with every clock cell and net and every register kept
+       from it, followed by hold repair and a slew and load repair with the 20% margin. The clock
+       check and the SRAM balance read the database that sign-off reads.
+     - ``make check-clocks`` and ``make check-kit-update`` on the release layout; ECO setup slack
+       (runs/, *Release 1.3*)
+   * - P2
+     - The estimate's pass mark of 16.2 mW leaves nothing for the update's extra 0.5 mW of clock
+       power, or for the rest of the block drawing 92.0 mW against 1.1's 91.7.
+     - medium
+     - The estimate covers both kits and must reach 15.7 mW installed and 16.1 mW with the update,
+       or the plan changes before the layout.
+     - the estimate in the clock tree record (runs/, *Clock tree 1.3: clock power*), made before the
+       tree changed, against sign-off power of the release layout on both kits
+   * - P3
+     - Lane gates and per-sample gates were to stand off their taps because they "pass nearly every
+       edge", but over the sign-off workload the lanes run about a quarter of the time, and
+       sign-off's power figure understates power with every carrier running.
+     - medium
+     - Gates are placed by their measured edge rate in the window in which every lane runs. The
+       sign-off power check also runs over that window on the 1.2 and 1.3 layouts, both kits.
+     - ``make gating-window`` (each gate's rate over the workload and over the window); the service
+       configurations of sign-off (runs/, *Power in service*)
+   * - P4
+     - Skew with the update's extraction had 3 ps of room in 1.2 (0.229 to 0.267 ns), the balance
+       read only the installed extraction, and the clock check judged 0.30 ns.
+     - medium
+     - Every balance round is measured on both extractions, and the clock check judges 0.27 ns at
+       ss and ff on both.
+     - ``make check-clocks`` (four sessions), seen to fail on a layout between 0.27 and 0.30 ns
+       (``make check-clocks-fails``)
+   * - P5
+     - Larger local trees eat the insertion ceiling, and an estimate from 1.2's stages at 78 ps of
+       slew would read low.
+     - medium
+     - Local trees are estimated from the kit's stage table at the planned slew; a part is one gate,
+       a root and one level of leaves.
+     - the insertion estimate in the clock tree record against the clock check's insertion at ss and
+       ff on the release layout

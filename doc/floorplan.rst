@@ -235,18 +235,30 @@ The tree uses 600 um, under the 0.15 ns clock-pin slew at tt; no register hangs 
 their long vertical runs are on met4, which the kit update leaves unchanged.
 
 Every gate on clk_core is copied once for each part of its registers in each tap region, a part
-being at most 300 um across and 100 registers, and every copy takes its original's enable and
+being at most 350 um across and 320 registers, and every copy takes its original's enable and
 ``scan_en``. The gates stand at their tap, so the free-running clock ends there; registers without a
-gate and the SRAM clock pins hang behind a clkbuf_16 of their own at the tap (a free head). The layout
-writes the list of copies, and ``make check-clones`` holds each copy to its original. The tree
-builder builds only below the gates and free heads, with clusters of 24 sinks and 80 um.
+gate hang behind a clkbuf_16 of their own at the tap (a free head), and so does each SRAM clock pin.
+The layout writes the list of copies, and ``make check-clones`` holds each copy to its original.
 
-Below the gates the depths differ by up to 0.7 ns, from a gate of 8 registers to a lane gate part of
-100, so the heads are balanced at their taps. On the placement estimate each head moves between
-levels of clkbuf_16 at its tap (24 heads at most on each) and may take a clkbuf_8 of its own ahead of
-its clock input; after routing only those pads change, and a leaf net whose registers still lie
-0.20 ns early gets a clkbuf_16. The rounds run until one changes nothing. clk_apb and clk_err are
-built whole by the tree builder, and their early leaf nets get a clkbuf_16.
+Below each head ``flow/clock_local.tcl`` builds the local tree itself: a clkbuf_16 root beside the
+head at the tap, and one level of leaves at the centres of the head's register clusters, each leaf at
+most 24 clock pins within 100 um, a clkbuf_16 over 12 pins and a clkbuf_8 below. So every register
+lies three cells behind its tap level: a gate (0.35 ns into its root's pin at ss, the same at every
+tap), a root that drives the wire to its part, and a leaf. The tree builder works only on clk_apb
+and clk_err. The trunk, H-tree and branches are routed first, alone, and kept fixed while the rest is
+routed (``flow/clock_route.tcl``); the routing stage reports each of their nets against its planned
+length.
+
+The heads still differ by up to 1 ns below their tap, from a gate of a few registers to a lane gate
+part of 320, so they are balanced at their taps, in two steps. On the placement estimate each head
+moves between levels of clkbuf_16 at its tap (24 heads at most on each). Then each head steps along
+a ladder of a smaller gate (20 to 40 ps each), a clkbuf_8 root (about 0.09 ns, only where the root
+drives six leaves or fewer) and trims, clkbuf_16 or clkbuf_4 between the gate and its root (0.29 to
+0.33 ns each). A trim switches only when its gate passes an edge, and no cell stands on the free clock
+for balance beyond the tap levels, so a free head steps by sizes only. After routing the ladder runs
+again on the installed and the update's extraction, toward the median of the heads, and an SRAM
+clock pin's head toward the mean of its SRAM's capture registers. clk_apb and clk_err are built whole
+by the tree builder, and their early leaf nets get a clkbuf_16.
 
 The sign-off command times the trees but holds no target on their shape, so ``make check-clocks``
 reads the routed layout at ss and at ff, one corner a session, without derates. Each corner is read
