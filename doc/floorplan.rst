@@ -289,8 +289,8 @@ pin, and prints clk_core's insertion at ff and its swing from ss to ff beside th
      - the OCV row of the budget: 0.45 ns less 5% of a full 7.14 ns data path leaves 0.093 ns, which
        is 5% of 1.86 ns
 
-On the release layout of 1.2 (CI on a clean clone of e9f18f0; the release run built the same
-layout) the check reads these figures.
+On the release layout of 1.3 (CI on a clean clone of 76ce45c; the release run and the project
+folder built the same layout) the check reads these figures on the installed extraction.
 
 .. list-table::
    :header-rows: 1
@@ -300,20 +300,26 @@ layout) the check reads these figures.
      - Skew at ss (ns)
      - Divergent part at ss (ns)
    * - ``clk_core``
-     - 3.90 to 4.13
-     - 0.229
-     - 3.24
+     - 3.64 to 4.07
+     - 0.421 (target 0.27, missed)
+     - 3.15
    * - ``clk_apb``
-     - 1.29 to 1.35
-     - 0.064
-     - 0.76
+     - 1.27 to 1.31
+     - 0.042
+     - 0.74
    * - ``clk_err``
-     - 1.67 to 1.89
-     - 0.220
-     - 1.20
+     - 1.69 to 1.88
+     - 0.192
+     - 1.25
 
-Thirteen of the fourteen SRAM clock pins lie within 0.15 ns of their capture registers (-0.112 to
-+0.087 ns); the lane 2 table's port 1 reads -0.154 ns and is listed as pending. The clk_core tree
+Thirteen of the fourteen SRAM clock pins lie within 0.15 ns of their capture registers (-0.148 to
++0.083 ns); the lane 1 table's port 1 reads -0.160 ns and is listed as pending. The clk_core tree
+misses the skew target by 0.15 ns: the heads' own delays below their taps differ by 1 ns, and the
+balance behind the gates settles on steps whose delay moves with the routes (runs/, *Clock tree 1.3:
+clock power*). It also misses the divergent-part target: the trunk ends at the core's centre, and the
+H-tree or a branch, the levels at the tap, one gate, a root, a leaf and the trims take 2.2 ns more to
+the latest sinks. The OCV that the extra 1.29 ns costs is about 0.06 ns, which the sign-off setup
+slack carries. Both misses are listed as pending. The clk_core tree
 misses the divergent-part target: the trunk ends at the core's centre, and the H-tree or a branch,
 the levels at the tap, one gate and a local tree take 2.3 ns more to the latest sinks. The OCV that
 the extra 1.38 ns costs is about 0.07 ns, which the sign-off setup slack carries, and the miss is

@@ -397,6 +397,33 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      -
      -
+   * - Clock tree 1.3 trials on the 1.2 placement (own local trees; balance ladder; slew)
+     - 900c713 to b7669da
+     - detailed routing
+     - +0.485 to +0.633
+     -
+     - +0.02 to +0.10
+     - 0
+     - 0 / 0
+     - clk_core skew 0.344 to 0.475 ns at ss; clock-pin slew at tt 135 to 193 ps
+   * - Release 1.3, release run (build and sign-off on a clean clone, lock compared), installed / ECO
+     - 846ac4c
+     - SIGNOFF PASS, 29 / 30 checks
+     - +0.580 / +0.446
+     - 0
+     - +0.149 / +0.152
+     - 0
+     - 0 / 0
+     - 4.41 mm2 die, 0.93 mm2 cells; 106.7 / 107.6 mW, clock network 14.8 / 15.2 mW
+   * - CI on a clean clone of the release candidate
+     - 76ce45c
+     - ``make ci``: PASS, 40 minutes
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records, by title:
 
@@ -422,3 +449,6 @@ Records, by title:
 - *Mutant survivors of the 1.1 release run*
 - *The clk_core tree by design (release 1.2)*
 - *Release 1.2*
+- *Power in service*
+- *Clock tree 1.3: clock power*
+- *Release 1.3*

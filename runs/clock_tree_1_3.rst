@@ -368,8 +368,9 @@ plan, not from a layout.
 Estimate against the built tree
 -------------------------------
 
-The first routed 1.3 trial layout builds the revised plan (``5_route.odb`` of the trial, copied
-before the next run). ``scripts/clock_cells.tcl`` lists every cell of the clk_core, clk_apb and
+The release layout of 1.3 (built by the flow of ad45913, the same in the project folder and in the
+release clone) builds the revised plan with the changes that its attempts brought (below): leaves of
+at most 24 pins within 100 um, clkbuf_16 over 12 pins, and one more gate size on the ladder. ``scripts/clock_cells.tcl`` lists every cell of the clk_core, clk_apb and
 clk_err trees from the database, with its place, the gate above it and the loads on its output net.
 The layout tool runs it as the clock check is run (``CLOCK_DB=... CELLS_FILE=... $(PNR)
 scripts/clock_cells.tcl``), and ``scripts/clock_power_estimate.py --built CELLS --built-clones
@@ -400,82 +401,209 @@ figure, so on the built side the same 41 cells read about 0.3 mW lower.
      - 2.20 / 2.30
      - 41
      - 1.91 / 2.02
-     -
+     - 2.24 / 2.34
    * - tap levels (clkbuf_16)
      - 50
      - 2.63 / 2.68
-     - 49
-     - 1.62 / 1.64
-     -
+     - 70
+     - 2.10 / 2.12
+     - 2.14 / 2.17
    * - balance pads on the free clock
      - 0
      - 0
      - 0
      - 0
-     -
-   * - gates (sdlclkp_4)
-     - 273
+     - 0
+   * - gates
+     - 273 (sdlclkp_4)
      - 1.06 / 1.07
-     - 251
-     - 0.94 / 0.94
-     -
-   * - free heads (clkbuf_16)
-     - 28
+     - 251 (148 sdlclkp_4, 45 _2, 58 _1)
+     - 0.96 / 0.96
+     - 0.93 / 0.93
+   * - free heads
+     - 28 (clkbuf_16)
      - 0.62 / 0.62
-     - 22
-     - 0.46 / 0.46
-     -
+     - 25 (12 clkbuf_16, 3 _8, 10 _4)
+     - 0.37 / 0.38
+     - 0.38 / 0.38
    * - trims behind gates
      - 80
      - 0.06 / 0.06
-     - 90 (56 clkbuf_16, 34 clkbuf_4)
-     - 0.08 / 0.08
-     -
+     - 129 (105 clkbuf_16, 24 clkbuf_4)
+     - 0.22 / 0.22
+     - 0.22 / 0.23
    * - local roots
      - 301 (clkbuf_16)
      - 2.60 / 2.74
-     - 273 (44 clkbuf_16, 115 clkbuf_8, 114 clkbuf_4)
-     - 1.62 / 1.72
-     -
+     - 276 (203 clkbuf_16, 73 clkbuf_8)
+     - 2.23 / 2.34
+     - 2.42 / 2.52
    * - leaf buffers
      - 868 (627 clkbuf_8, 241 clkbuf_16)
      - 4.95 / 5.09
-     - 839 (586 clkbuf_8, 253 clkbuf_16)
-     - 5.25 / 5.43
-     -
+     - 1,064 (541 clkbuf_8, 523 clkbuf_16)
+     - 6.24 / 6.42
+     - 5.89 / 6.05
    * - leaf balance buffers (clkbuf_16)
      - 30
      - 0.02 / 0.02
      - 0
      - 0
-     -
+     - 0
    * - clk_apb, clk_err and other clock cells
      -
      - 0.53 / 0.54
-     - 115
+     - 116
+     - 0.61 / 0.62
      - 0.60 / 0.61
-     -
    * - total
      -
      - 14.69 / 15.12
      -
-     - 12.48 / 12.90
+     - 14.64 / 15.08
+     - 14.82 / 15.21
+
+The built tree prices within 0.05 mW of the estimate on both kits, but its parts moved. The leaves
+cost 1.3 mW more: smaller clusters, for the clock-pin slew, gave 1,064 leaves against 868, half of
+them clkbuf_16. The tap levels cost 0.5 mW less, though there are 70 of them against 50, because
+every head and root stands at its tap point and the levels drive little wire. The roots and the free
+heads cost 0.6 mW less, with fewer parts and with a quarter of the roots and 13 of the free heads
+made smaller by the balance. The trims cost 0.2 mW, for 129 of them against 80, and the trunk reads
+0.3 mW below the figure that the estimate carried over from 1.2's sign-off.
+
+Balance cells by where they stand: 70 tap levels on the free clock, 129 trims on gated nets, none at the leaves and no pads. Besides cells,
+73 roots, 103 gates and 13 free heads are a size smaller than built. That is far from the few tens
+of balance cells the plan aimed at, because the heads' own delays differ by 1 ns (attempts, below).
+
+The model's weak points stand as before: 1.2 had no clkbuf_4, so its energy is scaled from
+clkbuf_8 and clkbuf_16, and on 1.2's own layout the model reads 0.67 mW under sign-off, mostly in the
+long nets on the free clock.
+
+The tree as built
+-----------------
+
+The clock check (``make check-clocks``) reads the release layout of 1.3 at ss and ff on the
+installed and the update's extraction; the clock-pin slew at tt is sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - 1.3, installed extraction
+     - 1.3, update's extraction
+     - 1.2, installed / update
+   * - clk_core insertion at ss
+     - 2.97 to 3.87 ns
+     - 3.64 to 4.07 ns
+     - 3.74 to 4.21 ns
+     - 3.90 to 4.13 / 3.99 to 4.25 ns
+   * - clk_core insertion at ff
+     - 1.16 to 1.48 ns
+     - 1.33 to 1.50 ns
+     - 1.37 to 1.55 ns
+     - 1.42 to 1.54 / 1.46 to 1.57 ns
+   * - swing from ss to ff, mean
      -
+     - 2.42 ns
+     - 2.50 ns
+     - 2.54 / 2.62 ns
+   * - skew at ss / ff
+     -
+     - 0.421 / 0.169 ns, missed
+     - 0.471 / 0.181 ns, missed
+     - 0.229 / 0.115, 0.267 / 0.112 ns
+   * - divergent part at ss
+     - 2.6 to 2.95 ns (1.2's estimate)
+     - 3.15 ns, pending
+     - 3.25 ns
+     - 3.24 / 3.33 ns
+   * - SRAM clock pins within 0.15 ns of their captures
+     -
+     - 13 of 14 (lane 1 table port 1 -0.160 ns, pending)
+     - 13 of 14 (-0.151 ns)
+     - 13 of 14
+   * - clock-pin slew at tt
+     - leaves at 115 ps
+     - 126 ps (sign-off)
+     - 133 ps (sign-off, ECO layout)
+     - 78 / 82 ps
+   * - trunk, H-tree and branch wire
+     - 18,225 um planned
+     - 18,290 um, routed first and kept (42 of 42 nets)
+     - unchanged
+     - 19,335 um, routed with the rest
 
-The built tree prices 2.2 mW under the estimate on both kits. About 1.0 mW of that is in the tap
-levels. The estimate gave each level 9.4 fF of wire a load, as in 1.2, but every head and root now
-stands at its tap point, so the 49 levels drive 3,159 um of wire in all. The roots come in 1.0 mW
-lower because the balance made 229 of the 273 roots smaller (the estimate priced every root as a
-clkbuf_16), 14 of the 22 free heads' roots among them, and because the flow's regions give 22
-fewer gate parts and 6 fewer free parts, with 103,000 um of root wire against 114,000. The gates and
-free heads take 0.3 mW less, with fewer parts, and the trunk accounts for 0.3 mW, as above. The
-leaves read 0.3 mW higher, with 12 more clkbuf_16. No leaf
-balance cell was needed. Balance cells by where they stand: 49 tap levels on the free clock, 90
-trims on gated nets and 229 smaller roots, none at the leaves and no pads.
+The insertion stays under 1.2's 4.13 ns and misses the 3.8 ns aim: every register now lies a gate,
+a root and a leaf behind its tap level, and the balance brings the heads toward the slowest of them.
+The skew misses badly. Below their taps the heads' own delays span 1 ns on the placement estimate,
+from a gate of a few registers to a lane gate part of 320, and the levels and the ladder behind the
+gates bring them within about 0.1 ns of the target on the estimate. The routes then shift every tap
+by 0.03 to 0.15 ns against the estimate and every head by its own amount, and after routing a step of
+the ladder no longer has the delay it had on the estimate: a clkbuf_8 root adds 0.05 to 0.15 ns and
+a trim 0.22 to 0.36 ns. The routed balance moves up to three steps a round and settles on the best
+step it has measured, which leaves some heads 0.1 ns early or late, and the leaves of one lane gate
+part lie up to 0.15 ns apart. Sign-off times every path with the propagated clocks, so the skew
+costs only the slack it shows (the setup slack, release record).
 
-Two things in this comparison are weaker than the rest. 1.2 had no clkbuf_4, so its energy is
-scaled from clkbuf_8 and clkbuf_16. The 148 clkbuf_4 draw 0.54 mW with their nets, of which their
-own internal energy is about 0.1 mW. This trial also does not meet the
-clock targets yet (spread 0.419 ns at ss after the balance, 0.454 ns with the update), so the
-count of trims and root sizes will move. The sign-off column waits for sign-off's power on the 1.3
-layout.
+Attempts
+--------
+
+Every attempt below starts from 1.2's placement (the RTL and the placement stage did not change),
+builds the trunk, H-tree and branches as 1.2 did, and differs only below the taps. Figures are the
+layout tool's at ss without derates, on the placement estimate for the clock tree stage and on the
+extracted routes after the routing stage's balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What changed
+     - Result
+     - Why it was left
+   * - 1
+     - Own local trees below every head (the tree builder only on clk_apb and clk_err): a clkbuf_16
+       root at the part's centre and clkbuf_8 leaves of 32 pins; parts of 400 um and 400
+       registers; one-cluster parts with a single leaf; clkbuf_4 trims behind the gate, levels and
+       trims chosen together
+     - not settled after 10 rounds on the placement estimate, sinks 3.66 to 4.18 ns; the heads'
+       own delay ran from 0.4 to 1.6 ns, the gate alone 0.43 to 0.60 ns into its wire to the part
+     - the gate's delay into a long wire varies most, and a trim's delay (0.22 to 0.36 ns
+       measured) was not the 0.17 ns assumed, so trims oscillated
+   * - 2
+     - Parts of 350 um and 320 registers; levels first, then trims with each head's trim delay
+       measured; a smaller gate (sdlclkp_2, _1) as a finer step
+     - settled at 3.52 to 3.99 ns; the gate-size step overshot to 4.46 ns before it turned back
+     - a trim is at least 0.29 ns, so heads that lacked 0.1 to 0.2 ns stayed early
+   * - 3
+     - The root beside the gate at the tap, so that every gate drives one pin (0.35 ns
+       everywhere); every part with a root and leaves; root sizes and trims on one ladder per head;
+       target the latest head, and after routing the earliest that every head can reach
+     - 49 levels and 41 trims on the placement estimate (3.36 to 3.75 ns); after routing 0.344 to
+       0.437 ns at ss (0.394 to 0.500 ns with the update) over five variants of the routed balance
+       (leaf balance before or after the trims, each extraction alone or their mean, level moves
+       after routing); setup +0.50 ns, hold at ff +0.02 ns until a hold repair followed the setup
+       repair
+     - after routing a root step's delay varies with its load by more than the steps differ, so
+       the routed balance overshot (to 4.24 ns in its first round) and settled on the best step it
+       had measured
+   * - 4
+     - Gate sizes back on the ladder as its finest step, moves of up to three steps, the median of
+       the heads as the routed target, each SRAM clock pin with a free head of its own balanced
+       against its capture registers, no clkbuf_4 root on a root of more than six leaves
+     - 0.394 ns at ss (0.406 ns with the update), 0.187 ns at ff; insertion 3.51 to 3.90 ns at ss;
+       two SRAM clock pins 0.17 to 0.20 ns early
+     - 633 clock pins read over 150 ps at tt (worst 193 ps) behind clkbuf_8 leaves of 20 to 24 pins
+       and clkbuf_4 roots, which sign-off would fail
+   * - 5 (release)
+     - No root under clkbuf_8, and no clkbuf_8 root on more than six leaves; leaves clkbuf_16 over
+       12 pins; leaves of 24 pins within 100 um (32 within 120 um gave 177 ps at tt)
+     - 0.421 ns at ss (0.471 ns with the update), 0.169 ns at ff; insertion 3.64 to 4.07 ns; the
+       worst clock pin 135 ps at tt on the nominal extraction; one SRAM clock pin 0.16 ns early
+     - kept: the only attempt that passes the clock-pin slew, with the lowest clock power of those
+       that keep insertion under 4.13 ns
+
+The skew target stays missed after these attempts. What they point to is the source of the
+spread: heads that differ by 1 ns below their taps, so that most of the balance is done by cells
+whose delay depends on a load that only routing fixes. Parts of equal load, or a balance that adds
+delay in a step that is small and independent of the load, would address it; neither was tried.

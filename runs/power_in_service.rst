@@ -161,8 +161,78 @@ to four times, since most of them sit in the lanes. The SRAMs add 11.6 mW of Lib
 lanes' reads. The kit update adds 3.3 mW in the window (1.1 mW of it in the clock network), against
 1.1 mW over the whole workload.
 
-Release 1.3 is measured the same way on its release layout, both kits, and its rows go below
-these.
+Release 1.3
+-----------
+
+Release 1.3 was measured the same way on its release clone beside the project folder (commit
+846ac4c, build of the release run), with ``--only power`` and folders of their own beside the
+release run's. Both window runs passed the power check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, kit
+     - Span (sign-off run)
+     - Total
+     - Clock
+     - Registers
+     - Logic
+     - SRAMs
+     - Internal
+     - Switching
+     - Leakage
+     - Energy
+   * - 1.3, installed
+     - whole workload (release run)
+     - 106.66
+     - 14.82
+     - 14.12
+     - 12.10
+     - 65.63
+     - 47.37
+     - 17.20
+     - 0.092
+     - 11,406
+   * - 1.3, installed
+     - every lane running (``service_installed``)
+     - 209.63
+     - 32.49
+     - 50.85
+     - 49.02
+     - 77.27
+     - 109.60
+     - 57.95
+     - 0.092
+     - 5,044
+   * - 1.3, kit update
+     - whole workload (release run)
+     - 107.58
+     - 15.21
+     - 14.25
+     - 12.49
+     - 65.63
+     - 47.41
+     - 18.08
+     - 0.092
+     - 11,505
+   * - 1.3, kit update
+     - every lane running (``service_eco``)
+     - 212.69
+     - 33.41
+     - 51.39
+     - 50.63
+     - 77.27
+     - 109.75
+     - 60.86
+     - 0.092
+     - 5,118
+
+With every lane running, 1.3 takes 24.0 mW less than 1.2 on the installed kit (209.6 against
+233.7 mW) and 24.3 mW less after the ECO, and the clock network 23.7 mW less (32.5 against
+56.2 mW). Over the whole workload the clock network saves 11.7 mW. The saving in service is about
+twice that: while the lanes run, the lane gates pass every edge, and 1.2's local trees behind
+them, built for 78 ps with five buffers for every 26 registers, cost far more than 1.3's roots and
+leaves.
 
 Not checked
 -----------

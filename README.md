@@ -8,89 +8,111 @@ DAC interface, while an LMS engine updates the predistortion tables from the mon
 error records. The block, `bureya_dpd`, is closed flat on sky130hd with seven SRAMs, and re-closed by
 an ECO for the kit update that raises met1 to met3 capacitance by 12% and bans four cell kinds.
 Every register group that loads well under once a cycle stands behind a clock gate of its own, and
-the clk_core tree is built from the floorplan: a trunk, an H-tree and taps, with the gates at the taps.
+the clk_core tree is built from the floorplan: a trunk, an H-tree and taps, with the gates at the
+taps and our own local trees below them.
 
 ![Routed layout](doc/layout_routed.png)
 
+## Release 1.3
+
+Release 1.3 keeps 1.2's clk_core structure (trunk, H-tree, taps, one gate level, gate copies on
+their originals' enables), its RTL, pins, outline, macros and testbench, and takes the power out of
+the clock tree. No cell stands on the free-running clock for balance beyond the tap levels. Every
+gate and free head at its tap drives a clkbuf_16 root beside it and one level of leaves that
+`flow/clock_local.tcl` places (the tree builder now works only on clk_apb and clk_err). Parts are
+larger (350 um, 320 registers), each SRAM clock pin has a head of its own, and the heads are balanced
+by tap levels and then by a ladder of gate sizes, root sizes and trims behind the gates. The trunk,
+H-tree and branches are routed first and kept. It is commit 846ac4c, **signed off**: on a
+clean clone of that commit beside the project folder, the build and `signoff run` with `--record`
+gave SIGNOFF PASS for both configurations with the lock compared, the installed kit with 29 checks
+and the kit-update ECO with 30 (runs/, *Release 1.3*). The commits after 846ac4c change the
+pending list, the layout pictures, the release record and documents; no stage of the flow changed.
+Releases 1.2 (e9f18f0), 1.1 (bfa0903) and 1.0 (6298893) stay buildable from their commits.
+
+| Clock tree of clk_core | 1.1 (bfa0903) | 1.2 (e9f18f0) | 1.3 (846ac4c) |
+|---|---|---|---|
+| insertion at ss (own check) | 4.54 to 4.82 ns | 3.90 to 4.13 ns | 3.64 to 4.07 ns |
+| insertion at ff; mean swing from ss | 1.6 to 1.8 ns | 1.42 to 1.54 ns; 2.54 ns | 1.33 to 1.50 ns; 2.42 ns |
+| divergent part at ss (budget 1.86 ns) | 3.68 ns | 3.24 ns | 3.15 ns |
+| skew at ss / ff, installed extraction | 0.279 / 0.144 ns | 0.229 / 0.115 ns | 0.421 / 0.169 ns |
+| skew at ss / ff, update's extraction | 0.295 ns at ss | 0.267 / 0.112 ns | 0.471 / 0.181 ns |
+| clock-pin slew at tt (sign-off), installed / ECO | 128 / 138 ps | 78 / 82 ps | 126 / 133 ps |
+| clock network power at the workload, installed / ECO | 16.2 / 16.6 mW | 26.5 / 27.0 mW | 14.8 / 15.2 mW |
+| clock power by part, installed | | local trees 12.1, pads 6.0, tap levels 2.7, trunk 2.2, gates 1.6, free heads 1.2, leaf buffers 0.7 mW | leaves 5.9, roots 2.4, trunk 2.2, tap levels 2.1, gates 0.9, clk_apb and clk_err 0.6, free heads 0.4, trims 0.2 mW |
+| power with every lane running, installed / ECO | | 233.7 / 236.9 mW (clock 56.2 / 57.3) | 209.6 / 212.7 mW (clock 32.5 / 33.4) |
+| balance cells on the free clock, gated nets, leaves | 362 and 40 split | 78 levels and 491 pads, none, 171 | 70 levels, 129 trims, none |
+| clock gates | 123 | 335 (123 in the RTL) | 261 (123 in the RTL) |
+
+The clock network now draws 14.8 mW at the workload, under 1.1's 16.2 mW and 11.7 mW under 1.2's,
+and the block 106.7 mW, under 1.1's 107.9 mW; the estimate made before the tree changed gave 14.69
+mW. With every lane running the block takes 24 mW less than 1.2. The price is skew: the heads'
+own delays below their taps differ by 1 ns, and after routing the balance behind the gates leaves
+0.421 ns at ss against the release's 0.27 ns, which stays open (runs/, *Clock tree 1.3: clock
+power*). Setup slack is 14 ps below 1.2's for the same reason (equal to it on the ECO), and hold
+slack 91 ps above it.
+
+What changed from 1.2:
+
+- Layout: `flow/clock_local.tcl` builds the local trees below every gate and free head (a root at
+  the tap, leaves of at most 24 pins within 100 um); the balance steps along a ladder of gate and
+  root sizes and trims behind the gates, measured on both extractions after routing;
+  `flow/clock_route.tcl` routes the trunk, H-tree and branches first and fixes them (42 of 42 nets
+  kept). The setup repair after the balance keeps every clock cell, clock net and register, and is
+  followed by hold repair and a slew and load repair with 20% margin.
+- Own checks: the clock check judges skew at 0.27 ns at ss and ff on both extractions and an
+  insertion ceiling of 4.13 ns; `make gating-window` gives each gate's edge rate over the window in
+  which every lane runs; `scripts/clock_power_estimate.py` prices the tree part by part.
+- Sign-off: `signoff/bureya_dpd_service.toml` and `signoff/bureya_dpd_eco_service.toml` run the power
+  check over that window (runs/, *Power in service*); the ECO's except list and goals follow the
+  1.3 layout (98 banned cells).
+
 ## Release 1.2
 
-Release 1.2 rebuilds the clk_core clock tree from the floorplan: a trunk from the pin, an H-tree
-over the band, taps of their own for the wide gaps and the edge channels behind the macros, every
-clock gate copied to the taps of its registers, one gate level between the tree and every register,
-and local trees only below the gates. It is commit e9f18f0, **signed off**: on a clean clone of that
-commit beside the project folder, the build and `signoff run` with `--record` gave SIGNOFF PASS for
-both configurations with the lock compared, the installed kit with 29 checks and the kit-update ECO
-with 30 (runs/, *Release 1.2*). The commits after e9f18f0 change the clock fault of two own
-checks, the equivalence check's netlist (gate copies folded into their originals), the pending
-list, the records and documents; no stage of the flow changed. Release 1.1
-(bfa0903) and 1.0 (6298893) stay buildable from their commits.
-
-| Clock tree of clk_core | 1.1 (bfa0903) | 1.2 (e9f18f0) |
-|---|---|---|
-| insertion at ss (own check) | 4.54 to 4.82 ns | 3.90 to 4.13 ns |
-| insertion at ff | 1.6 to 1.8 ns | 1.42 to 1.54 ns |
-| divergent part at ss (budget 1.86 ns) | 3.68 ns | 3.24 ns |
-| skew at ss / ff, installed | 0.279 / 0.144 ns | 0.229 / 0.115 ns |
-| clock-pin slew at tt (sign-off) | 128 ps | 78 ps |
-| clock network power, installed | 16.2 mW | 26.5 mW |
-| balance buffers | 362 and 40 split | 78 levels, 491 pads, 171 leaf buffers |
-| clock gates | 123 | 335 (123 in the RTL) |
-
-The tree is shallower and tighter, but it costs 10.3 mW more clock power than 1.1's, which misses
-the release's power target: the balance puts 491 clkbuf_8 pads ahead of the gates, on the
-free-running clock (6.0 mW), and the levels at the taps, the gate copies and their local trees from
-the taps take the rest (runs/, *The clk_core tree by design*).
-
-What changed from 1.1:
-
-- RTL: the 36 group gates that stood behind a lane gate now run on the free clock with the lane
-  gate's enable (`lane_en | lane_en_delayed`) ANDed into their own, so every register passes exactly
-  one gate. `make check-rtl-1-1` proves the changed modules equal to 1.1 with the gates read as
-  enables, and fails on four planted faults. The locked testbench of 1.1 passes unchanged, and the
-  gate edge check counts the same edges.
-- Layout: `flow/clock_tree.tcl` builds the trunk, H-tree, branches and taps by query and by script
-  before the tree builder, copies the gates to their taps and writes the clone list, which
-  `make check-clones` holds to the originals. The heads are balanced at the taps in measured rounds,
-  and a setup repair follows the balance on the extracted routes. The clkbuf_8 at the pin is gone.
-- The kit-update ECO ran again on the 1.2 layout and replaced its 97 banned cells; it now restores a
-  moved cell's orientation with its place.
-- Hand-off: the Liberty models' output tables are tabulated again round every pin's load, and
-  `make check-handoff` passes on both kits (2.9 ps worst, against 5).
+Release 1.2 (e9f18f0, signed off on both kits) rebuilt the clk_core tree from the floorplan: the
+trunk, H-tree and taps that 1.3 keeps, gate copies at the taps, one gate level (the 36 group gates
+behind lane gates moved onto the free clock with the lane enable ANDed in, proven equal to 1.1 by
+`make check-rtl-1-1`), and local trees from the tree builder below the gates. Its tree took 0.6 to
+0.7 ns off 1.1's insertion but drew 26.5 mW of clock power, 6.0 mW of it in 491 balance pads on the
+free clock (runs/, *The clk_core tree by design*, *Release 1.2*).
 
 ## Targets and results
 
-Figures of release 1.2 from its release run on a clean clone of e9f18f0 (sign-off, hand-off) and
-from the own checks on the same layout (CI on a clean clone of 9eb54c9, whose flow is that of
-e9f18f0, the project folder's byte-identical build, and the release clone for the ECO's clock check). Release 1.1's figures are in brackets
-where they moved.
+Figures of release 1.3 from its release run on a clean clone of 846ac4c (sign-off, hand-off,
+power in service) and from the own checks on the same layout (CI on a clean clone of 76ce45c, whose
+flow is that of 846ac4c and which built the same layout, the project folder's byte-identical
+build, and the release clone for the ECO's clock check). Release 1.2's figures are in brackets where
+they moved.
 
 | Target | Specification | Installed kit | Kit update (ECO) | From |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | sign-off |
-| Core clock, 110 MHz at ss 1.60 V 100 C | setup slack >= 0 in every mode | +0.594 ns, SRAMs scaled by the kit's ss/tt ratios (1.1: +0.652) | +0.446 ns, with the scaled extraction rules (+0.534) | sign-off slack |
-| Hold, every corner | slack >= 0 | +0.058 ns (+0.056) | +0.058 ns (+0.060) | sign-off slack |
+| Core clock, 110 MHz at ss 1.60 V 100 C | setup slack >= 0 in every mode | +0.580 ns, SRAMs scaled by the kit's ss/tt ratios (1.2: +0.594) | +0.446 ns, with the scaled extraction rules (+0.446) | sign-off slack |
+| Hold, every corner | slack >= 0 | +0.149 ns (+0.058) | +0.152 ns (+0.058) | sign-off slack |
 | APB and error link clocks | 50 MHz, 62.5 MHz | met | met | sign-off slack |
 | Throughput per lane | 8 cycles a symbol (13.75 Msym/s) | 8.000 | 8.000 | bench `workload` |
 | Latency | fixed, at most 32 cycles | 26 | 26 | bench `workload` |
-| Static IR drop | 3% per rail | 0.28% (0.26%) | 0.28% | sign-off ir |
-| Power at the workload | not above 1.1 without a stated cause | 118.5 mW (107.9), clock network 26.5 mW (16.2), missed | 119.5 mW (108.9) | sign-off power |
-| Cells | planned 88,000 | 74,219 synthesized | 197 added, 97 removed, 0 moved | sign-off size, frozen |
+| Static IR drop | 3% per rail | 0.26% (0.28%) | 0.26% (0.28%) | sign-off ir |
+| Power at the workload | not above 1.1's 107.9 / 108.9 mW without a stated cause | 106.7 mW (118.5), clock network 14.8 mW (26.5) | 107.6 mW (119.5), clock network 15.2 mW (27.0) | sign-off power |
+| Power with every lane running | recorded | 209.6 mW (233.7), clock 32.5 mW (56.2) | 212.7 mW (236.9), clock 33.4 mW (57.3) | sign-off power over the window |
+| Cells | planned 88,000 | 74,219 synthesized | 198 added, 98 removed, 0 moved | sign-off size, frozen |
 | Outline | 4:3 at 58% | 2424.48 by 1818.36 um | unchanged | sign-off goals, frozen |
-| Banned cells | none after the update | 97 (the ECO's input) | 0 | count script |
-| SRAM address and mask pins | slew <= 0.04 ns | passes | passes; 0.03964 ns in the kit-update check of the installed layout (0.03944) | sign-off electrical, kit-update check |
-| Clock-pin slew | <= 150 ps at tt | 78 ps (128) | 82 ps | sign-off clocks |
-| Clock skew, each clock | <= 0.30 ns, aim 0.27 | clk_core 0.229 ns at ss, 0.115 at ff (0.279, 0.144) | clk_core 0.267 ns at ss, 0.112 at ff, with the update's extraction, tree unchanged (0.295) | clock check |
-| clk_core insertion | aim 3.8 ns at ss | 3.90 to 4.13 ns at ss, 1.42 to 1.54 at ff (4.54 to 4.82, 1.6 to 1.8), missed | tree unchanged | clock check |
-| SRAM clock against its capture registers | within 0.15 ns | 13 of 14 pins; lane 2 table port 1 0.154 ns early, pending | tree unchanged | clock check |
-| clk_core tree, divergent part at ss | <= 1.86 ns (budget's OCV row) | 3.24 ns, pending (3.68) | tree unchanged | clock check |
-| Gate copies | each on its original's enable and scan enable, its group's registers only | 113 originals, 335 gates, 12,492 registers | unchanged | clone check |
-| SRAM paths at the kit's scaled corners | slack >= 0 | +1.849 ns setup at ss, +0.148 ns hold at ff (+1.780, +0.137) | passes | SRAM timing check |
-| Clock gating | throughout | 123 sdlclkp in the RTL, 335 after copies | same | synthesis, clone check |
+| Banned cells | none after the update | 98 (the ECO's input) | 0 | count script |
+| SRAM address and mask pins | slew <= 0.04 ns | passes | passes; 0.03921 ns in the kit-update check of the installed layout (0.03964) | sign-off electrical, kit-update check |
+| Kit-update check of the installed layout | passes | passes in every mode, corner and method; 1.2's load miss and its pending row are gone | | kit-update check |
+| Clock-pin slew | <= 150 ps at tt; 1.3: at most 135 | 126 ps (78) | 133 ps (82) | sign-off clocks |
+| Clock skew, each clock | 0.27 ns at ss and ff on both extractions | clk_core 0.421 ns at ss, 0.169 at ff (0.229, 0.115), missed, pending | clk_core 0.471 ns at ss, 0.181 at ff, with the update's extraction, tree unchanged (0.267, 0.112) | clock check |
+| clk_core insertion | at most 4.13 ns at ss, aim 3.8 ns | 3.64 to 4.07 ns at ss, 1.33 to 1.50 at ff (3.90 to 4.13, 1.42 to 1.54); aim missed | 3.74 to 4.21 ns at ss with the update's extraction | clock check |
+| SRAM clock against its capture registers | within 0.15 ns (balanced to 0.13) | 13 of 14 pins; lane 1 table port 1 0.160 ns early, pending | 0.151 ns early with the update's extraction | clock check |
+| clk_core tree, divergent part at ss | <= 1.86 ns (budget's OCV row) | 3.15 ns, pending (3.24) | 3.25 ns with the update's extraction | clock check |
+| Balance cells | none on the free clock beyond the tap levels, a few tens in all | 70 tap levels, 129 trims behind gates, none at the leaves; more than a few tens, missed | tree unchanged | layout |
+| Gate copies | each on its original's enable and scan enable, its group's registers only | 113 originals, 251 gates, 12,492 registers | unchanged | clone check |
+| SRAM paths at the kit's scaled corners | slack >= 0 | +2.120 ns setup at ss, +0.138 ns hold at ff (+1.849, +0.148) | | SRAM timing check |
+| Clock gating | throughout | 123 sdlclkp in the RTL, 261 after copies | same | synthesis, clone check |
 | Coverage | lines and branches >= 90% | 100%, 99.6% | 100%, 99.6% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
-| DRC, LVS, antennas, router, RTL comparison | clean | clean, RTL comparison 7 of 7 | clean, RTL comparison 7 of 7 | sign-off decks, layout and rtl |
-| Hand-off models against the flat block | within 5 ps | 2.9 ps worst (5.4, miss) | 2.9 ps worst (5.3, miss) | `make check-handoff` |
-| Hand-off SDC against the project's constraints | within 3 ps in each timer | 0.0 ps layout tool, 2.1 ps OpenSTA | 0.0 ps, 2.1 ps | `make check-handoff` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+| DRC, LVS, antennas, router, RTL comparison | clean | clean | clean, RTL comparison 7 of 7 | sign-off decks, layout and rtl |
+| Hand-off models against the flat block | within 5 ps | 2.1 ps worst (2.9) | 2.3 ps worst (2.9) | `make check-handoff` |
+| Hand-off SDC against the project's constraints | within 3 ps in each timer | 0.0 ps layout tool; OpenSTA 2.2 ps in functional mode, 29.7 ps on one shift-mode input path (the timers' delay for one and2_1), missed, pending | 0.0 ps; OpenSTA 2.3 ps, 6.2 ps on the same path, pending | `make check-handoff` |
 
 SRAM figures are estimates, since the macros have typical-only Liberty. The ECO keeps the clock
 tree of the installed layout (sign-off's frozen check).
@@ -113,23 +135,21 @@ and `build/handoff/eco/`. *Bureya-DPD integration notes* (doc/) describes them f
 
 | Item | State |
 |---|---|
-| Clock network power | 26.5 mW at the workload against 1.1's 16.2 mW and the release's aim of less: the balance's 491 pads stand ahead of the gates on the free-running clock (6.0 mW), the 78 tap levels take 2.7 mW, the 335 gates and 30 free heads switching at the taps 2.8 mW, and the local trees from the taps 12.1 mW. Pads behind the gates, fewer and larger parts and gates nearer their registers were not tried (runs/, *The clk_core tree by design*) |
-| clk_core insertion | 3.90 to 4.13 ns at ss against the aim of 3.8 ns; the balance brings every head to the deepest one |
-| Balance buffers | 740 (78 levels, 491 pads, 171 leaf buffers) against 1.1's 362 and 40 split; only the levels are shared |
-| Clock tree of clk_core, divergent part | 3.24 ns at ss against 1.86 ns, pending (1.1: 3.68 ns) |
-| SRAM clock balance | the lane 2 table's port-1 clock lies 0.154 ns before its captures, 4 ps over 0.15, after the setup repair that follows the balance; pending. SRAM timing passes at the scaled corners (estimates) |
-| Kit-update margin of the installed layout | one net reads 0.1169 pF against 0.1154 with the update's extraction (1.3% over), from the setup repair after the balance, which keeps no load margin; pending. The ECO repairs load on the scaled extraction |
-| Setup slack | +0.594 ns installed against 1.1's +0.652: the balance gives two gates of one tap up to a pad apart, and the worst path runs between two gate parts of lane 1's interpolator, with 5% OCV on up to 3 ns of unshared clock |
-| Trunk and branch routes | placed as fixed cells and kept from timing repair, but routed by the router with the rest of the design, which may move them; long vertical runs land on met4, horizontal ones on met3 |
-| Gate copies | the plan's one copy of a lane gate per tap region became one per part of at most 300 um and 100 registers, since one copy drove its region through five levels |
-| SRAM address-pin slew with the kit update | 0.03964 ns in the kit-update check of the installed layout, against 0.04 ns (1.1: 0.03944), estimate |
-| Clock-pin slew | judged by sign-off only (at tt); the own clock check reads skew, insertion and SRAM balance at ss and ff, not slew |
+| clk_core skew | 0.421 ns at ss on the installed extraction and 0.471 ns with the update's, against the release's 0.27 ns (1.2: 0.229 / 0.267), pending. The heads' own delays below their taps differ by 1 ns; the balance behind the gates moves in steps whose delay depends on the local root's load, which routing changes, and settles on the best step measured. Five attempts are in runs/, *Clock tree 1.3: clock power*; parts of equal load, or a small load-independent trim, were not tried |
+| Balance cells | 70 tap levels and 129 trims behind the gates against the plan's few tens; none on the free clock beyond the tap levels, none at the leaves |
+| clk_core insertion | 3.64 to 4.07 ns at ss, inside 1.2's 4.13 ns and over the 3.8 ns aim |
+| Clock tree of clk_core, divergent part | 3.15 ns at ss against 1.86 ns, pending (1.2: 3.24 ns); 3.25 ns with the update's extraction |
+| SRAM clock balance | the lane 1 table's port-1 clock lies 0.160 ns before its captures (0.151 ns with the update's extraction), pending; its head is on the free clock and takes sizes only. SRAM timing passes at the scaled corners (estimates) |
+| Setup slack | +0.580 ns installed against 1.2's +0.594 ns, from the skew above; the ECO's +0.446 ns equals 1.2's |
+| Trunk and branch routes | routed first and fixed; 18,290 um routed against 18,225 um planned, on met3 and met4 |
+| Power figures | the SRAMs' power is Liberty's plus a fixed 6.0 mW a macro, and activity comes from a run without cell delays (estimates); IR drop was not run over the every-lane window |
 | SRAM timing | scaled from the kit's logic cells, not from a characterization of the macros (estimate) |
+| Hand-off SDC in OpenSTA | `make check-handoff` fails on one figure of each kit: in shift mode OpenSTA reads the setup slack from apb_psel to the APB holding gate 29.7 ps (installed) and 6.2 ps (ECO) below the layout tool, against 3 ps, with 28 ns of slack; the SDC reads alike and the two timers give one and2_1 a different falling delay (0.4428 against 0.4062 ns), pending |
 | Hand-off views | the GDS is not read back by a chip router, models are functional mode only, the clock-slew axis of the models keeps the writer's points, and the SDC is compared at ss only; its port delays carry the ss clock arrivals |
-| Mutants | equivalent mutants near the sign-off command's fixed 31 s proof limit may survive; the five survivors of the 1.1 release run are equivalent at the ports (runs/, *Mutant survivors of the 1.1 release run*) |
-| Gate edge count | runs as an own check on the locked testbench (`make check-gating`), since the sign-off bench may not bind into the design, so the sign-off mutants do not run it |
+| Mutants | equivalent mutants near the sign-off command's fixed 31 s proof limit may survive (runs/, *Mutant survivors of the 1.1 release run*) |
+| Gate edge count | runs as an own check on the locked testbench (`make check-gating`, `make gating-window`), since the sign-off bench may not bind into the design, so the sign-off mutants do not run it |
 | Equivalence of the layout | `make equiv` folds each gate copy into its original before the proof, since the proof pairs every gate latch with the RTL's; that rests on the clone check. Sign-off's own RTL comparison and equivalence take the copies as they are |
-| Proof against 1.1 | eqcheck could not prove 1.2 against 1.1 (inconclusive after 41 minutes, the gate latches have no partner); `make check-rtl-1-1` proves the changed modules with Yosys instead |
+| Proof against 1.1 | eqcheck could not prove 1.2 against 1.1 (inconclusive, the gate latches have no partner); `make check-rtl-1-1` proves the changed modules with Yosys instead |
 | Test-mode core reset with clk_core stopped | the synchronized FIFO write pointer is not flushed, so stale records follow unless the pointers were at zero; outside the functional reset rule (specification, *Clocks and resets*) |
 | Reset-to-output paths through register clears | timed in no mode, since the timer does not trace clears |
 | Test-mode reset bypass | not timed, because shift holds every reset pin |
@@ -168,7 +188,9 @@ equivalence. Each own check also runs once on its bad input and must fail there.
 
 `make signoff` rebuilds every stage and the ECO from a clean checkout and signs off both
 configurations, one after the other (about 2.5 hours and 30 GB). `make handoff` and
-`make check-handoff` build and read back the hand-off views.
+`make check-handoff` build and read back the hand-off views. The power over the window in which
+every lane runs comes from `signoff run signoff/bureya_dpd_service.toml --only power` and its ECO
+twin, each with an `--out` of its own (runs/, *Power in service*); they are not part of CI.
 
 The project needs the sign-off command `signoff`, the four tools named in the tools document (tools/), OpenROAD
 for pictures and the hand-off read-back, Yosys for the proof of RTL changes (with the git history back to release 1.0), Verilator,
