@@ -25,7 +25,7 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF = signoff run $(CONFIG) -j 4
 
 .PHONY: synth equiv bench early ci ci-rtl ci-model ci-xreset ci-gating ci-scan ci-layout ci-early ci-floorplan ci-routed ci-route \
-  ci-clocks ci-clones ci-sram ci-kit ci-freeze ci-equiv signoff \
+  ci-clocks ci-clones ci-sram ci-kit ci-freeze ci-equiv ci-own signoff signoff-checks signoff-checks-fails \
   scan-netlist check-scan check-scan-fails check-xreset check-xreset-fails check-rtl-freeze check-rtl-freeze-fails \
   check-rtl-1-1 check-rtl-1-1-fails
 
@@ -194,15 +194,15 @@ check-rtl-1-1-fails:
 
 # Continuous integration: the testbench, its coverage and mutants, the clock gate edge count and the
 # last-lane output check, and beside them the flow through detailed routing with its own checks on
-# each stage, the equivalence of the routed layout, and the kit-update ECO with its banned-cell
-# count, routing gate and equivalence.
+# each stage, the equivalence of the routed layout, the kit-update ECO with its banned-cell count,
+# routing gate and equivalence, and the own-check stage of make signoff on its bad input.
 # Three jobs run at once, each with four threads, since the mutants hold one for some 18 minutes and
 # the checks of the routed layout queue behind each other. A failure stops only the steps that need
 # its result.
 ci:
 	@test -f flow/stages.mk || { echo "ci: flow/stages.mk is missing, so the layout flow can't run"; exit 1; }
 	$(MAKE) -k -j 3 --output-sync=target ci-rtl ci-model ci-xreset ci-gating ci-early ci-floorplan ci-route ci-clocks \
-	  ci-clones ci-sram ci-kit ci-scan ci-equiv ci-freeze ci-eco
+	  ci-clones ci-sram ci-kit ci-scan ci-equiv ci-freeze ci-eco ci-own
 
 ci-rtl:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci
@@ -267,15 +267,80 @@ ci-scan: ci-routed
 ci-equiv: ci-routed
 	$(MAKE) equiv LAYOUT_DEF=$(PNR_DIR)/5_route.def
 
+ci-own: ci-eco
+	$(MAKE) signoff-checks-fails
+
 # Full sign-off from a clean build, on the installed kit and then of the kit-update ECO, one at a
-# time since each takes some 30 GB
+# time since each takes some 30 GB, then the own checks of both final layouts. Only SIGNOFF PASS
+# counts, so an open or partial verdict, which exits 0, fails here too.
 ECO_CONFIG = signoff/$(TOP)_eco.toml
+OWN_DIR = build/own
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout cts route finish gds
 	$(MAKE) eco-rules eco eco-gds
-	@status=0; \
-	signoff run $(CONFIG) -j 8 || status=1; \
-	signoff run $(ECO_CONFIG) -j 8 || status=1; \
+	@mkdir -p $(OWN_DIR); status=0; \
+	for config in $(CONFIG) $(ECO_CONFIG); do \
+	  log=$(OWN_DIR)/$$(basename $$config .toml).log; \
+	  signoff run $$config -j 8 2>&1 | tee $$log; \
+	  grep -q '^SIGNOFF PASS' $$log || status=1; \
+	done; \
+	$(MAKE) signoff-checks || status=1; \
+	for config in $(CONFIG) $(ECO_CONFIG); do \
+	  echo "signoff: $$(basename $$config .toml): $$(grep '^SIGNOFF ' $(OWN_DIR)/$$(basename $$config .toml).log | tail -1)"; \
+	done; \
+	tail -1 $(OWN_DIR)/summary.txt; \
+	if [ $$status = 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
+
+# Own checks of the final layouts: NAME=GOAL[,VARIABLE=VALUE...]. The RTL's first, then the installed
+# kit's 6_final and the ECO's 7_eco, each with the checks that the README's targets rest on.
+FINAL = $(PNR_DIR)/6_final
+ECO_FINAL = $(ECO_DIR)/7_eco
+OWN_CHECKS = rtl.xreset=check-xreset rtl.gating=check-gating rtl.last-lane=check-gating-last-lane \
+  installed.floorplan=check-floorplan installed.route=check-route \
+  installed.scan=check-scan,LAYOUT_DEF=$(FINAL).def,SIM_DIR=build/s/final \
+  installed.clocks=check-clocks,CLOCK_STAGE=6_final \
+  installed.sram=check-sram-timing,SRAM_STAGE=6_final,SRAM_TIMING_DIR=build/sram/final \
+  installed.kit-update=check-kit-update,KIT_DB=$(FINAL).odb,KIT_WORK=$(PNR_DIR)/kit_update/final \
+  installed.clones=check-clones,CLONE_DB=$(FINAL).odb \
+  installed.equiv=equiv,LAYOUT_DEF=$(FINAL).def,EQUIV_DIR=build/equiv/final \
+  installed.handoff=handoff-installed,check-handoff-installed \
+  eco.route=check-eco-route eco.banned=check-banned eco.scan=check-eco-scan eco.clocks=check-eco-clocks \
+  eco.sram=check-eco-sram \
+  eco.kit-update=check-kit-update,KIT_DB=$(ECO_FINAL).odb,KIT_WORK=$(ECO_DIR)/kit_update \
+  eco.clones=check-clones,CLONE_DB=$(ECO_FINAL).odb eco.equiv=check-eco-equiv \
+  eco.handoff=handoff-eco,check-handoff-eco
+OWN_ONLY ?= $(foreach check,$(OWN_CHECKS),$(firstword $(subst =, ,$(check))))
+
+# Every check runs, one after the other, each to its own log; the summary gives each verdict and the
+# pending rows that the logs print. A listed miss passes its check but leaves the design open.
+signoff-checks:
+	@test -s $(FINAL).odb -a -s $(ECO_FINAL).odb || { echo "signoff-checks: FAIL: no final layouts, run make signoff"; exit 1; }
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/*.check.log; \
+	for check in $(filter $(addsuffix =%,$(OWN_ONLY)),$(OWN_CHECKS)); do \
+	  name=$${check%%=*}; goal=$$(echo $${check#*=} | tr , ' '); log=$(OWN_DIR)/$$name.check.log; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$goal > $$log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	  printf '%-22s %-5s %4d s  %s\n' $$name $$verdict $$(( $$(date +%s) - start )) "$$goal"; \
+	done | tee $(OWN_DIR)/summary.txt; \
+	failed=$$(grep -c '^[^ ]*  *FAIL ' $(OWN_DIR)/summary.txt); count=$$(wc -l < $(OWN_DIR)/summary.txt); \
+	test $$count = $(words $(OWN_ONLY)) || { echo "own checks: FAIL: $$count of $(words $(OWN_ONLY)) ran"; exit 1; }; \
+	echo "pending rows printed:"; \
+	cat $(OWN_DIR)/*.check.log | grep -o 'pending as [^ )]*\|(pending: [^)]*)' | sed 's/^(pending: \(.*\))$$/\1/; s/^pending as //' \
+	  | sort | uniq -c | tee -a $(OWN_DIR)/summary.txt; \
+	if [ $$failed = 0 ]; then line="own checks: PASS, $$count of $$count"; \
+	else line="own checks: FAIL, $$failed of $$count failed: $$(grep '^[^ ]*  *FAIL ' $(OWN_DIR)/summary.txt | cut -d' ' -f1 | tr '\n' ' ')"; fi; \
+	echo "$$line" | tee -a $(OWN_DIR)/summary.txt; \
+	test $$failed = 0
+
+# The stage must fail when one check fails: here the clone check of the final layout, on a clone list
+# of four fields a line, beside the banned-cell count, which passes.
+signoff-checks-fails:
+	@mkdir -p $(OWN_DIR)
+	! $(MAKE) --no-print-directory signoff-checks OWN_ONLY='installed.clones eco.banned' OWN_DIR=$(OWN_DIR)/tests \
+	  CLONE_LIST=tests/cases/clones/four_fields.txt > $(OWN_DIR)/tests.log 2>&1
+	grep '^eco\.banned  *pass ' $(OWN_DIR)/tests/summary.txt
+	grep '^installed\.clones  *FAIL ' $(OWN_DIR)/tests/summary.txt
+	grep '^own checks: FAIL, 1 of 2 failed: installed\.clones $$' $(OWN_DIR)/tests/summary.txt
