@@ -159,7 +159,8 @@ later, which is also the edge at which a read takes its word. The APB answer is 
      - STATUS
      - RW1C
      - 0
-     - UNDERRUN in bits C-1:0 (sticky, one a lane), QUEUE_FULL in bit 8 (sticky, the queue was full)
+     - UNDERRUN in bits C-1:0 (sticky, one a lane), QUEUE_FULL in bit 8 (sticky, set in every cycle in
+       which QUEUE_LEVEL is 256)
    * - 0x000C
      - GAIN
      - RW
@@ -184,7 +185,7 @@ later, which is also the edge at which a read takes its word. The APB answer is 
      - QUEUE_LEVEL
      - RO
      - 0
-     - bits 8:0, records in the queue and in the engine that are not yet applied or dropped, at most 256
+     - bits 8:0, records in the queue that the engine has not yet taken, at most 256
    * - 0x0100 + 0x40 l
      - STEP
      - RW
@@ -263,7 +264,8 @@ Where requests meet on one address or resource, the outcome is:
    * - queue full
      - the FIFO stops draining, ``err_ready`` falls once its 8 entries are full, STATUS.QUEUE_FULL sets
    * - lane disabled in its ``sym_ready`` cycle (enable cleared at the edge that ends it)
-     - the symbol is taken and discarded with the lane's state, and UNDERRUNS is unchanged
+     - the symbol is taken and discarded with the lane's state, and neither UNDERRUNS nor
+       STATUS.UNDERRUN changes
    * - lane disabled at an earlier edge
      - ``sym_ready`` stays low
    * - APB write and read of the same register
@@ -286,13 +288,15 @@ all clocks running. The resets may come in any order and overlap.
      - Effect
      - First transfer after the pin rises
    * - ``rst_core_n``
-     - ``err_ready`` falls and APB answers PSLVERR within 3 cycles of their clocks, before the core
-       enters reset 10 to 11 clk_core edges after the pin falls. Registers take their reset values,
-       every lane is disabled, the FIFO, queue and LMS engine are emptied (waiting records are
-       lost), ``dac_data`` is 0, ``dac_valid`` is 0. Tables keep their contents, and a table write
-       in progress completes.
+     - ``err_ready`` is low from the fourth clk_err edge after the pin falls. An APB access that
+       ends at the fifth clk_apb edge after it, or later, ends with PSLVERR, and one that ends
+       earlier may end OKAY. The core enters reset 10 to 11 clk_core edges after the pin falls.
+       Registers take their reset values, every lane is disabled, the FIFO, queue and LMS engine
+       are emptied (waiting records are lost), and ``dac_data`` and ``dac_valid`` are 0 from the
+       edge at which the core enters reset. Tables keep their contents, and a table write in
+       progress completes.
      - the internal reset releases 2 to 3 clk_core edges after the pin rises; APB accesses are
-       served and ``err_ready`` may rise 1 clk_core edge later plus 2 to 3 edges of their clocks.
+       served and ``err_ready`` rises 1 clk_core edge later plus 2 to 3 edges of their clocks.
        ``sym_ready`` rises only after software enables a lane.
    * - ``rst_apb_n``
      - ``apb_pready`` and ``apb_pslverr`` are low at once and the APB side forgets any access. The
@@ -303,7 +307,7 @@ all clocks running. The resets may come in any order and overlap.
    * - ``rst_err_n``
      - ``err_ready`` is low at once. Records in the FIFO that the core has not taken are lost. The
        queue and the engine go on with what they hold.
-     - ``err_ready`` may rise at the third clk_err edge after the pin rises, if the core is up.
+     - ``err_ready`` rises at the third clk_err edge after the pin rises, if the core is up.
 
 A record accepted before ``err_ready`` falls for a core reset is lost with the FIFO contents.
 An APB access that is in progress when the core enters reset ends with PSLVERR; a table write in it

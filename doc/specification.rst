@@ -310,7 +310,9 @@ REC_DROPPED. Otherwise the engine reads the addressed entry on port 0 and writes
 
 and counts the record in REC_APPLIED. When the queue is full the engine stops draining the FIFO,
 which then lowers ``err_ready``. An update takes at most 8 cycles, so the engine applies at least
-13.75 million records a second, and the link's peak of 62.5 million fills the queue in bursts.
+13.75 million records a second, and the link's peak of 62.5 million fills the queue in bursts. With
+the queue empty and port 0 free, the engine takes a record at most 12 clk_core cycles after the
+clk_err edge that takes it from the link.
 
 Clocks and resets
 -----------------
@@ -330,6 +332,9 @@ Clocks and resets
    * - ``clk_err``
      - 62.5 MHz
      - error link and FIFO write side
+
+clk_apb and clk_err may run at any lower frequency. They may stop between transfers and while their
+own reset pin is low. Otherwise every clock runs during a reset.
 
 The three clocks are asynchronous to each other. Every crossing goes through ``sync_cell`` (two
 flops), the Gray-pointer FIFO (data words held while qualified by the pointers) or the APB
@@ -368,7 +373,8 @@ from its pin, so the tester controls reset. A reset then works with the clocks s
 synchronized copy of the FIFO write pointer has no reset and is flushed only by clk_core edges. If
 that copy differs from zero when a core reset is taken with clk_core stopped, the core reads stale
 FIFO words as records once the clock runs again. The functional rule above, with all clocks running,
-avoids this.
+avoids this. To leave test mode, lower ``test_mode`` while every reset pin is low and the clocks run,
+then release the resets as in functional operation.
 
 Configuration registers are reset only by ``rst_core_n``. The tables are never cleared.
 
@@ -390,9 +396,9 @@ ANDed into their own, so every register passes exactly one gate, and they also o
 clear, so the clear still reaches every lane register. The layout may copy a gate, and every copy
 takes the original's enable and scan enable. Groups that load in nearly every cycle of a running lane (the filter's
 operands and accumulators, the resample control, the oscillator, the mixer and the interpolator's
-Horner steps) have only the lane gate. The sum tree, gain stage and output register have no gate,
-because they carry no reset and ``dac_data`` must read zero from the fourth edge after the last lane
-is disabled. Synchronizers, the reset controller and groups of under 8 bits have no gate either.
+Horner steps) have only the lane gate. The sum tree and gain stage carry no reset, and the core
+reset clears the output register. None of them has a gate, because ``dac_data`` must read zero from
+the fourth edge after the last lane is disabled. Synchronizers, the reset controller and groups of under 8 bits have no gate either.
 
 Floorplan
 ---------
