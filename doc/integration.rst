@@ -160,16 +160,17 @@ that balances its own flops to the block must allow for that.
 The hand-off SDC of each mode stands alone and reads the same in every timer. Its port budgets count
 from the mean clock arrival at the block's registers, as in sign-off, and that arrival at ss is
 already part of each input and output delay, which counts from the clock's edge at the port. On the
-installed kit of release 1.2, for example, a symbol input has 3.6 ns of budget and 4.22 ns of
-clk_core arrival (late, with the derate), so its maximum input delay reads 7.82 ns. The file header names the register that each arrival was taken
-from. The port delays and the SRAM derates are those of ss, and the header lists the SRAM factors for
-tt and ff. At another corner the clock arrivals differ, so the port delays must be resolved again for it. ``make check-handoff`` times
-this SDC in the layout tool's timer and in OpenSTA. On release 1.3 the layout tool reads every path
-group and port figure as the flat block does (0.0 ps), and OpenSTA within 2.3 ps in functional mode.
-In shift mode OpenSTA reads the setup slack from ``apb_psel`` to the APB holding gate 29.7 ps
-(installed) and 6.2 ps (ECO) below the layout tool, against our 3 ps tolerance, with 28 ns of slack:
-the two timers give one and2_1 on that path a different falling delay (release 1.3 run; listed as
-open in the README).
+installed kit of release 1.3, for example, a symbol input has 3.6 ns of budget and 4.02 ns of
+clk_core arrival (late, with the derate), so its maximum input delay reads 7.62 ns. The file header
+names the register that each arrival was taken from. The port delays and the SRAM derates are those
+of ss, and the header lists the SRAM factors for tt and ff. At another corner the clock arrivals
+differ, so the port delays must be resolved again for it. ``make check-handoff`` times this SDC in
+the layout tool's timer and in OpenSTA. On release 1.3 the layout tool reads every path group and
+port figure as the flat block does (0.0 ps), and OpenSTA within 2.3 ps in functional mode. In shift
+mode OpenSTA reads the setup slack from ``apb_psel`` to the APB holding gate 29.7 ps (installed) and
+6.2 ps (ECO) below the layout tool, against our 3 ps tolerance, with 28 ns of slack: the two timers
+give one and2_1 on that path a different falling delay (release 1.3 run; listed as open in the
+README).
 
 SRAM timing
 -----------
