@@ -424,6 +424,15 @@ Liberty are estimates. Each record in this folder gives the paths and the diagno
      -
      -
      -
+   * - Release 1.3, ``make signoff`` with the own checks on a clean clone, installed / ECO
+     - 15570f3
+     - SIGNOFF PASS, 30 / 31 checks; own checks 19 of 21 pass, hand-off read-back fails on both
+     - +0.580 / +0.446
+     - 0
+     - +0.149 / +0.152
+     - 0
+     - 0 / 0
+     - the layouts of 846ac4c, byte for byte; 2 h 23 min
 
 Records, by title:
 

@@ -8,8 +8,9 @@ ECO rules, ECO and its GDS) and ran ``signoff run`` on both configurations, one 
 each with ``-j 8`` and ``--record``, so that the run wrote ``runs/signoff.csv``. The installed kit
 took 50 minutes and the ECO 50. Both ended **SIGNOFF PASS**, and the lock check passed in
 both. The project folder built the same final and ECO layouts (``6_final.def`` and ``7_eco.def``
-have the same bytes). The commits after 846ac4c change the pending list, the layout pictures and the
-documents.
+have the same bytes). The commits after 846ac4c change ``make signoff``, the pending list, the layout
+pictures and the documents. ``make signoff``, which now runs the own checks too, fails on the
+hand-off read-back (below), so release 1.3 is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -71,44 +72,87 @@ trims 0.22 mW. The setup slack is 14 ps below 1.2's: the clock skew is 0.42 ns a
 setup repair after the balance, now kept from every clock cell, net and register, recovers most of
 it. Hold slack is 91 ps above 1.2's, from the hold repair that now follows that setup repair.
 
-Own checks on the release layout, from CI (``.ci/run`` with an empty HOME on a clean clone of
-76ce45c, whose flow is that of 846ac4c and which built the same layout), from the project folder's
-build and from the release clone:
+``make signoff`` on a clean clone
+---------------------------------
+
+The release run above ran the sign-off command alone, as ``make signoff`` then did: the installed
+layout's own checks came from CI of 76ce45c, and the ECO layout had only its clock check, with no
+scan shift and no SRAM timing at the scaled corners. Since 15570f3, ``make signoff`` runs every own
+check on both final layouts after the two sign-off runs, and fails unless both end SIGNOFF PASS and
+every check passes.
+
+We ran ``make signoff`` on a clean clone of 15570f3 beside the project folder, pinned to eight
+cores. No file of the flow differs from 846ac4c, and the build made the same layouts: ``6_final.def``
+and ``7_eco.def`` have the same bytes as the project folder's build of 15570f3. Synthesis, layout,
+GDS and ECO took 14 minutes, sign-off of the installed kit 59 and of the ECO 52, and the own checks
+17, 2 hours 23 minutes in all.
+
+Both sign-off runs ended **SIGNOFF PASS** with the lock compared, the installed kit with 30 checks and
+the ECO with 31: without ``--record`` the record check compares the figures with ``runs/signoff.csv``,
+and they agree (setup +0.580 / +0.446 ns, hold +0.149 / +0.152 ns, power 106.7 / 107.6 mW, clock
+network 14.8 / 15.2 mW, IR 0.26%, mutants 28 of 30 and 18 of 20 on both). ``make signoff`` ended
+**FAIL**: the hand-off read-back fails on both kits. So release 1.3 is not signed off on either kit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Result
-   * - clock check at ss
-     - clk_core 3.64 to 4.07 ns, skew 0.421 ns (pending), divergent part 3.15 ns (pending); 13 of
-       14 SRAM clock pins within 0.15 ns, the lane 1 table's port 1 at -0.160 ns (pending)
-   * - clock check at ff
-     - clk_core 1.33 to 1.50 ns, skew 0.169 ns; every SRAM clock pin within 0.15 ns
-   * - clock check with the update's extraction (installed layout)
-     - clk_core 3.74 to 4.21 ns, skew 0.471 ns at ss and 0.181 ns at ff, divergent part 3.25 ns;
-       the lane 1 table's port 1 at -0.151 ns
-   * - clock check of the ECO layout, kit update's extraction (release clone)
-     - clk_core 3.74 to 4.21 ns, skew 0.471 ns at ss (pending) and 0.181 ns at ff, divergent part
-       3.25 ns (pending); the lane 1 table's port 1 at -0.151 ns (pending)
-   * - clock-pin slew at tt, nominal extraction (layout tool)
-     - 135 ps worst, none over 150 ps (sign-off reads 126 ps)
-   * - clone check
-     - PASS: 113 originals, 251 gates, 12,492 registers
+   * - Own check
+     - Installed kit (``6_final``)
+     - Kit update (``7_eco``)
+   * - four-state reset simulation (RTL)
+     - PASS: 7 outputs, functional and test mode
+     -
+   * - gate edge count and last-lane check (RTL)
+     - PASS
+     -
+   * - floorplan check
+     - PASS
+     -
+   * - routing gate
+     - PASS (routed stage)
+     - PASS (scaled extraction)
    * - scan shift
      - PASS: 8 chains, 13,252 flops, through the gate copies
-   * - SRAM timing at the kit's scaled corners
-     - +2.120 ns setup at ss, +0.138 ns hold at ff (estimates)
-   * - kit-update check of the installed layout
-     - PASS in every mode, corner and method; SRAM address-pin slew 0.03921 ns
-   * - equivalence of the routed layout with the RTL
-     - EQUIVALENT, with the gate copies folded into their originals
+     - PASS: 8 chains, 13,252 flops
+   * - clock check at ss, own extraction
+     - clk_core 3.64 to 4.07 ns, skew 0.421 ns, divergent part 3.15 ns, the lane 1 table's port 1 at
+       -0.160 ns: PASS with these three pending
+     - clk_core 3.74 to 4.21 ns, skew 0.471 ns, divergent part 3.25 ns, the lane 1 table's port 1
+       at -0.151 ns: PASS with these three pending
+   * - clock check at ff, own extraction
+     - clk_core 1.33 to 1.50 ns, skew 0.169 ns: PASS
+     - clk_core 1.37 to 1.55 ns, skew 0.181 ns: PASS
+   * - clock check with the update's extraction
+     - the ECO's figures: PASS with the same three pending
+     -
+   * - SRAM timing at the kit's scaled corners (estimates)
+     - +2.120 ns setup at ss, +0.138 ns hold at ff: PASS
+     - +2.140 ns setup at ss, +0.147 ns hold at ff, scaled extraction: PASS
+   * - kit-update check, every mode, corner and method
+     - PASS; SRAM address-pin slew 0.03921 ns
+     - PASS; SRAM address-pin slew 0.03921 ns, no banned cell
+   * - banned-cell count
+     - (the ECO's input: 98)
+     - PASS: none
+   * - clone check
+     - PASS: 113 originals, 251 gates, 12,492 registers
+     - PASS: the same
+   * - equivalence with the RTL, gate copies folded
+     - EQUIVALENT
+     - EQUIVALENT
    * - hand-off read-back
-     - installed kit: models within 2.1 ps, SDC 0.0 ps in the layout tool; OpenSTA within 3 ps in
-       functional mode and 29.7 ps below the layout tool on one shift-mode input path (pending: the
-       timers' delay for one and2_1, 28 ns of slack); ECO: models within 2.3 ps, SDC 0.0 ps in the layout tool, OpenSTA within 3 ps in functional mode and 6.2 ps below on the same shift-mode figure (pending)
-   * - CI
-     - ``.ci/run`` on a clean clone of 76ce45c: PASS in 40 minutes
+     - **FAIL**: models within 2.1 ps, SDC 0.0 ps in the layout tool, OpenSTA 2.2 ps in
+       functional mode and 29.7 ps below the layout tool on one shift-mode input path (pending)
+     - **FAIL**: models within 2.3 ps, SDC 0.1 ps in the layout tool, OpenSTA 2.3 ps in
+       functional mode and 6.2 ps below on the same path (pending)
+
+The failing figure is the setup slack from ``apb_psel`` to the APB holding gate's GATE pin in shift
+mode, 28 ns of slack, on which the two timers give one and2_1 a different falling delay (signoff/pending).
+The clock check lists its three misses from signoff/pending and passes, but they are misses: clk_core
+skew against 0.27 ns, the divergent part against 1.86 ns and the lane 1 table's port-1 clock against
+0.15 ns. The project folder's build ran the same checks with the same lines. CI (``.ci/run`` with an
+empty HOME on a clean clone of 4951bb1, which runs the new stage on a bad clone list) passed in 31
+minutes.
 
 Power over the window in which every lane runs was measured on both kits with the service
 configurations (runs/, *Power in service*).
