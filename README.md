@@ -196,19 +196,19 @@ netlist, the equivalence of the routed netlist with the RTL, the kit-update ECO 
 count, routing gate and equivalence, and the own-check stage of `make signoff` on a bad clone list.
 Each own check also runs once on its bad input and must fail there.
 
-`make signoff` rebuilds every stage and the ECO from a clean checkout, signs off both
-configurations one after the other, and then runs every own check on both final layouts (the
-installed kit's `6_final` and the ECO's `7_eco`): scan shift, clock check at ss and ff, SRAM timing
-at the scaled corners, kit-update check, clone check, equivalence, routing gate and hand-off
-read-back, the ECO's banned-cell count and the floorplan check, and on the RTL the four-state reset
-simulation, the gate edge count and the last-lane check. It fails unless both runs end SIGNOFF PASS
-and every check passes, and it prints each check's verdict and the pending rows that the checks
-list in `build/own/summary.txt` (about 2.5 hours on eight cores, and 30 GB). `make signoff-checks` runs the checks
-alone on built layouts, and `OWN_ONLY` picks some of them by name. The proofs of RTL changes
+`make signoff` rebuilds every stage and the ECO from a clean checkout, signs off both configurations
+one after the other, and then runs every own check on both final layouts (the installed kit's
+`6_final` and the ECO's `7_eco`): scan shift, clock check at ss and ff, SRAM timing at the scaled
+corners, kit-update check, clone check, equivalence, routing gate and hand-off read-back, the ECO's
+banned-cell count and the floorplan check, and on the RTL the four-state reset simulation, the gate
+edge count and the last-lane check. It fails unless both runs end SIGNOFF PASS and every check
+passes, and it prints each check's verdict and the pending rows that the checks list in
+`build/own/summary.txt` (about 2.5 hours on eight cores, and 30 GB). `make signoff-checks` runs the
+checks alone on built layouts, and `OWN_ONLY` picks some of them by name. The proofs of RTL changes
 against releases 1.0 and 1.1 run in CI, not in `make signoff`. `make handoff` and
-`make check-handoff` build and read back the hand-off views. The power over the window in which
-every lane runs comes from `signoff run signoff/bureya_dpd_service.toml --only power` and its ECO
-twin, each with an `--out` of its own (runs/, *Power in service*); they are not part of CI.
+`make check-handoff` build and read back the hand-off views. The power over the window in which every lane
+runs comes from `signoff run signoff/bureya_dpd_service.toml --only power` and its ECO twin, each
+with an `--out` of its own (runs/, *Power in service*); they are not part of CI.
 
 The project needs the sign-off command `signoff`, the four tools named in the tools document (tools/), OpenROAD
 for pictures and the hand-off read-back, Yosys for the proof of RTL changes (with the git history back to release 1.0), Verilator,
