@@ -398,7 +398,8 @@ takes the original's enable and scan enable. Groups that load in nearly every cy
 operands and accumulators, the resample control, the oscillator, the mixer and the interpolator's
 Horner steps) have only the lane gate. The sum tree and gain stage carry no reset, and the core
 reset clears the output register. None of them has a gate, because ``dac_data`` must read zero from
-the fourth edge after the last lane is disabled. Synchronizers, the reset controller and groups of under 8 bits have no gate either.
+the fourth edge after the last lane is disabled. Synchronizers, the reset controller and groups of
+under 8 bits have no gate either.
 
 Floorplan
 ---------
